@@ -1,0 +1,719 @@
+Pyrope-PREC interface specification
+===================================
+
+Pyrope-PREC (``pyrope_prec``) receives window descriptors, layer grids and
+weight sets on three AXI4-Stream inputs and sends compressed U-plane sections
+to the fronthaul framer on one AXI4-Stream output. The four streams run on
+``core_clk`` at 1.0625 GHz. An AHB-Lite slave on ``fabric_clk`` (400 MHz,
+asynchronous to the core clock) holds the enable bit, the status, the sticky
+error bits and the event counters.
+
+This document describes what you can observe at the ports and registers. The
+beat formats, the arithmetic and the processing order are in the Pyrope-PREC
+specification, and section data must match the reference model bit for bit.
+
+Ports
+-----
+
+The budget is the part of the clock period that the logic outside the block
+takes, given as the maximum input delay of an input and the maximum output
+delay of an output. The minimum delay is 0 in both directions. Inputs are
+driven by a BUFx4_ASAP7_75t_L and outputs drive 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 6 8 45 12
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Function
+     - Budget
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - Core clock, 941 ps period (10 ns in scan shift)
+     -
+   * - ``fabric_clk``
+     - 1
+     - in
+     -
+     - Fabric clock, 2.5 ns period (10 ns in scan shift)
+     -
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - Core reset, active low
+     -
+   * - ``fabric_rst_n``
+     - 1
+     - in
+     - async
+     - Fabric reset, active low
+     -
+   * - ``desc_tdata``
+     - 64
+     - in
+     - core
+     - Descriptor beat
+     - 380 ps
+   * - ``desc_tvalid``
+     - 1
+     - in
+     - core
+     - Descriptor beat valid
+     - 380 ps
+   * - ``desc_tlast``
+     - 1
+     - in
+     - core
+     - Last beat of a descriptor packet
+     - 380 ps
+   * - ``desc_tready``
+     - 1
+     - out
+     - core
+     - Descriptor beat accepted
+     - 380 ps
+   * - ``grid_tdata``
+     - 128
+     - in
+     - core
+     - One resource element of four layers
+     - 380 ps
+   * - ``grid_tvalid``
+     - 1
+     - in
+     - core
+     - Grid beat valid
+     - 380 ps
+   * - ``grid_tlast``
+     - 1
+     - in
+     - core
+     - Last beat of a window's grid packet
+     - 380 ps
+   * - ``grid_tready``
+     - 1
+     - out
+     - core
+     - Grid beat accepted
+     - 380 ps
+   * - ``wgt_tdata``
+     - 128
+     - in
+     - core
+     - Weights of one antenna of one matrix
+     - 470 ps
+   * - ``wgt_tvalid``
+     - 1
+     - in
+     - core
+     - Weight beat valid
+     - 470 ps
+   * - ``wgt_tlast``
+     - 1
+     - in
+     - core
+     - Last beat of a weight set
+     - 470 ps
+   * - ``wgt_tready``
+     - 1
+     - out
+     - core
+     - Weight beat accepted
+     - 470 ps
+   * - ``sec_tdata``
+     - 64
+     - out
+     - core
+     - Eight section bytes
+     - 420 ps
+   * - ``sec_tkeep``
+     - 8
+     - out
+     - core
+     - Valid bytes of the beat
+     - 420 ps
+   * - ``sec_tuser``
+     - 16
+     - out
+     - core
+     - eAxC ID of the section
+     - 420 ps
+   * - ``sec_tlast``
+     - 1
+     - out
+     - core
+     - Last beat of a section
+     - 420 ps
+   * - ``sec_tvalid``
+     - 1
+     - out
+     - core
+     - Section beat valid
+     - 420 ps
+   * - ``sec_tready``
+     - 1
+     - in
+     - core
+     - Framer accepts the beat
+     - 420 ps
+   * - ``ahb_hsel``
+     - 1
+     - in
+     - fabric
+     - Slave select
+     - 1.2 ns
+   * - ``ahb_haddr``
+     - 12
+     - in
+     - fabric
+     - Byte address within the block
+     - 1.2 ns
+   * - ``ahb_htrans``
+     - 2
+     - in
+     - fabric
+     - Transfer type
+     - 1.2 ns
+   * - ``ahb_hwrite``
+     - 1
+     - in
+     - fabric
+     - Write when high
+     - 1.2 ns
+   * - ``ahb_hsize``
+     - 3
+     - in
+     - fabric
+     - Transfer size (word only)
+     - 1.2 ns
+   * - ``ahb_hwdata``
+     - 32
+     - in
+     - fabric
+     - Write data
+     - 1.2 ns
+   * - ``ahb_hready``
+     - 1
+     - in
+     - fabric
+     - Previous transfer on the bus has completed
+     - 1.2 ns
+   * - ``ahb_hreadyout``
+     - 1
+     - out
+     - fabric
+     - Transfer complete, low for wait states
+     - 1.2 ns
+   * - ``ahb_hrdata``
+     - 32
+     - out
+     - fabric
+     - Read data
+     - 1.2 ns
+   * - ``ahb_hresp``
+     - 1
+     - out
+     - fabric
+     - ERROR response when high
+     - 1.2 ns
+   * - ``scan_en``
+     - 1
+     - in
+     - both
+     - Scan shift enable and clock gate test enable, 0 in functional mode
+     - 4.0 ns in shift
+   * - ``scan_mode``
+     - 1
+     - in
+     - both
+     - Test mode, bypasses the reset synchronizers, 0 in functional mode
+     - 4.0 ns in shift
+   * - ``scan_in``
+     - 8
+     - in
+     - both
+     - Chain inputs (chains 0 to 6 on ``core_clk``, chain 7 on
+       ``fabric_clk``)
+     - 4.0 ns in shift
+   * - ``scan_out``
+     - 8
+     - out
+     - both
+     - Chain outputs, numbered as ``scan_in``
+     - 4.0 ns in shift
+
+Inputs end at registers and outputs start at registers. The only logic after
+a register is on the ``tready`` outputs, which pass through one gate with the
+synchronized core reset. No path runs through the block from an input port to
+an output port.
+
+Streams
+-------
+
+The four streams follow AXI4-Stream. A beat is transferred at a rising edge of
+``core_clk`` where ``tvalid`` and ``tready`` are both high. The inputs have no
+``tkeep``, ``tstrb``, ``tid`` or ``tdest``, so every byte of an input beat is
+valid. No ``tready`` of the block depends on the ``tvalid`` of its own stream,
+so a source may hold ``tvalid`` low until it sees ``tready``.
+
+Packets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 26 26
+
+   * - Stream
+     - Packet
+     - Beats
+     - ``tlast``
+   * - Descriptors
+     - One window
+     - 2
+     - On the second beat
+   * - Layer grids
+     - One window of n PRBs (none when n is 0)
+     - 12n
+     - On beat 12n
+   * - Weights
+     - One weight set of m matrices
+     - 16m, m from 1 to 32
+     - On the last beat of the set
+   * - Sections
+     - One antenna of one window
+     - 4 + 28n bytes in 8-byte beats, rounded up
+     - On the last beat of the section
+
+The field layouts of descriptor, grid and weight beats are given in the
+Pyrope-PREC specification, section Input formats. The section header, the
+block format and the byte order on ``sec_tdata`` are given in its section
+Sections and the output stream. A full window of 16 PRBs therefore sends 16
+sections of 57 beats each, 912 beats in all.
+
+When an input tready is low
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is *enabled* when ``CTRL.ENABLE`` is 1, as seen in the core domain,
+and the fabric is not in reset. The three input streams are accepted only
+while the core is enabled and out of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Output
+     - Low while
+   * - ``desc_tready``
+     - The core is in reset or not enabled, or the descriptor queue holds two
+       descriptors. An entry is freed when its window is admitted or dropped.
+   * - ``grid_tready``
+     - The core is in reset or not enabled, or no queued descriptor with a
+       PRB count of 1 or more is still waiting for its grid packet, or the next
+       packet needs a layer bank and neither bank is free. A packet that will
+       be discarded (DESC_RANGE) is taken without a bank.
+   * - ``wgt_tready``
+     - The core is in reset or not enabled, or a complete set waits in the
+       reload bank for its swap, or the reload bank is still being read by
+       windows that use the previous set.
+
+A ``tready`` can fall in the middle of a packet. The packet then continues
+from the next beat once ``tready`` rises again, and nothing is lost or
+repeated.
+
+Note that a grid packet is taken only after its descriptor has entered the
+queue. The source of the two streams must therefore send a descriptor without
+waiting for its grid packet to be accepted, or it will deadlock.
+
+Section stream
+~~~~~~~~~~~~~~
+
+Once ``sec_tvalid`` is high, it stays high with the beat unchanged until the
+framer accepts it. The only exception is a core reset (see `Resets`_).
+``sec_tvalid`` can be low between the beats of a section as well as between
+sections, and the framer must accept such gaps.
+
+``sec_tlast`` marks the last beat of each section. ``sec_tkeep`` is 0xFF on
+every beat except the last beat of a section with an even PRB count, where it
+is 0x0F. ``sec_tuser`` carries the eAxC ID, eAxC base + a (modulo 2^16), on
+every beat of antenna a's section.
+
+Sections leave in window order, and within a window in antenna order 0 to 15.
+A dropped window sends nothing, and the sections of later windows follow in
+order.
+
+A cycle in which ``sec_tvalid`` is high and ``sec_tready`` is low stalls the
+array, compressors and packer for one cycle and counts one FRAMER_STALL. While
+``sec_tvalid`` is low, ``sec_tready`` has no effect, so the framer can wait for
+``sec_tvalid`` before it raises ``sec_tready``. Stalls change only the timing
+of the section stream. Its data is the same with or without them.
+
+Input checks
+~~~~~~~~~~~~
+
+A malformed input is dropped where it enters, counted, and sets its sticky
+error bit. The windows that follow it come out unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Case
+     - Event
+     - Outcome
+   * - Descriptor packet of other than two beats
+     - DESC_FORMAT
+     - Dropped whole. It is not a window, takes no grid packet and performs
+       no swap.
+   * - PRB count n of 0
+     - DESC_COUNT_ZERO
+     - No grid packet. The window is dropped at admission and its swap, if
+       set, takes place.
+   * - n above 16, or start PRB + n above 273, with n of 1 or more
+     - DESC_RANGE
+     - The grid packet is consumed up to its ``grid_tlast``, whatever its
+       length, and discarded. The window is dropped at admission and its swap
+       takes place.
+   * - ``grid_tlast`` not on beat 12n
+     - GRID_LENGTH
+     - Beats are consumed up to ``grid_tlast``. The window is dropped at
+       admission.
+   * - Weight set whose length is not a multiple of 16 beats, or above 512
+       beats
+     - WGT_LENGTH
+     - Beats are consumed up to ``wgt_tlast`` (those beyond 512 discarded).
+       The set takes its swap as a bad set.
+   * - Window whose set is bad or missing
+     - WGT_INVALID
+     - Dropped at admission.
+   * - Matrix index of PRB 0 to n-1 at or beyond the size of the window's set
+     - DESC_INDEX
+     - Dropped at admission.
+
+The set a window uses is the set that it swaps in when its descriptor has the
+swap flag, and the active set otherwise. Until the first swap after a core
+reset there is no valid set. A dropped window counts WINDOW_DROPPED and one
+cause, the first that applies in the order of the table, so the index check
+is made only against a good set.
+
+Throughput
+~~~~~~~~~~
+
+With ``sec_tready`` high and each window's inputs complete before the previous
+window has been issued, the block processes one resource element of 16
+antennas every 8 core cycles. The workload run measures ``cycles_per_re`` at
+the ports as the number of cycles from the first section beat of window 2 to
+the first section beat of window K+2, divided by 192K. Fill and drain are not
+counted. The limit is 8.0.
+
+Registers
+---------
+
+The AHB-Lite slave decodes the 12-bit ``ahb_haddr``. Reserved bits read as 0
+and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 13 9 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x50524543
+     - Block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - Bit 0 ENABLE. Cleared and held at 0 while the core is in reset, as
+       seen through the reset-state synchronizer.
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x1
+     - Bit 0 CORE_IN_RESET
+   * - 0x00C
+     - SCRATCH
+     - RW
+     - 0
+     - 32 bits with no effect on the block
+   * - 0x100
+     - ERRORS
+     - R, W1C
+     - 0 (core)
+     - Sticky bits: 0 DESC_FORMAT, 1 DESC_COUNT_ZERO, 2 DESC_RANGE,
+       3 DESC_INDEX, 4 GRID_LENGTH, 5 WGT_LENGTH, 6 WGT_INVALID
+   * - 0x104 + 4i
+     - COUNT i
+     - RO
+     - 0 (core)
+     - 32-bit wrapping count of event i, i from 0 to 11 (0x104 to 0x130)
+
+ID, CTRL, STATUS and SCRATCH are fabric registers and are reset by the fabric
+reset. ERRORS and COUNT i are core registers. They are reset by the core reset
+and keep their values through a fabric reset.
+
+Events
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 12 62
+
+   * - i
+     - Event
+     - ERRORS bit
+     - Counts one for each
+   * - 0
+     - WINDOW_ADMITTED
+     -
+     - Window admitted
+   * - 1
+     - WINDOW_DROPPED
+     -
+     - Window dropped at admission, for any cause
+   * - 2
+     - DESC_FORMAT
+     - 0
+     - Descriptor packet of other than two beats
+   * - 3
+     - DESC_COUNT_ZERO
+     - 1
+     - Descriptor with a PRB count of 0
+   * - 4
+     - DESC_RANGE
+     - 2
+     - Descriptor with n above 16 or start PRB + n above 273
+   * - 5
+     - DESC_INDEX
+     - 3
+     - Window dropped for a matrix index beyond its set
+   * - 6
+     - GRID_LENGTH
+     - 4
+     - Grid packet whose ``grid_tlast`` is not on beat 12n
+   * - 7
+     - WGT_LOADED
+     -
+     - Good weight set complete in the reload bank
+   * - 8
+     - WGT_LENGTH
+     - 5
+     - Bad weight set complete in the reload bank
+   * - 9
+     - WGT_INVALID
+     - 6
+     - Window dropped because its set is bad or missing
+   * - 10
+     - SECTION_SENT
+     -
+     - Section whose ``sec_tlast`` beat the framer accepted
+   * - 11
+     - FRAMER_STALL
+     -
+     - Core cycle with ``sec_tvalid`` high and ``sec_tready`` low
+
+AHB-Lite behaviour
+~~~~~~~~~~~~~~~~~~
+
+A transfer is taken in the address phase when ``ahb_hsel``, ``ahb_htrans[1]``
+and ``ahb_hready`` are high. SEQ and NONSEQ are treated alike, and a burst is
+served as a series of single transfers. IDLE and BUSY get OKAY with no wait
+state. ``ahb_hrdata`` is defined only in the last cycle of a read with an OKAY
+response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 22 30
+
+   * - Transfer
+     - Wait states
+     - Response
+   * - Read or write of ID, CTRL, STATUS or SCRATCH
+     - 0
+     - OKAY (writes to ID and STATUS are ignored)
+   * - Read of ERRORS or COUNT i
+     - Until the snapshot completes
+     - OKAY
+   * - Write to ERRORS
+     - Until the clear completes
+     - OKAY
+   * - Write to COUNT i
+     - 0
+     - OKAY, ignored
+   * - Any transfer to 0x100 to 0x130 while STATUS.CORE_IN_RESET is 1
+     - 0
+     - ERROR
+   * - Transfer waiting for a snapshot or clear when the core reset arrives
+     - Ends at once
+     - ERROR
+   * - Unmapped offset (0x010 to 0x0FC, 0x134 to 0xFFF), ``ahb_hsize`` other
+       than word, or ``ahb_haddr[1:0]`` not 0
+     - 0
+     - ERROR
+
+ERROR is the two-cycle AHB-Lite response. ``ahb_hresp`` is high in both cycles
+and ``ahb_hreadyout`` is low in the first and high in the second. A write that
+ends with ERROR has no effect.
+
+Each read of ERRORS or a counter starts a snapshot. The slave raises a level
+request to the core, the core copies all twelve counters and the seven error
+bits into the snapshot register at one core edge and raises its acknowledge,
+and the read completes with the requested field. The request crosses two core
+flip-flops and the acknowledge two fabric flip-flops, and the four-phase
+handshake must return to idle before the next one starts. At the nominal clock
+rates a core-register access therefore completes within 8 wait states, which a
+testbench can use as its time-out.
+
+Two registers read one after the other come from two snapshots, so they can
+disagree by the events in between. A snapshot holds each field as it was
+before the copy edge, and an event in the cycle of the copy appears in the
+next snapshot.
+
+A write to ERRORS clears the bits that are 1 in ``ahb_hwdata[6:0]`` at one
+core edge, through the same handshake. When the clear and a new event for the
+same bit fall in one core cycle, the event is kept and the bit reads 1
+afterwards, because the clear is applied to the old value before the event is
+added.
+
+An event between the read of ERRORS and the write that clears it is cleared
+with the rest, but it remains in its counter. Use the counters when you need
+every event.
+
+Ordering
+--------
+
+Where two requests meet on one address or resource, the outcome is as follows.
+Apart from the port behaviour given in the table, none of them changes what
+the block sends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Stall in the cycle of a weight swap
+     - The swap takes place at the first issue of its window, in window
+       order. Held SRAM reads repeat, and no sample is lost, repeated or
+       reordered.
+   * - Stall in any cycle of a resource element
+     - The issue state and the I and R stages hold, and held reads repeat. The
+       output data does not change.
+   * - Packer write and sender read at one output bank in the same cycle
+     - The write goes first and the read waits one cycle. The sender's port
+       FIFO covers the cycle, and at most a gap in ``sec_tvalid`` results.
+   * - Grid write and array read of the layer banks
+     - Never the same bank, because a bank is released for writing only after
+       the M1 stage has loaded the last slot of its window. The order is free.
+   * - Weight set arriving while the reload bank is still being read
+     - ``wgt_tready`` stays low until the last read of that bank has reached
+       M1.
+   * - Window with the swap flag whose set is not yet complete
+     - The window waits at the head of the queue, and the windows behind it
+       wait too. ``desc_tready`` falls once the queue is full.
+   * - Swap flag of a dropped window (any cause)
+     - The swap still uses up exactly one set, in order.
+   * - Bad weight set (WGT_LENGTH) reaching its swap
+     - It is swapped in as a bad set. Windows that use it are dropped
+       (WGT_INVALID) until the next swap.
+   * - Descriptor arriving while the queue holds two descriptors
+     - ``desc_tready`` is low until the head window is admitted or dropped.
+   * - ``CTRL.ENABLE`` cleared in the middle of a descriptor, grid packet or
+       weight set
+     - The input ``tready`` falls within four core cycles of the write and the
+       packet stops there. No new window is admitted. Admitted windows run to
+       the end and their sections are sent. The packet resumes from its next
+       beat when ``CTRL.ENABLE`` is set again.
+   * - ``CTRL.ENABLE`` written to 1 while STATUS.CORE_IN_RESET is 1, or in
+       the cycle in which it rises
+     - OKAY, and ENABLE stays 0.
+   * - ERRORS clear and a new event for the same bit in one core cycle
+     - The event is kept and the bit stays 1.
+   * - Snapshot copy and a counted event in one core cycle
+     - The event is in the counter afterwards but not in this snapshot.
+   * - AHB transfer to a core register during a core reset
+     - ERROR, including a transfer that is already waiting.
+   * - Fabric reset during an AHB transfer
+     - The transfer is abandoned. An ERRORS clear that was waiting may or may
+       not have been applied.
+
+Resets
+------
+
+Each reset input is sampled in its own domain through two flip-flops, in
+assertion as well as in release, so ports change only on a clock edge. After
+``core_rst_n`` falls, the input ``tready`` outputs go low just after the second
+``core_clk`` edge. In either domain, the logic is reset at the third edge after
+its reset input falls. After
+the reset input rises, the domain runs from the third clock edge. When the
+reset input changes close to a clock edge, each of these can come one edge
+later.
+
+Each reset must be held low for at least 20 ns with both clocks running. At
+the nominal rates this is 21 core cycles and 8 fabric cycles, which covers the
+two synchronizer stages, the edge that clears the logic and the crossing of
+the reset state into the other domain. A shorter pulse, or one with a clock
+stopped, has no defined outcome. After ``scan_mode`` falls you must apply both
+resets before functional operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Core reset alone
+     - Fabric reset alone
+   * - Input ``tready``
+     - Low. Packets in flight are cut.
+     - Low, because the core is no longer enabled. Packets in flight pause.
+   * - Section stream
+     - ``sec_tvalid`` falls. A section in flight ends without ``sec_tlast``.
+     - Continues. Admitted windows run to the end and are sent.
+   * - Queue, layer banks, weight sets, windows in progress
+     - Cleared. No valid weight set remains.
+     - Kept. Queued windows wait for the core to be enabled.
+   * - ERRORS and COUNT i
+     - Cleared to 0. Transfers get ERROR until CORE_IN_RESET reads 0.
+     - Kept.
+   * - CTRL.ENABLE
+     - Cleared and held at 0.
+     - Cleared.
+   * - SCRATCH
+     - Kept.
+     - Cleared.
+   * - STATUS.CORE_IN_RESET
+     - Rises two to three fabric cycles after the core enters reset and falls
+       two to three fabric cycles after it leaves.
+     - Reads 1 from the reset until at most two fabric cycles after the
+       fabric leaves reset, then follows the core.
+   * - AHB slave
+     - Fabric registers work as usual.
+     - ``ahb_hreadyout`` high and ``ahb_hresp`` low. Transfers are ignored, so
+       the bus must stay idle.
+
+Both resets together clear everything that either clears alone, and the block
+starts as after power-up. STATUS.CORE_IN_RESET reads 0 only once both domains
+have left reset.
+
+After a core reset you must restart the layer mapper and the beam-weight
+engine at a window boundary before you set ``CTRL.ENABLE``, because the
+packets that the reset cut are not resumed. The first window after the
+restart must have the swap flag and a weight set, or it is dropped
+(WGT_INVALID). After a fabric reset alone, set ``CTRL.ENABLE`` again and the
+paused packets continue.
+
+A core-register access in the first fabric cycle after the fabric reset ends
+gets ERROR even while the core runs, because STATUS.CORE_IN_RESET starts at 1.
+Poll STATUS until CORE_IN_RESET reads 0 before you access ERRORS or the
+counters or set ``CTRL.ENABLE``.
