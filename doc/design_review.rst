@@ -1,0 +1,188 @@
+Pyrope-PREC design review
+=========================
+
+The architecture plan was reviewed against the requirements before design
+work, by working concrete cases through it and recomputing its budgets. Cases
+R1 to R17 come from that review and S1 to S5 from a second reading of the
+plan. Every case below failed on the plan as written, and the fix is now part
+of the Pyrope-PREC specification, which for S1 to S5 departs from the plan.
+No requirement was eased. The last column names the bench run or flow item
+that checks the case, and the results of these runs go to runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A stall drops the SRAM enables, and the macro model then drives
+       unknown read data. A layer word left on the macro output for 8 cycles
+       is lost the same way, and a reload can overwrite a bank whose last read
+       is still held.
+     - Serious
+     - A held read keeps its enable and address, so the macro repeats it. The
+       layer word loads into M1 once per resource element under its own clock
+       gate. A bank is released only after M1 has loaded its last read.
+     - backpressure, reload, on the RTL and the netlist
+   * - R2
+     - An issue counter that runs during a stall skips antenna pairs, and a
+       sequencer held whole by the idle stall after reset never admits the
+       window that would release it.
+     - Serious
+     - The stall holds the issue state and the R-stage reads only. Intake,
+       admission, grid and weight writes and the sender run on. The empty term
+       applies only when nothing is admitted and the pipeline is empty.
+     - backpressure, short_windows, workload
+   * - R3
+     - With whole-bank ping-pong at the output, back-to-back 1-PRB windows
+       reach only 9 cycles per resource element, and a carrier split 16, 1,
+       16, 1 overruns the symbol.
+     - Serious
+     - The output banks form one 512-word ring. A window takes 16n words,
+       and each section is sent as soon as it is finished.
+     - short_windows, carrier_16_1, carrier_17x16
+   * - R4
+     - A core reset empties the block but not the upstream units, so later
+       descriptors pair with the wrong grid windows, and a cut descriptor or
+       weight set is taken as a new one.
+     - Serious
+     - The core reset clears the run state and holds every input ``tready``
+       low until software sets ``CTRL.ENABLE`` after restarting the upstream
+       units at a window boundary. The framer drops a section cut by the
+       reset.
+     - core_reset
+   * - R5
+     - A counter read waiting for the snapshot hangs when the core resets, and
+       an access just after a fabric reset hangs if the core's reset state
+       starts as running.
+     - Serious
+     - A waiting access ends with ERROR when the core-in-reset flag rises.
+       Each reset-state synchronizer starts as "other domain in reset".
+     - core_reset, fabric_reset, registers
+   * - R6
+     - A PRB count of 0 takes the next window's grid and hangs the output, a
+       count of 17 overwrites the next section, and a short grid window takes
+       beats of the next one.
+     - Serious
+     - Descriptors are checked on intake, a layer bank closes at beat 12n and
+       checks ``grid_tlast`` there, and a failing window is dropped with its
+       grid beats and counted.
+     - malformed
+   * - R7
+     - Counted over a whole run with fill and drain, the throughput figure
+       can never reach 8.0 cycles per resource element.
+     - Serious
+     - The figure is measured at the ports in steady state, from the first
+       section beat of window 2 to that of window K+2.
+     - workload
+   * - R8
+     - A full window sends 912 beats, not 904, because every section has its
+       own ``tlast``.
+     - Minor
+     - Beat counts corrected.
+     - Section beat counts in every bench run
+   * - R9
+     - Reading a compressor block back only after its row's last sample puts
+       the first block at about 21 cycles, over the 20-cycle limit.
+     - Minor
+     - Each antenna is read back as soon as its last sample is written.
+     - RTL latency assertion in every run
+   * - R10
+     - The block floating-point exponent was ambiguous at -256 and for values
+       that round past 255.
+     - Minor
+     - The exponent is taken from the two's complement range before
+       rounding, and the rounded value then saturates.
+     - corners
+   * - R11
+     - More than 2 antenna rows cannot be fed by the fixed memories, which
+       give two weight words and take one sample per compressor each cycle.
+     - Minor
+     - No fix. Only 2 rows are buildable as planned. The array is also
+       synthesized at 4 rows, and the plan is revised if 4 rows would come
+       nearer the cell estimate.
+     - Trial synthesis record in runs/
+   * - R12
+     - Registers behind a clock gate that opens only for valid data outside a
+       stall never see their synchronous reset.
+     - Minor
+     - Clock gates of registers with a reset take the synchronized reset into
+       their enable.
+     - core_reset, fabric_reset, both_resets, four-state reset simulation
+   * - R13
+     - A ``tready`` gated by the raw reset rises two edges before the logic
+       behind it leaves reset.
+     - Minor
+     - Each ``tready`` is gated by its domain's synchronized reset.
+     - core_reset, fabric_reset, both_resets
+   * - R14
+     - A weight set that is not a whole number of matrices, or a matrix index
+       beyond the loaded set, silently uses stale weights.
+     - Minor
+     - The set is marked bad and counted, and the index is checked.
+     - malformed, reload
+   * - R15
+     - Leaving scan mode without a reset starts from the last shifted
+       pattern.
+     - Minor
+     - Both resets are required after ``scan_mode`` falls.
+     - Scan shift simulation, both_resets
+   * - R16
+     - The floorplan regions did not fit. Two stacked layer banks fill most of
+       the left edge, macros at the edge block their pin layer, an output
+       bank as tall as the notch edge covers the section pins, and the SRAM
+       hold buffers were missing from the area.
+     - Minor
+     - Layer banks side by side with one pin channel, channels of 5 um at the
+       edges and 10 um on pin sides, regions derived from the macro heights,
+       and hold buffers counted.
+     - Floorplan check script and the placed picture in runs/
+   * - R17
+     - Sign-off adds each macro's Liberty clock power to the given SRAM
+       power, so the IR check carries far more current than the requirement.
+     - Minor
+     - Kept as a stricter check. Each SRAM clock is gated by its enable, and
+       the grid is sized for the sign-off current.
+     - Sign-off ir check
+   * - S1
+     - Resource-element-major order misses the 20-cycle latency for seven of
+       the eight blocks of a PRB, because each compressor holds 48 words
+       behind one read port.
+     - Serious
+     - Within a PRB the array runs one antenna pair at a time over the 12
+       resource elements with the weights held. Each block leaves about 15
+       cycles after its last read.
+     - RTL latency assertion in every run, workload
+   * - S2
+     - A dropped window or a discarded weight set shifts every later swap by
+       one set.
+     - Serious
+     - Each swap flag uses up one set in order. Dropped windows still swap,
+       and a discarded set is swapped in as bad, so its windows are dropped
+       (WGT_INVALID) until the next swap.
+     - malformed
+   * - S3
+     - An asynchronous reset assertion changes synchronous flip-flops and port
+       signals between clock edges.
+     - Serious
+     - Both reset synchronizers sample assertion as well as release through
+       two flip-flops, and the minimum reset length includes them.
+     - core_reset, fabric_reset, both_resets
+   * - S4
+     - Matrix indices are checked at descriptor intake against the set in use
+       then, not the set that the window will use.
+     - Serious
+     - Indices are checked at admission, against the swapped-in set for a
+       window that swaps and the active set otherwise.
+     - malformed, reload
+   * - S5
+     - A descriptor with a PRB count of 0 discards the next window's grid and
+       shifts all later data.
+     - Serious
+     - Such a descriptor has no grid packet and consumes no grid beats. It is
+       dropped alone, and its swap still takes place.
+     - malformed
