@@ -340,8 +340,9 @@ sections, and the framer must accept such gaps.
 
 ``sec_tlast`` marks the last beat of each section. ``sec_tkeep`` is 0xFF on
 every beat except the last beat of a section with an even PRB count, where it
-is 0x0F. ``sec_tuser`` carries the eAxC ID, eAxC base + a (modulo 2^16), on
-every beat of antenna a's section.
+is 0x0F. The bytes that ``sec_tkeep`` leaves out are 0. ``sec_tuser`` carries
+the eAxC ID, eAxC base + a (modulo 2^16), on every beat of antenna a's
+section.
 
 Sections leave in window order, and within a window in antenna order 0 to 15.
 A dropped window sends nothing, and the sections of later windows follow in
@@ -655,10 +656,9 @@ Each reset input is sampled in its own domain through two flip-flops, in
 assertion as well as in release, so ports change only on a clock edge. After
 ``core_rst_n`` falls, the input ``tready`` outputs go low just after the second
 ``core_clk`` edge. In either domain, the logic is reset at the third edge after
-its reset input falls. After
-the reset input rises, the domain runs from the third clock edge. When the
-reset input changes close to a clock edge, each of these can come one edge
-later.
+its reset input falls, and it runs again from the third edge after the reset
+input rises. When the reset input changes close to a clock edge, each of these
+can come one edge later.
 
 Each reset must be held low for at least 20 ns with both clocks running. At
 the nominal rates this is 21 core cycles and 8 fabric cycles, which covers the
