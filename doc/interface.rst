@@ -573,7 +573,7 @@ bits into the snapshot register at one core edge and raises its acknowledge,
 and the read completes with the requested field. The request crosses two core
 flip-flops and the acknowledge two fabric flip-flops, and the four-phase
 handshake must return to idle before the next one starts. At the nominal clock
-rates a core-register access therefore completes within 8 wait states, which a
+rates a core-register access therefore completes within 12 wait states, which a
 testbench can use as its time-out.
 
 Two registers read one after the other come from two snapshots, so they can
