@@ -1,0 +1,34 @@
+include = "signoff/pyrope_prec.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/pyrope_prec/synth/pyrope_prec.v"
+def = "build/pyrope_prec/final/pyrope_prec.def"
+gds = "build/pyrope_prec/final/pyrope_prec.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
