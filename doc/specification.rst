@@ -97,7 +97,7 @@ PRBs 0 to n-1, 4 + 28n bytes in all.
 
 Each section is one packet on ``sec_*``. Stream byte 8j+b goes in beat j, bits
 8b+7:8b. ``sec_tkeep`` is all ones except on the last beat of a section with an
-even n, where it is 0x0F. ``sec_tuser`` holds the eAxC ID, eAxC base + a
+even n, where it is 0x0F. Bytes outside ``sec_tkeep`` are zero. ``sec_tuser`` holds the eAxC ID, eAxC base + a
 (modulo 2^16), on every beat of antenna a's section. Sections leave in window
 order, and within a window in antenna order 0 to 15.
 
@@ -177,13 +177,18 @@ The sequencer counts beats from the last ``desc_tlast``. A packet of any length
 other than two beats is dropped whole and counted (DESC_FORMAT). It consumes no
 grid window and performs no swap.
 
-A two-beat descriptor enters a queue of two entries. Its checks:
+A two-beat descriptor enters a queue of two entries. Its checks, in this
+order:
 
 * n = 0: DESC_COUNT_ZERO. The window has no grid packet and consumes no grid
   beats. It is dropped at admission, and its swap, if set, still takes place.
 * n > 16, or start PRB + n > 273: DESC_RANGE. Its grid packet is consumed up to
-  its ``grid_tlast`` and discarded. It is dropped at admission, and its swap
-  still takes place.
+  its ``grid_tlast`` and discarded without a length check. It is dropped at
+  admission, and its swap still takes place.
+
+A dropped window counts one cause, the first that applies in the order
+DESC_COUNT_ZERO, DESC_RANGE, GRID_LENGTH, WGT_INVALID, DESC_INDEX. A packet
+dropped for DESC_FORMAT is not a window.
 
 Grid windows
 ------------
@@ -191,8 +196,13 @@ Grid windows
 Grid packets belong to queued descriptors in order, except those with n = 0.
 The grid buffer fills a free layer bank (the two banks alternate) with the
 packet of the oldest descriptor whose packet has not yet arrived. ``grid_tready``
-is low while no such descriptor is queued, while no bank is free, while the
-core is not enabled and during reset. If ``grid_tlast`` comes before beat 12n,
+is low while no such descriptor is queued, while the next packet needs a bank
+and none is free, while the core is not enabled and during reset.
+``desc_tready`` is low while the queue is full, and ``wgt_tready`` while the
+reload bank is not free, and both are low while the core is not enabled and
+during reset. When ``CTRL.ENABLE`` falls, the three ready signals fall within
+four core cycles, even inside a packet, and the packet resumes from its next
+beat once the core is enabled again. Admitted windows finish and are sent. If ``grid_tlast`` comes before beat 12n,
 or is not on beat 12n, the window is bad: GRID_LENGTH is counted, beats are
 discarded up to ``grid_tlast``, and the window is dropped at admission.
 
@@ -250,7 +260,8 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are synchronized in their own domains, in
 assertion and in release, through two flip-flops (``prec_reset_sync``), and
-every other flip-flop has a synchronous reset from that output. Ports therefore
+every other flip-flop that needs a reset has a synchronous reset from that
+output. Ports therefore
 change only on a clock edge. In scan mode the synchronizers are bypassed.
 
 A core reset clears the core's run state, ends a section in flight without
