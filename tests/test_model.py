@@ -1,6 +1,7 @@
 # Reference model tests
 
 import sys
+import tempfile
 import unittest
 from pathlib import Path
 
@@ -347,6 +348,24 @@ class StreamRules(unittest.TestCase):
         counts[events.WGT_INVALID] = 5
         counts[events.WINDOW_DROPPED] = 9
         self.assertEqual(error_bits(counts), 0x41)
+
+
+class GeneratedCases(unittest.TestCase):
+
+    def test_cases_are_current(self):
+        sys.path.insert(0, str(ROOT / "model"))
+        import make_cases
+
+        committed = ROOT / "tests" / "cases"
+        with tempfile.TemporaryDirectory() as scratch:
+            make_cases.write_all(Path(scratch), quiet=True)
+            fresh = sorted(p.relative_to(scratch) for p in Path(scratch).rglob("*") if p.is_file())
+            stored = sorted(p.relative_to(committed) for p in committed.rglob("*")
+                            if p.is_file() and p.suffix == ".hex")
+            self.assertEqual(fresh, stored)
+            for name in fresh:
+                with self.subTest(file=str(name)):
+                    self.assertEqual((Path(scratch) / name).read_bytes(), (committed / name).read_bytes())
 
 
 if __name__ == "__main__":
