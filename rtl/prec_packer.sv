@@ -29,27 +29,33 @@ module prec_packer
   localparam int ROW_BITS = (ANTENNA_ROWS > 1) ? $clog2(ANTENNA_ROWS) : 1;
 
   logic [ANTENNA_ROWS-1:0]        take;
+  logic                           address_step;
   logic [ANTENNA_ROWS-1:0][255:0] word;
   logic [ANTENNA_ROWS-1:0][8:0]   word_addr;
   logic [ANTENNA_ROWS-1:0]        word_last;
   logic [ANTENNA_ROWS-1:0]        pending;
+  logic                           addressed;
   logic [ANTENNA_ROWS-1:0]        written;
   logic [ANTENNA_ROWS-1:0]        pending_next;
   logic [ROW_BITS-1:0]            write_row;
 
+  // The ring address takes a multiply and two adds after the window lookup,
+  // so it is computed from the held tags one cycle after the take.
+  assign address_step = (|pending) && !addressed && !stall;
+
   for (genvar row = 0; row < ANTENNA_ROWS; row++) begin : g_row
     logic [1:0]   slot;
-    logic [3:0]   prb;
-    logic [3:0]   antenna;
     logic [4:0]   count;
     logic [11:0]  section_id;
     logic [8:0]   start_prb;
     logic [31:0]  header;
     logic [255:0] word_next;
-    logic [8:0]   offset;
-    logic [8:0]   addr_next;
     logic         word_clk;
     logic [255:0] word_held;
+    block_tag_t   tag_held;
+    logic [4:0]   held_count;
+    logic [8:0]   offset;
+    logic         address_clk;
     logic [8:0]   addr_held;
     logic         last_held;
 
@@ -57,8 +63,6 @@ module prec_packer
 
     // look up the block's window
     assign slot = blk_tag[row].slot;
-    assign prb = blk_tag[row].prb;
-    assign antenna = blk_tag[row].antenna;
     assign count = win_count[slot];
     assign section_id = win_section[slot];
     assign start_prb = win_start[slot];
@@ -75,18 +79,14 @@ module prec_packer
 
     // place the block behind the header or at byte 0
     always_comb begin
-      if (prb == 4'd0) begin
+      if (blk_tag[row].prb == 4'd0) begin
         word_next = {blk_data[row], header};
       end else begin
         word_next = {32'h0000_0000, blk_data[row]};
       end
     end
 
-    // ring address base + antenna * count + PRB, modulo the ring
-    assign offset = {5'b00000, antenna} * {4'b0000, count};
-    assign addr_next = win_base[slot] + offset + {5'b00000, prb};
-
-    // load the word registers only when a block is taken
+    // hold the word and its tag from the take
     prec_clock_gate u_word_gate (
       .clk     (clk),
       .enable  (take[row]),
@@ -96,8 +96,23 @@ module prec_packer
 
     always_ff @(posedge word_clk) begin
       word_held <= word_next;
-      addr_held <= addr_next;
-      last_held <= ({1'b0, prb} == count - 5'd1);
+      tag_held <= blk_tag[row];
+    end
+
+    // ring address base + antenna * count + PRB, modulo the ring
+    assign held_count = win_count[tag_held.slot];
+    assign offset = {5'b00000, tag_held.antenna} * {4'b0000, held_count};
+
+    prec_clock_gate u_address_gate (
+      .clk     (clk),
+      .enable  (address_step),
+      .scan_en (scan_en),
+      .gclk    (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      addr_held <= win_base[tag_held.slot] + offset + {5'b00000, tag_held.prb};
+      last_held <= ({1'b0, tag_held.prb} == held_count - 5'd1);
     end
 
     assign word[row] = word_held;
@@ -115,7 +130,7 @@ module prec_packer
     end
   end
 
-  assign ring_wr_valid = (|pending) & ~stall;
+  assign ring_wr_valid = (|pending) && addressed && !stall;
   assign ring_wr_addr = word_addr[write_row];
   assign ring_wr_data = word[write_row];
   assign section_done = ring_wr_valid & word_last[write_row];
@@ -127,14 +142,20 @@ module prec_packer
 
   assign pending_next = (pending & ~written) | take;
 
-  // pending rows and the busy flag
+  // pending rows, address state and the busy flag
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= '0;
+      addressed <= 1'b0;
       busy <= 1'b0;
     end else begin
       pending <= pending_next;
       busy <= |pending_next;
+      if (|take) begin
+        addressed <= 1'b0;
+      end else if (address_step) begin
+        addressed <= 1'b1;
+      end
     end
   end
 
