@@ -1,0 +1,992 @@
+// Pyrope-PREC top-level testbench
+
+module pyrope_prec_tb;
+  import prec_tb_pkg::*;
+
+  localparam real FABRIC_PERIOD_NS = 2.5;
+  localparam real FABRIC_PHASE_NS = 0.3719;
+  localparam real RESET_NS = 20.0;
+  localparam int SYMBOL_CYCLES = 37946;
+  localparam int STUCK_CYCLES = 20000;
+  localparam real WATCHDOG_NS = 200000.0;
+
+  // clocks and resets
+  real period_ns = 0.941;
+  string test_name = "workload";
+  string cases_dir = "tests/cases";
+  int unsigned seed = 1;
+
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  longint core_cycle = 0;
+  int errors = 0;
+
+  // ports
+  logic [63:0]  desc_tdata;
+  logic         desc_tvalid;
+  logic         desc_tlast;
+  logic         desc_tready;
+  logic [127:0] grid_tdata;
+  logic         grid_tvalid;
+  logic         grid_tlast;
+  logic         grid_tready;
+  logic [127:0] wgt_tdata;
+  logic         wgt_tvalid;
+  logic         wgt_tlast;
+  logic         wgt_tready;
+  logic [63:0]  sec_tdata;
+  logic [7:0]   sec_tkeep;
+  logic [15:0]  sec_tuser;
+  logic         sec_tlast;
+  logic         sec_tvalid;
+  logic         sec_tready;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic [7:0]   scan_out;
+
+  // checker controls
+  logic core_check_off = 1'b1;
+  logic fabric_check_off = 1'b1;
+  bit   expect_stopped = 0;
+
+  // case contents
+  logic [31:0] case_lines [4];
+  logic [31:0] case_events [13];
+
+  assign ahb_hready = ahb_hreadyout;
+
+  pyrope_prec dut (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .desc_tdata    (desc_tdata),
+    .desc_tvalid   (desc_tvalid),
+    .desc_tlast    (desc_tlast),
+    .desc_tready   (desc_tready),
+    .grid_tdata    (grid_tdata),
+    .grid_tvalid   (grid_tvalid),
+    .grid_tlast    (grid_tlast),
+    .grid_tready   (grid_tready),
+    .wgt_tdata     (wgt_tdata),
+    .wgt_tvalid    (wgt_tvalid),
+    .wgt_tlast     (wgt_tlast),
+    .wgt_tready    (wgt_tready),
+    .sec_tdata     (sec_tdata),
+    .sec_tkeep     (sec_tkeep),
+    .sec_tuser     (sec_tuser),
+    .sec_tlast     (sec_tlast),
+    .sec_tvalid    (sec_tvalid),
+    .sec_tready    (sec_tready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  prec_tb_source #(.WIDTH(64), .DEPTH(4096)) u_desc (
+    .clk    (core_clk),
+    .tvalid (desc_tvalid),
+    .tdata  (desc_tdata),
+    .tlast  (desc_tlast),
+    .tready (desc_tready)
+  );
+
+  prec_tb_source #(.WIDTH(128), .DEPTH(16384)) u_grid (
+    .clk    (core_clk),
+    .tvalid (grid_tvalid),
+    .tdata  (grid_tdata),
+    .tlast  (grid_tlast),
+    .tready (grid_tready)
+  );
+
+  prec_tb_source #(.WIDTH(128), .DEPTH(16384)) u_wgt (
+    .clk    (core_clk),
+    .tvalid (wgt_tvalid),
+    .tdata  (wgt_tdata),
+    .tlast  (wgt_tlast),
+    .tready (wgt_tready)
+  );
+
+  prec_tb_sink u_sec (
+    .clk       (core_clk),
+    .check_off (core_check_off),
+    .tdata     (sec_tdata),
+    .tkeep     (sec_tkeep),
+    .tuser     (sec_tuser),
+    .tlast     (sec_tlast),
+    .tvalid    (sec_tvalid),
+    .tready    (sec_tready)
+  );
+
+  prec_tb_ahb u_ahb (
+    .clk       (fabric_clk),
+    .check_off (fabric_check_off),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  // Generate the core clock from +period_ns
+  initial begin
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $rtoi(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(high_ns) core_clk = 1'b1;
+      #(low_ns) core_clk = 1'b0;
+    end
+  end
+
+  // Generate the fabric clock at a phase unrelated to the core clock
+  initial begin
+    #(FABRIC_PHASE_NS);
+    forever begin
+      #(FABRIC_PERIOD_NS / 2.0) fabric_clk = 1'b1;
+      #(FABRIC_PERIOD_NS / 2.0) fabric_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+  end
+
+  // Watch the ports through resets
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int fabric_low_edges = 0;
+  int fabric_high_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end
+  end
+
+  always @(posedge fabric_clk) begin
+    if (fabric_rst_n === 1'b0) begin
+      fabric_low_edges++;
+      fabric_high_edges = 0;
+    end else begin
+      fabric_high_edges++;
+      fabric_low_edges = 0;
+    end
+  end
+
+  // Check the outputs between edges, where they hold what the next edge sees.
+  // The readies fall after the second edge in reset and the logic is reset at
+  // the third; each is given one edge more for a reset close to an edge.
+  always @(negedge core_clk) begin
+    if (core_low_edges >= 3) begin
+      if (desc_tready !== 1'b0 || grid_tready !== 1'b0 || wgt_tready !== 1'b0) begin
+        report_error($sformatf("input ready in core reset: desc_tready %b grid_tready %b wgt_tready %b",
+                                    desc_tready, grid_tready, wgt_tready));
+      end
+    end
+    if (core_low_edges >= 4 && sec_tvalid !== 1'b0) begin
+      report_error($sformatf("sec_tvalid %b in core reset", sec_tvalid));
+    end
+
+    // Control outputs must be known once the reset has acted
+    if (core_high_edges >= 3 && !core_check_off) begin
+      if ($isunknown({desc_tready, grid_tready, wgt_tready, sec_tvalid})) begin
+        report_error($sformatf("unknown control output: desc_tready %b grid_tready %b wgt_tready %b sec_tvalid %b",
+                                    desc_tready, grid_tready, wgt_tready, sec_tvalid));
+      end
+    end
+
+    if (expect_stopped && (desc_tready !== 1'b0 || grid_tready !== 1'b0 || wgt_tready !== 1'b0)) begin
+      report_error($sformatf("input stream ready while the core is not enabled: desc %b grid %b wgt %b",
+                                  desc_tready, grid_tready, wgt_tready));
+    end
+  end
+
+  always @(negedge fabric_clk) begin
+    if (fabric_high_edges >= 3 && !fabric_check_off) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+        report_error($sformatf("unknown AHB response: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      end
+    end
+  end
+
+  // Errors
+  int reported = 0;
+
+  function automatic void report_error(input string message);
+    errors++;
+    if (reported < 20) begin
+      $display("[%0t] ERROR: %s", $time, message);
+      reported++;
+    end
+  endfunction
+
+  function automatic void check(input bit condition, input string message);
+    if (!condition) begin
+      report_error(message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = errors + u_sec.errors + u_ahb.errors;
+    $display("[%0t] %s: %0d bench errors, %0d stream errors, %0d AHB errors",
+             $time, test_name, errors, u_sec.errors, u_ahb.errors);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic abandon(input string message);
+    $display("[%0t] ERROR: %s", $time, message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Stop a hung run
+  initial begin
+    #(WATCHDOG_NS);
+    abandon("watchdog: the run did not end");
+  end
+
+  // Clock and reset steps
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic fabric_cycles(input int count);
+    repeat (count) @(posedge fabric_clk);
+  endtask
+
+  function automatic real random_offset(input real span);
+    return (next_random(seed) % 1000) * span / 1000.0;
+  endfunction
+
+  // AHB accesses
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, output logic resp);
+    u_ahb.read(addr, data, resp);
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, output logic resp);
+    u_ahb.write(addr, data, resp);
+  endtask
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] want, input logic [31:0] mask,
+                             input string what);
+    logic [31:0] data;
+    logic resp;
+    reg_read(addr, data, resp);
+    if (resp !== 1'b0) begin
+      report_error($sformatf("%s: read of 0x%03h gave ERROR", what, addr));
+    end else if ((data & mask) !== (want & mask)) begin
+      report_error($sformatf("%s: read of 0x%03h gave %h, want %h (mask %h)", what, addr, data, want, mask));
+    end
+  endtask
+
+  task automatic expect_write(input logic [11:0] addr, input logic [31:0] data, input string what);
+    logic resp;
+    reg_write(addr, data, resp);
+    if (resp !== 1'b0) begin
+      report_error($sformatf("%s: write of 0x%03h gave ERROR", what, addr));
+    end
+  endtask
+
+  task automatic expect_error(input logic write, input logic [11:0] addr, input logic [2:0] size,
+                              input string what);
+    u_ahb.clear();
+    u_ahb.add(write, addr, 32'hFFFF_FFFF, size);
+    u_ahb.run();
+    if (u_ahb.op_resp[0] !== 1'b1) begin
+      report_error($sformatf("%s: %s of 0x%03h size %0d gave OKAY, want ERROR",
+                                  what, write ? "write" : "read", addr, size));
+    end
+  endtask
+
+  // Wait until the core has left reset as software sees it
+  task automatic wait_core_running();
+    logic [31:0] data;
+    logic resp;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, data, resp);
+      polls++;
+      if (polls > 200) begin
+        abandon("STATUS.CORE_IN_RESET never fell");
+      end
+    end while (resp !== 1'b0 || data[0] !== 1'b0);
+  endtask
+
+  task automatic enable_core();
+    expect_write(REG_CTRL, 32'h1, "enable");
+    expect_read(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "enable readback");
+  endtask
+
+  // Load a case into the sources and the sink
+  task automatic load_case(input string name);
+    string directory;
+    directory = {cases_dir, "/", name};
+    for (int i = 0; i < 4; i++) begin
+      case_lines[i] = 32'h0;
+    end
+    $readmemh({directory, "/len.hex"}, case_lines);
+    $readmemh({directory, "/events.hex"}, case_events);
+    if (case_lines[1] == 0 || case_lines[3] == 0) begin
+      abandon($sformatf("case %s is missing or empty", directory));
+    end
+    u_desc.load({directory, "/desc.hex"}, int'(case_lines[0]));
+    u_grid.load({directory, "/grid.hex"}, int'(case_lines[1]));
+    u_wgt.load({directory, "/wgt.hex"}, int'(case_lines[2]));
+    u_sec.load(directory, int'(case_lines[3]));
+    $display("[%0t] case %s: %0d descriptor beats, %0d grid beats, %0d weight beats, %0d section beats in %0d windows",
+             $time, name, case_lines[0], case_lines[1], case_lines[2], case_lines[3], u_sec.windows);
+  endtask
+
+  task automatic start_streams();
+    u_sec.restart();
+    u_desc.start();
+    u_grid.start();
+    u_wgt.start();
+  endtask
+
+  task automatic abort_streams();
+    u_desc.abort();
+    u_grid.abort();
+    u_wgt.abort();
+  endtask
+
+  // Wait for the whole case to come out, failing if nothing moves
+  task automatic wait_case_done();
+    int still;
+    int last_progress;
+    int progress;
+    int reported_quarter;
+    still = 0;
+    last_progress = -1;
+    reported_quarter = 0;
+    while (!(u_sec.done() && u_desc.done() && u_grid.done() && u_wgt.done())) begin
+      core_cycles(1);
+      progress = u_sec.received + u_desc.sent + u_grid.sent + u_wgt.sent;
+      if (progress == last_progress) begin
+        still++;
+        if (still > STUCK_CYCLES) begin
+          abandon($sformatf("no progress for %0d cycles: %0d of %0d section beats, desc %0d/%0d, grid %0d/%0d, wgt %0d/%0d",
+                            STUCK_CYCLES, u_sec.received, u_sec.count, u_desc.sent, u_desc.count,
+                            u_grid.sent, u_grid.count, u_wgt.sent, u_wgt.count));
+        end
+      end else begin
+        still = 0;
+        last_progress = progress;
+      end
+      if (u_sec.count > 0 && u_sec.received * 4 / u_sec.count > reported_quarter) begin
+        reported_quarter = u_sec.received * 4 / u_sec.count;
+        $display("[%0t] %0d of %0d section beats", $time, u_sec.received, u_sec.count);
+      end
+    end
+
+    // Look for beats after the last one
+    core_cycles(200);
+  endtask
+
+  // Compare counters and error bits with the case
+  task automatic check_counters(input string what, input bit framer_ready);
+    logic [31:0] data;
+    logic resp;
+    string names [12];
+    names = '{"WINDOW_ADMITTED", "WINDOW_DROPPED", "DESC_FORMAT", "DESC_COUNT_ZERO", "DESC_RANGE",
+              "DESC_INDEX", "GRID_LENGTH", "WGT_LOADED", "WGT_LENGTH", "WGT_INVALID", "SECTION_SENT",
+              "FRAMER_STALL"};
+    $display("[%0t] reading counters", $time);
+    for (int i = 0; i < 11; i++) begin
+      expect_read(REG_COUNT + 12'(4 * i), case_events[i], 32'hFFFF_FFFF, {what, " ", names[i]});
+    end
+    expect_read(REG_COUNT + 12'(44), u_sec.stall_cycles, 32'hFFFF_FFFF, {what, " FRAMER_STALL"});
+    if (framer_ready) begin
+      check(u_sec.stall_cycles == 0, "the framer was always ready but stalled");
+    end
+    expect_read(REG_ERRORS, case_events[12], 32'hFFFF_FFFF, {what, " ERRORS"});
+  endtask
+
+  // Start the streams, then enable the core, which must not take them before
+  task automatic start_case();
+    expect_stopped = 1;
+    start_streams();
+    core_cycles(64);
+    expect_stopped = 0;
+    enable_core();
+  endtask
+
+  // Run one case from a clean start
+  task automatic play_case(input string name);
+    load_case(name);
+    start_case();
+    wait_case_done();
+    $display("[%0t] case %s done: %0d sections, %0d windows", $time, name, u_sec.sections, u_sec.windows_started);
+  endtask
+
+  // Steady-state cycles per resource element at the section port
+  function automatic real cycles_per_re();
+    int last;
+    longint resource_elements;
+    // Windows are counted from 1, so window 2 is entry 1 and window K+2 the last entry
+    last = u_sec.windows - 1;
+    resource_elements = 0;
+    for (int w = 1; w < last; w++) begin
+      resource_elements += 12 * u_sec.window_count_n[w];
+    end
+    if (last < 2 || resource_elements == 0) begin
+      return 1.0e9;
+    end
+    return real'(u_sec.window_start_cycle[last] - u_sec.window_start_cycle[1]) / real'(resource_elements);
+  endfunction
+
+  // The slave runs from the third fabric edge after the release. Callers
+  // release 20 ns, a whole number of fabric periods, after an assertion
+  // placed away from the fabric edges.
+  task automatic release_fabric_reset();
+    fabric_rst_n = 1'b1;
+    $display("[%0t] fabric reset released", $time);
+    fabric_cycles(2);
+  endtask
+
+  // Reset both domains at once from the start state
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    release_fabric_reset();
+
+    // Access in the first fabric cycle in which the slave runs
+    fabric_check_off = 1'b0;
+    u_ahb.clear();
+    u_ahb.add(1'b0, REG_COUNT, 32'h0);
+    u_ahb.add(1'b0, REG_ID, 32'h0);
+    u_ahb.run();
+    check(u_ahb.op_resp[0] === 1'b1, "counter read in the first cycle after reset was not ERROR");
+    check(u_ahb.op_resp[1] === 1'b0 && u_ahb.op_rdata[1] === ID_VALUE, "ID read in the first cycle after reset");
+    wait_core_running();
+    core_cycles(4);
+    core_check_off = 1'b0;
+    expect_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after reset");
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    real figure;
+    play_case("workload");
+    check_counters("workload", 1);
+    figure = cycles_per_re();
+    $display("FIGURE cycles_per_re %0.4f", figure);
+    check(figure <= 8.0, $sformatf("cycles per resource element %0.4f above 8.0", figure));
+  endtask
+
+  task automatic run_backpressure();
+    u_sec.seed = seed * 7 + 1;
+    u_sec.ready_mode = u_sec.READY_RANDOM;
+    u_desc.seed = seed * 11 + 3;
+    u_desc.gap_percent = 30;
+    u_desc.long_gap_percent = 5;
+    u_grid.seed = seed * 13 + 5;
+    u_grid.gap_percent = 20;
+    u_grid.long_gap_percent = 5;
+    u_wgt.seed = seed * 17 + 7;
+    u_wgt.gap_percent = 20;
+    u_wgt.long_gap_percent = 5;
+    play_case("backpressure");
+    check_counters("backpressure", 0);
+    $display("[%0t] framer held the port for %0d cycles", $time, u_sec.stall_cycles);
+    check(u_sec.stall_cycles > 1000, "too little back-pressure was applied");
+  endtask
+
+  task automatic run_short_windows();
+    real figure;
+    play_case("short_windows");
+    check_counters("short_windows", 1);
+    figure = cycles_per_re();
+    $display("[%0t] short windows: %0.4f cycles per resource element", $time, figure);
+    check(figure <= 8.0, $sformatf("short windows take %0.4f cycles per resource element", figure));
+  endtask
+
+  // The symbol runs from the first input transfer to the last section beat
+  task automatic run_carrier(input string name);
+    longint first;
+    longint cycles;
+    play_case(name);
+    check_counters(name, 1);
+    first = u_desc.first_cycle;
+    if (u_grid.first_cycle < first) begin
+      first = u_grid.first_cycle;
+    end
+    if (u_wgt.first_cycle >= 0 && u_wgt.first_cycle < first) begin
+      first = u_wgt.first_cycle;
+    end
+    cycles = u_sec.last_beat_cycle - first + 1;
+    $display("[%0t] %s: symbol took %0d cycles from the first input beat to the last section beat, limit %0d",
+             $time, name, cycles, SYMBOL_CYCLES);
+    check(cycles <= SYMBOL_CYCLES, $sformatf("symbol took %0d cycles", cycles));
+  endtask
+
+  task automatic run_plain(input string name, input int gaps);
+    u_desc.seed = seed * 3 + 1;
+    u_grid.seed = seed * 5 + 2;
+    u_wgt.seed = seed * 9 + 4;
+    u_desc.gap_percent = gaps;
+    u_grid.gap_percent = gaps;
+    u_wgt.gap_percent = gaps;
+    play_case(name);
+    check_counters(name, 1);
+  endtask
+
+  // Beat index in the middle of packet number packet
+  function automatic int middle_of_grid_packet(input int packet);
+    int index;
+    int start;
+    int seen;
+    start = 0;
+    seen = 0;
+    for (index = 0; index < u_grid.count; index++) begin
+      if (u_grid.last_bit(index)) begin
+        if (seen == packet) begin
+          return (start + index + 1) / 2;
+        end
+        seen++;
+        start = index + 1;
+      end
+    end
+    return u_grid.count / 2;
+  endfunction
+
+  function automatic int middle_of_weight_set(input int set);
+    int index;
+    int start;
+    int seen;
+    start = 0;
+    seen = 0;
+    for (index = 0; index < u_wgt.count; index++) begin
+      if (u_wgt.last_bit(index)) begin
+        if (seen == set) begin
+          return (start + index + 1) / 2;
+        end
+        seen++;
+        start = index + 1;
+      end
+    end
+    return u_wgt.count / 2;
+  endfunction
+
+  // Second beat of descriptor number packet
+  function automatic int inside_descriptor(input int packet);
+    int seen;
+    seen = 0;
+    for (int index = 0; index < u_desc.count; index++) begin
+      if (u_desc.last_bit(index)) begin
+        seen++;
+        if (seen == packet && index + 2 < u_desc.count) begin
+          return index + 2;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_source_paused(input string what, input int sent, ref int counter);
+    int waited;
+    waited = 0;
+    while (counter != sent) begin
+      core_cycles(1);
+      waited++;
+      if (waited > 40000) begin
+        abandon($sformatf("%s: the moment for the reset was not reached (%0d of %0d beats)", what, counter, sent));
+      end
+    end
+    core_cycles(3);
+  endtask
+
+  // Core reset in mid-traffic, found by counting beats
+  task automatic core_reset_at(input int moment);
+    realtime asserted_at;
+    string what;
+    what = moment == 0 ? "descriptor" : moment == 1 ? "grid window" : moment == 2 ? "weight set" : "section";
+
+    $display("[%0t] core reset in a %s", $time, what);
+    case (moment)
+      0: wait_source_paused(what, u_desc.pause_at, u_desc.sent);
+      1: wait_source_paused(what, u_grid.pause_at, u_grid.sent);
+      2: wait_source_paused(what, u_wgt.pause_at, u_wgt.sent);
+      default: begin
+        // Hold the framer inside a section so that the reset finds it in flight
+        while (!(u_sec.sections >= 20 && u_sec.section_beat == 2)) begin
+          core_cycles(1);
+          if (u_sec.done()) begin
+            abandon("no section left to cut");
+          end
+        end
+        u_sec.ready_mode = u_sec.READY_LOW;
+        core_cycles(5);
+      end
+    endcase
+    expect_write(REG_SCRATCH, 32'h5A00_0000 + moment, "scratch before core reset");
+
+    @(posedge core_clk);
+    #(random_offset(period_ns * 0.8) + 0.05);
+    core_rst_n = 1'b0;
+    asserted_at = $realtime;
+    core_check_off = 1'b1;
+    $display("[%0t] core reset asserted", $time);
+    #(2.0);
+    abort_streams();
+    u_desc.pause_at = -1;
+    u_grid.pause_at = -1;
+    u_wgt.pause_at = -1;
+
+    // Fabric registers keep working, STATUS shows the reset and ENABLE stays 0
+    #(9.0);
+    u_ahb.clear();
+    u_ahb.add(1'b0, REG_STATUS, 32'h0);
+    u_ahb.add(1'b0, REG_SCRATCH, 32'h0);
+    u_ahb.add(1'b1, REG_CTRL, 32'h1);
+    u_ahb.run();
+    check(u_ahb.op_resp[0] === 1'b0 && u_ahb.op_rdata[0] === 32'h1, "STATUS.CORE_IN_RESET low in core reset");
+    check(u_ahb.op_resp[1] === 1'b0 && u_ahb.op_rdata[1] === 32'h5A00_0000 + moment, "SCRATCH in core reset");
+    check(u_ahb.op_resp[2] === 1'b0, "CTRL write in core reset gave ERROR");
+    if ($realtime - asserted_at > RESET_NS) begin
+      report_error("bench: accesses in the core reset overran it");
+    end
+    #(RESET_NS - ($realtime - asserted_at));
+    core_rst_n = 1'b1;
+    $display("[%0t] core reset released", $time);
+
+    // Access a core register in the first fabric cycle after the release
+    u_ahb.clear();
+    u_ahb.add(1'b0, REG_COUNT, 32'h0);
+    u_ahb.add(1'b0, REG_SCRATCH, 32'h0);
+    u_ahb.run();
+    check(u_ahb.op_resp[0] === 1'b1, "counter read just after the core reset was not ERROR");
+    check(u_ahb.op_resp[1] === 1'b0 && u_ahb.op_rdata[1] === 32'h5A00_0000 + moment, "SCRATCH just after core reset");
+
+    u_sec.ready_mode = u_sec.READY_ALWAYS;
+    wait_core_running();
+    core_check_off = 1'b0;
+    expect_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL.ENABLE after core reset");
+  endtask
+
+  task automatic run_core_reset();
+    int dropped;
+    for (int moment = 0; moment < 4; moment++) begin
+      load_case("reset_a");
+      case (moment)
+        0: u_desc.pause_at = inside_descriptor(3);
+        1: u_grid.pause_at = middle_of_grid_packet(2);
+        2: u_wgt.pause_at = middle_of_weight_set(1);
+        default: ;
+      endcase
+      start_case();
+      core_reset_at(moment);
+    end
+
+    // The section that the last reset cut must be dropped
+    dropped = u_sec.dropped_sections;
+    load_case("reset_b");
+    start_case();
+    check(u_sec.dropped_sections == dropped + 1, "the section in flight was not cut by the core reset");
+    wait_case_done();
+    check_counters("core_reset", 1);
+  endtask
+
+  // Fabric reset in mid-traffic
+  task automatic run_fabric_reset();
+    logic [31:0] admitted;
+    logic resp;
+    expect_write(REG_SCRATCH, 32'hC0DE_0001, "scratch before fabric reset");
+    load_case("reset_b");
+    start_case();
+    while (u_grid.sent < u_grid.count / 2) begin
+      core_cycles(1);
+    end
+
+    @(posedge fabric_clk);
+    #(0.3 + random_offset(1.8));
+    fabric_rst_n = 1'b0;
+    fabric_check_off = 1'b1;
+    $display("[%0t] fabric reset asserted", $time);
+    #(15.0);
+    expect_stopped = 1;
+    #(RESET_NS - 15.0);
+    release_fabric_reset();
+
+    // Access in the first fabric cycle in which the slave runs
+    fabric_check_off = 1'b0;
+    u_ahb.clear();
+    u_ahb.add(1'b0, REG_COUNT, 32'h0);
+    u_ahb.add(1'b0, REG_ID, 32'h0);
+    u_ahb.add(1'b0, REG_SCRATCH, 32'h0);
+    u_ahb.add(1'b0, REG_CTRL, 32'h0);
+    u_ahb.run();
+    check(u_ahb.op_resp[0] === 1'b1, "counter read in the first cycle after the fabric reset was not ERROR");
+    check(u_ahb.op_resp[1] === 1'b0 && u_ahb.op_rdata[1] === ID_VALUE, "ID just after the fabric reset");
+    check(u_ahb.op_resp[2] === 1'b0 && u_ahb.op_rdata[2] === 32'h0, "SCRATCH not cleared by the fabric reset");
+    check(u_ahb.op_resp[3] === 1'b0 && u_ahb.op_rdata[3] === 32'h0, "CTRL not cleared by the fabric reset");
+    wait_core_running();
+    reg_read(REG_COUNT, admitted, resp);
+    check(resp === 1'b0, "counter read after the fabric reset gave ERROR");
+    $display("[%0t] %0d windows admitted after the fabric reset", $time, admitted);
+
+    // Let the admitted windows drain with the core disabled
+    core_cycles(7000);
+    expect_read(REG_COUNT, admitted, 32'hFFFF_FFFF, "WINDOW_ADMITTED while disabled");
+    check(core_cycle - u_sec.last_beat_cycle > 1000, "sections still leaving long after the fabric reset");
+    check(u_sec.section_beat == 0, "output stopped inside a section");
+    expect_read(REG_COUNT + 12'(40), u_sec.sections, 32'hFFFF_FFFF, "SECTION_SENT while disabled");
+    check(u_sec.received < u_sec.count, "the case ended before the fabric reset took effect");
+    $display("[%0t] output stopped after %0d sections, enabling again", $time, u_sec.sections);
+    expect_stopped = 0;
+    enable_core();
+    wait_case_done();
+    check_counters("fabric_reset", 1);
+  endtask
+
+  // Both resets together, then a core reset in each cycle of a counter read
+  task automatic run_both_resets();
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic resp;
+    int read_waits;
+    int steps;
+    int error_count;
+    play_case("reset_b");
+    check_counters("both_resets", 1);
+    old_value = case_events[10];
+
+    // Time a counter read without a reset
+    u_ahb.clear();
+    u_ahb.add(1'b0, REG_COUNT + 12'(40), 32'h0);
+    u_ahb.run();
+    read_waits = u_ahb.op_waits[0];
+    steps = $rtoi((read_waits + 3) * FABRIC_PERIOD_NS / period_ns) + 2;
+    $display("[%0t] a counter read waits %0d fabric cycles, sweeping the core reset over %0d core cycles",
+             $time, read_waits, steps);
+    error_count = 0;
+    for (int delay = 0; delay < steps; delay++) begin
+      u_ahb.clear();
+      u_ahb.add(1'b0, REG_COUNT + 12'(40), 32'h0);
+      @(posedge fabric_clk);
+      fork
+        u_ahb.run();
+        begin
+          // Count from the edge that takes the address phase
+          do begin
+            @(posedge fabric_clk);
+          end while (!(ahb_htrans == 2'b10 && ahb_hreadyout === 1'b1));
+          core_cycles(delay);
+          #(random_offset(period_ns * 0.8) + 0.05);
+          core_rst_n = 1'b0;
+          core_check_off = 1'b1;
+          #(RESET_NS);
+          core_rst_n = 1'b1;
+        end
+      join
+      data = u_ahb.op_rdata[0];
+      resp = u_ahb.op_resp[0];
+      if (resp === 1'b1) begin
+        error_count++;
+      end else begin
+        check(resp === 1'b0 && (data === old_value || data === 32'h0),
+              $sformatf("read with a core reset %0d cycles in gave %b %h", delay, resp, data));
+      end
+      if (delay <= 1) begin
+        check(resp === 1'b1, $sformatf("read with a core reset %0d cycles in did not end with ERROR", delay));
+      end
+      expect_read(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "access after an interrupted read");
+      wait_core_running();
+      expect_read(REG_COUNT + 12'(40), 32'h0, 32'hFFFF_FFFF, "counter read after the core reset");
+      old_value = 32'h0;
+    end
+    core_check_off = 1'b0;
+    $display("[%0t] %0d of %0d interrupted reads ended with ERROR", $time, error_count, steps);
+    check(error_count > 0, "no interrupted read ended with ERROR");
+  endtask
+
+  // Registers
+  task automatic run_registers();
+    logic [31:0] data;
+    logic resp;
+    logic [31:0] errors_bits;
+    logic [31:0] mask;
+
+    $display("[%0t] fabric registers", $time);
+    expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS");
+    expect_read(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH reset value");
+    expect_write(REG_SCRATCH, 32'hA5A5_5A5A, "SCRATCH");
+    expect_read(REG_SCRATCH, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "SCRATCH");
+    expect_write(REG_ID, 32'h0, "ID write");
+    expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    expect_write(REG_STATUS, 32'hFFFF_FFFF, "STATUS write");
+    expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a write");
+    expect_write(REG_CTRL, 32'hFFFF_FFFE, "CTRL reserved bits");
+    expect_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reserved bits");
+
+    // Only NONSEQ and SEQ are transfers
+    u_ahb.clear();
+    u_ahb.add(1'b1, REG_SCRATCH, 32'h2222_2222, 3'd2, 1'b1, u_ahb.TRANS_IDLE);
+    u_ahb.add(1'b1, REG_SCRATCH, 32'h3333_3333, 3'd2, 1'b1, u_ahb.TRANS_BUSY);
+    u_ahb.add(1'b0, REG_ID, 32'h0, 3'd2, 1'b1, u_ahb.TRANS_SEQ);
+    u_ahb.add(1'b0, 12'h040, 32'h0, 3'd2, 1'b1, u_ahb.TRANS_IDLE);
+    u_ahb.run();
+    for (int i = 0; i < 4; i++) begin
+      check(u_ahb.op_resp[i] === 1'b0 && (i == 2 || u_ahb.op_waits[i] == 0),
+            $sformatf("IDLE, BUSY or SEQ transfer %0d was not OKAY at once", i));
+    end
+    check(u_ahb.op_rdata[2] === ID_VALUE, "SEQ read of ID");
+    expect_read(REG_SCRATCH, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "SCRATCH after IDLE and BUSY writes");
+
+    // Unselected transfers must do nothing
+    u_ahb.clear();
+    u_ahb.add(1'b1, REG_SCRATCH, 32'h1111_1111, 3'd2, 1'b0);
+    u_ahb.run();
+    expect_read(REG_SCRATCH, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "SCRATCH after an unselected write");
+
+    $display("[%0t] error responses", $time);
+    expect_error(1'b0, 12'h010, 3'd2, "unmapped");
+    expect_error(1'b1, 12'h010, 3'd2, "unmapped");
+    expect_error(1'b0, 12'h0FC, 3'd2, "unmapped");
+    expect_error(1'b0, 12'h134, 3'd2, "unmapped");
+    expect_error(1'b1, 12'h134, 3'd2, "unmapped");
+    expect_error(1'b0, 12'h800, 3'd2, "unmapped");
+    expect_error(1'b0, 12'hFFC, 3'd2, "unmapped");
+    expect_error(1'b0, REG_ID, 3'd0, "byte size");
+    expect_error(1'b0, REG_ID, 3'd1, "halfword size");
+    expect_error(1'b1, REG_SCRATCH, 3'd1, "halfword size");
+    expect_error(1'b1, REG_SCRATCH, 3'd0, "byte size");
+    expect_error(1'b0, REG_COUNT, 3'd3, "doubleword size");
+    expect_error(1'b0, 12'h001, 3'd2, "unaligned");
+    expect_error(1'b1, 12'h00E, 3'd2, "unaligned");
+    expect_error(1'b0, 12'h102, 3'd2, "unaligned");
+    expect_read(REG_SCRATCH, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "SCRATCH after refused writes");
+
+    $display("[%0t] back-to-back transfers", $time);
+    u_ahb.clear();
+    u_ahb.add(1'b1, REG_SCRATCH, 32'h0123_4567);
+    u_ahb.add(1'b0, REG_SCRATCH, 32'h0);
+    u_ahb.add(1'b1, REG_SCRATCH, 32'h89AB_CDEF);
+    u_ahb.add(1'b0, REG_SCRATCH, 32'h0);
+    u_ahb.add(1'b0, REG_ID, 32'h0);
+    u_ahb.add(1'b0, REG_COUNT, 32'h0);
+    u_ahb.add(1'b0, 12'h020, 32'h0);
+    u_ahb.add(1'b0, REG_SCRATCH, 32'h0);
+    u_ahb.add(1'b0, REG_ERRORS, 32'h0);
+    u_ahb.add(1'b0, REG_STATUS, 32'h0);
+    u_ahb.add(1'b1, REG_CTRL, 32'h1);
+    u_ahb.add(1'b0, REG_CTRL, 32'h0);
+    u_ahb.add(1'b1, REG_CTRL, 32'h0);
+    u_ahb.run();
+    check(u_ahb.op_resp[0] === 1'b0 && u_ahb.op_resp[2] === 1'b0 && u_ahb.op_resp[10] === 1'b0 &&
+          u_ahb.op_resp[12] === 1'b0,
+          "back-to-back writes gave ERROR");
+    check(u_ahb.op_resp[1] === 1'b0 && u_ahb.op_rdata[1] === 32'h0123_4567, "read after write back to back");
+    check(u_ahb.op_resp[3] === 1'b0 && u_ahb.op_rdata[3] === 32'h89AB_CDEF, "second read after write back to back");
+    check(u_ahb.op_resp[4] === 1'b0 && u_ahb.op_rdata[4] === ID_VALUE, "ID back to back");
+    check(u_ahb.op_resp[5] === 1'b0 && u_ahb.op_rdata[5] === 32'h0, "counter back to back");
+    check(u_ahb.op_resp[6] === 1'b1, "unmapped read back to back was not ERROR");
+    check(u_ahb.op_resp[7] === 1'b0 && u_ahb.op_rdata[7] === 32'h89AB_CDEF, "read after an ERROR back to back");
+    check(u_ahb.op_resp[8] === 1'b0 && u_ahb.op_rdata[8] === 32'h0, "ERRORS back to back");
+    check(u_ahb.op_resp[9] === 1'b0 && u_ahb.op_rdata[9] === 32'h0, "STATUS back to back");
+    check(u_ahb.op_resp[11] === 1'b0 && u_ahb.op_rdata[11] === 32'h1, "CTRL back to back");
+
+    // Let the cleared ENABLE reach the core before the streams start
+    core_cycles(8);
+
+    $display("[%0t] counters and error bits", $time);
+    play_case("registers");
+    check_counters("registers", 1);
+    errors_bits = case_events[12];
+    check(errors_bits != 0, "the registers case sets no error bit");
+
+    // Counters ignore writes
+    expect_write(REG_COUNT, 32'h0, "counter write");
+    expect_write(REG_COUNT + 12'(40), 32'hFFFF_FFFF, "counter write");
+    expect_read(REG_COUNT, case_events[0], 32'hFFFF_FFFF, "WINDOW_ADMITTED after a write");
+    expect_read(REG_COUNT + 12'(40), case_events[10], 32'hFFFF_FFFF, "SECTION_SENT after a write");
+
+    // Clear the error bits one at a time
+    expect_write(REG_ERRORS, 32'h0, "ERRORS write of zero");
+    expect_read(REG_ERRORS, errors_bits, 32'hFFFF_FFFF, "ERRORS after a write of zero");
+    for (int bit_index = 0; bit_index < 7; bit_index++) begin
+      mask = 32'h1 << bit_index;
+      if ((errors_bits & mask) != 0) begin
+        expect_write(REG_ERRORS, mask, "ERRORS clear");
+        errors_bits = errors_bits & ~mask;
+        expect_read(REG_ERRORS, errors_bits, 32'hFFFF_FFFF, $sformatf("ERRORS after clearing bit %0d", bit_index));
+      end
+    end
+    expect_write(REG_ERRORS, 32'hFFFF_FFFF, "ERRORS clear all");
+    expect_read(REG_ERRORS, 32'h0, 32'hFFFF_FFFF, "ERRORS after clearing all");
+    expect_read(REG_COUNT, case_events[0], 32'hFFFF_FFFF, "WINDOW_ADMITTED after clearing ERRORS");
+  endtask
+
+  // Main sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_dir));
+    $timeformat(-9, 3, " ns", 10);
+    $display("[%0t] run %s, seed %0d, core clock %0.3f ns, fabric clock %0.1f ns",
+             $time, test_name, seed, period_ns, FABRIC_PERIOD_NS);
+
+    power_on();
+
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "short_windows": run_short_windows();
+      "carrier_16_1": run_carrier("carrier_16_1");
+      "carrier_17x16": run_carrier("carrier_17x16");
+      "reload": run_plain("reload", 10);
+      "corners": run_plain("corners", 0);
+      "malformed": run_plain("malformed", 10);
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "both_resets": run_both_resets();
+      "registers": run_registers();
+      default: abandon($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

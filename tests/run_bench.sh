@@ -1,0 +1,99 @@
+#!/bin/bash
+# Build and run the top-level testbench runs listed in design.json
+#
+#   tests/run_bench.sh [--sim] [RUN ...]
+#
+# Without --sim the runs are built and run in Verilator. With --sim they run
+# in the four-state simulator through tools/run_sim.sh. A RUN is a name as
+# signoff gives it (test=backpressure,seed=1) and selects runs from the list.
+
+set -u
+cd "$(dirname "$0")/.."
+
+mode=verilator
+if [ "${1:-}" = "--sim" ]; then
+  mode=sim
+  shift
+fi
+period_ns=0.941
+build=build/bench/$mode
+mkdir -p "$build"
+
+# Collect sources and runs from design.json and the sign-off macro models
+python3 - "$build" <<'PY' || exit 1
+import json, sys, tomllib, pathlib
+build = pathlib.Path(sys.argv[1])
+design = json.load(open("design.json"))
+models = []
+config = pathlib.Path("signoff/pyrope_prec.toml")
+if config.exists():
+    for macro in tomllib.load(open(config, "rb")).get("macro", []):
+        models += macro.get("model", [])
+cells = sorted(str(p) for p in pathlib.Path("tb/cells").glob("*.sv"))
+files = design["files"] + models + cells + design["bench"]["files"]
+missing = [f for f in files if not pathlib.Path(f).exists()]
+if missing:
+    print("missing sources: " + " ".join(missing))
+    sys.exit(1)
+(build / "files.f").write_text("\n".join(files) + "\n")
+(build / "top").write_text(design["bench"]["top"] + "\n")
+(build / "runs").write_text("\n".join(design["bench"]["plusargs"]) + "\n")
+PY
+top=$(cat "$build/top")
+
+# Build once for Verilator
+if [ "$mode" = verilator ]; then
+  echo "building $top in $build/obj"
+  start=$(date +%s.%N)
+  if ! verilator --binary --timing -j 2 --timescale 1ns/1ps --x-initial unique --x-assign unique \
+       -Wno-fatal -Wno-lint -Wno-style --top-module "$top" -Mdir "$build/obj" \
+       -f "$build/files.f" > "$build/build.log" 2>&1; then
+    tail -20 "$build/build.log"
+    echo "build failed, see $build/build.log"
+    exit 1
+  fi
+  echo "built in $(echo "$(date +%s.%N) - $start" | bc | cut -c1-5) s"
+fi
+
+# Run each entry, or only the named ones
+failed=0
+total=0
+summary=""
+while IFS= read -r plusargs; do
+  [ -n "$plusargs" ] || continue
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  if [ $# -gt 0 ]; then
+    wanted=0
+    for run in "$@"; do
+      [ "$run" = "$name" ] && wanted=1
+    done
+    [ $wanted = 1 ] || continue
+  fi
+  log="$build/$(echo "$name" | tr '=,' '_-').log"
+  echo "run $name"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  if [ "$mode" = verilator ]; then
+    timeout 300 "$build/obj/V$top" $plusargs +verilator+seed+7 +verilator+rand+reset+2 \
+      +period_ns=$period_ns > "$log" 2>&1
+  else
+    timeout 600 tools/run_sim.sh "$build/files.f" "$top" $plusargs +period_ns=$period_ns > "$log" 2>&1
+  fi
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  last=$(tail -n 1 "$log")
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    result=pass
+  else
+    result=FAIL
+    failed=$((failed + 1))
+    grep -m 5 "ERROR\|MISMATCH\|PROTOCOL\|BENCH FAIL\|%Error" "$log"
+  fi
+  figure=$(grep "^FIGURE" "$log" | tr '\n' ' ')
+  summary="$summary$(printf '%-28s %-5s %7.2f s  %s' "$name" "$result" "$seconds" "$figure")\n"
+done < "$build/runs"
+
+printf '\n%-28s %-5s %9s\n' run result time
+printf "$summary"
+printf 'total %.2f s, %d failed\n' "$total" "$failed"
+[ $failed = 0 ]
