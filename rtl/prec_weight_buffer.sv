@@ -1,0 +1,195 @@
+// Weight buffer
+
+module prec_weight_buffer #(
+  parameter int ANTENNA_ROWS = 2
+) (
+  input  logic                              clk,
+  input  logic                              reset,
+  input  logic                              stall,
+  input  logic                              scan_en,
+  input  logic                              enable,
+
+  // bits 127:96 of a beat are not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [127:0]                      wgt_tdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                              wgt_tvalid,
+  input  logic                              wgt_tlast,
+  output logic                              wgt_tready,
+
+  input  logic                              weight_swap,
+  output logic                              reload_ready,
+  output logic                              reload_good,
+  output logic [5:0]                        reload_size,
+  output logic                              active_good,
+  output logic [5:0]                        active_size,
+  output logic                              active_bank,
+
+  input  logic                              i_valid,
+  input  logic                              i_weight_load,
+  input  logic                              i_weight_bank,
+  input  logic [7:0]                        i_weight_addr,
+  input  logic                              r_valid,
+  input  logic                              r_weight_load,
+  input  logic                              r_weight_bank,
+  output logic [ANTENNA_ROWS-1:0][95:0]     weight_word,
+
+  output logic                              ev_wgt_loaded,
+  output logic                              ev_wgt_length
+);
+
+  // input register
+  logic        ready;
+  logic        beat_valid;
+  logic        beat_last;
+  logic [95:0] beat_data;
+  logic        beat_gclk;
+
+  assign wgt_tready = ready & enable & ~reset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+      beat_last <= 1'b0;
+    end else begin
+      beat_valid <= wgt_tvalid & wgt_tready;
+      beat_last <= wgt_tlast;
+    end
+  end
+
+  prec_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (wgt_tready),
+    .scan_en (scan_en),
+    .gclk    (beat_gclk)
+  );
+
+  always_ff @(posedge beat_gclk) begin
+    beat_data <= wgt_tdata[95:0];
+  end
+
+  // set length check
+  logic [8:0] beat_count;
+  logic       overrun;
+  logic       set_done;
+  logic       set_good;
+  logic       bank_write;
+
+  assign set_done = beat_valid & beat_last;
+  assign set_good = ~overrun & (beat_count[3:0] == 4'hf);
+  assign bank_write = beat_valid & ~overrun;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_count <= 9'd0;
+      overrun <= 1'b0;
+    end else if (beat_valid) begin
+      if (beat_last) begin
+        beat_count <= 9'd0;
+        overrun <= 1'b0;
+      end else if (&beat_count) begin
+        overrun <= 1'b1;
+      end else if (!overrun) begin
+        beat_count <= beat_count + 9'd1;
+      end
+    end
+  end
+
+  // reload and swap
+  logic loading;
+  logic draining;
+  logic reload_bank;
+  logic reload_busy;
+
+  assign reload_bank = ~active_bank;
+
+  // The old active bank stays busy after a swap while the I stage still
+  // issues from it or the R stage holds a read of it that M1 has not taken.
+  assign reload_busy = (i_valid & (i_weight_bank == reload_bank)) |
+                       (stall & r_valid & r_weight_load & (r_weight_bank == reload_bank));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      loading <= 1'b1;
+      draining <= 1'b0;
+      reload_ready <= 1'b0;
+      reload_good <= 1'b0;
+      reload_size <= 6'd0;
+      active_bank <= 1'b0;
+      active_good <= 1'b0;
+      active_size <= 6'd0;
+    end else begin
+      if (set_done) begin
+        loading <= 1'b0;
+        reload_ready <= 1'b1;
+        reload_good <= set_good;
+        reload_size <= {1'b0, beat_count[8:4]} + 6'd1;
+      end
+      if (weight_swap) begin
+        reload_ready <= 1'b0;
+        draining <= 1'b1;
+        active_bank <= ~active_bank;
+        active_good <= reload_good;
+        active_size <= reload_size;
+      end
+      if (draining && !reload_busy) begin
+        draining <= 1'b0;
+        loading <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= loading & ~set_done & ~(wgt_tvalid & wgt_tready & wgt_tlast);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ev_wgt_loaded <= 1'b0;
+      ev_wgt_length <= 1'b0;
+    end else begin
+      ev_wgt_loaded <= set_done & set_good;
+      ev_wgt_length <= set_done & ~set_good;
+    end
+  end
+
+  // weight SRAMs, bank b and antenna parity p
+  logic [1:0][1:0][127:0] sram_rdata;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic read;
+
+    assign read = i_valid & i_weight_load & (i_weight_bank == bank);
+
+    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+      logic write;
+
+      assign write = bank_write & (reload_bank == bank) & (beat_count[0] == parity);
+
+      // Weight reads need no hold. Loads are twelve slots apart, so while the
+      // R stage holds a read the I stage reads nothing and the macro clock
+      // stays off.
+      prec_sram_1p_256x128 u_sram (
+        .clk     (clk),
+        .reset   (reset),
+        .scan_en (scan_en),
+        .hold    (1'b0),
+        .ce      (write | read),
+        .we      (write),
+        .addr    (write ? beat_count[8:1] : i_weight_addr),
+        .wdata   ({32'd0, beat_data}),
+        .rdata   (sram_rdata[bank][parity])
+      );
+    end
+  end
+
+  // row 0 takes the even antenna and row 1 the odd one
+  for (genvar row = 0; row < ANTENNA_ROWS; row++) begin : g_row
+    assign weight_word[row] = r_weight_bank ? sram_rdata[1][row % 2][95:0] : sram_rdata[0][row % 2][95:0];
+  end
+
+endmodule
