@@ -60,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -106,7 +106,7 @@ module prec_tb_ahb #(
           op_resp[data_index] = resp_seen;
           if (op_waits[data_index] > WAIT_LIMIT + (resp_seen === 1'b1 ? 1 : 0)) begin
             errors++;
-            $display("[%0t] ahb: transfer to 0x%03h took %0d wait states", $time, op_addr[data_index],
+            $display("[%0t] ahb: transfer to 0x%03h took %0d wait states", $realtime, op_addr[data_index],
                      op_waits[data_index]);
           end
         end
@@ -119,7 +119,7 @@ module prec_tb_ahb #(
       end else if (data_index >= 0) begin
         op_waits[data_index]++;
         if (op_waits[data_index] == HANG_LIMIT) begin
-          $display("[%0t] ahb: transfer to 0x%03h hangs", $time, op_addr[data_index]);
+          $display("[%0t] ahb: transfer to 0x%03h hangs", $realtime, op_addr[data_index]);
           $display("BENCH FAIL");
           $finish;
         end
@@ -153,15 +153,15 @@ module prec_tb_ahb #(
     if (check_off !== 1'b1) begin
       if (error_first && !(hresp === 1'b1 && hreadyout === 1'b1)) begin
         errors++;
-        $display("[%0t] ahb: PROTOCOL first ERROR cycle not followed by the second", $time);
+        $display("[%0t] ahb: PROTOCOL first ERROR cycle not followed by the second", $realtime);
       end
       if (!error_first && hresp === 1'b1 && hreadyout === 1'b1) begin
         errors++;
-        $display("[%0t] ahb: PROTOCOL ERROR response without its first cycle", $time);
+        $display("[%0t] ahb: PROTOCOL ERROR response without its first cycle", $realtime);
       end
       if (!error_first && hresp !== 1'b1 && hresp !== 1'b0) begin
         errors++;
-        $display("[%0t] ahb: HRESP unknown", $time);
+        $display("[%0t] ahb: HRESP unknown", $realtime);
       end
     end
     error_first = (check_off !== 1'b1) && hresp === 1'b1 && hreadyout === 1'b0;

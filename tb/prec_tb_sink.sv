@@ -39,7 +39,7 @@ module prec_tb_sink
   longint last_beat_cycle = -1;
   longint first_beat_cycle = -1;
 
-  int ready_mode = READY_ALWAYS;
+  int ready_mode = READY_LOW;
   int unsigned seed = 1;
   int phase_left = 0;
   int phase_kind = 0;
@@ -56,7 +56,7 @@ module prec_tb_sink
   logic [88:0] beat_seen = '0;
 
   initial begin
-    tready = 1'b1;
+    tready = 1'b0;
   end
 
   // Load the expected sections of a case
@@ -106,7 +106,7 @@ module prec_tb_sink
     if (section_beat != 0) begin
       dropped_sections++;
       $display("[%0t] sink: section %0d dropped after %0d beats without tlast",
-               $time, sections, section_beat);
+               $realtime, sections, section_beat);
     end
     received = 0;
     stall_cycles = 0;
@@ -130,7 +130,7 @@ module prec_tb_sink
       errors++;
       if (errors <= 8) begin
         $display("[%0t] sink: MISMATCH extra beat %0d: tdata %h tkeep %h tuser %h tlast %b",
-                 $time, received, beat_seen[63:0], beat_seen[71:64], beat_seen[87:72], beat_seen[88]);
+                 $realtime, received, beat_seen[63:0], beat_seen[71:64], beat_seen[87:72], beat_seen[88]);
       end
       return;
     end
@@ -139,7 +139,7 @@ module prec_tb_sink
       errors++;
       if (errors <= 8) begin
         $display("[%0t] sink: MISMATCH beat %0d (section %0d beat %0d): got tdata %h tkeep %h tuser %h tlast %b, want tdata %h tkeep %h tuser %h tlast %b",
-                 $time, received, sections, section_beat, beat_seen[63:0], beat_seen[71:64],
+                 $realtime, received, sections, section_beat, beat_seen[63:0], beat_seen[71:64],
                  beat_seen[87:72], beat_seen[88],
                  want[63:0], want[71:64], want[87:72], want[88]);
       end
@@ -186,7 +186,7 @@ module prec_tb_sink
       if (tvalid !== 1'b1 || {tlast, tuser, tkeep, tdata} !== held_beat) begin
         errors++;
         $display("[%0t] sink: PROTOCOL sec_* changed while waiting for ready (valid %b)",
-                 $time, tvalid);
+                 $realtime, tvalid);
       end
     end
     held_valid = (tvalid === 1'b1 && tready !== 1'b1);

@@ -207,16 +207,17 @@ module pyrope_prec_tb;
   end
 
   // Check the outputs between edges, where they hold what the next edge sees.
-  // The readies fall after the second edge in reset and the logic is reset at
-  // the third; each is given one edge more for a reset close to an edge.
+  // In reset the readies fall after the second edge and the logic is reset
+  // at the third. Simulation has no metastability, so the edge that the
+  // specification allows for a reset close to an edge is not given here.
   always @(negedge core_clk) begin
-    if (core_low_edges >= 3) begin
+    if (core_low_edges >= 2) begin
       if (desc_tready !== 1'b0 || grid_tready !== 1'b0 || wgt_tready !== 1'b0) begin
         report_error($sformatf("input ready in core reset: desc_tready %b grid_tready %b wgt_tready %b",
                                     desc_tready, grid_tready, wgt_tready));
       end
     end
-    if (core_low_edges >= 4 && sec_tvalid !== 1'b0) begin
+    if (core_low_edges >= 3 && sec_tvalid !== 1'b0) begin
       report_error($sformatf("sec_tvalid %b in core reset", sec_tvalid));
     end
 
@@ -235,6 +236,9 @@ module pyrope_prec_tb;
   end
 
   always @(negedge fabric_clk) begin
+    if (fabric_low_edges >= 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      report_error($sformatf("AHB slave in fabric reset: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    end
     if (fabric_high_edges >= 3 && !fabric_check_off) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
         report_error($sformatf("unknown AHB response: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
@@ -248,7 +252,7 @@ module pyrope_prec_tb;
   function automatic void report_error(input string message);
     errors++;
     if (reported < 20) begin
-      $display("[%0t] ERROR: %s", $time, message);
+      $display("[%0t] ERROR: %s", $realtime, message);
       reported++;
     end
   endfunction
@@ -263,7 +267,7 @@ module pyrope_prec_tb;
     int total;
     total = errors + u_sec.errors + u_ahb.errors;
     $display("[%0t] %s: %0d bench errors, %0d stream errors, %0d AHB errors",
-             $time, test_name, errors, u_sec.errors, u_ahb.errors);
+             $realtime, test_name, errors, u_sec.errors, u_ahb.errors);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -273,7 +277,7 @@ module pyrope_prec_tb;
   endtask
 
   task automatic abandon(input string message);
-    $display("[%0t] ERROR: %s", $time, message);
+    $display("[%0t] ERROR: %s", $realtime, message);
     $display("BENCH FAIL");
     $finish;
   endtask
@@ -331,9 +335,10 @@ module pyrope_prec_tb;
     u_ahb.clear();
     u_ahb.add(write, addr, 32'hFFFF_FFFF, size);
     u_ahb.run();
-    if (u_ahb.op_resp[0] !== 1'b1) begin
-      report_error($sformatf("%s: %s of 0x%03h size %0d gave OKAY, want ERROR",
-                                  what, write ? "write" : "read", addr, size));
+    if (u_ahb.op_resp[0] !== 1'b1 || u_ahb.op_waits[0] != 1) begin
+      report_error($sformatf("%s: %s of 0x%03h size %0d gave %s after %0d cycles, want ERROR at once",
+                             what, write ? "write" : "read", addr, size,
+                             u_ahb.op_resp[0] === 1'b1 ? "ERROR" : "OKAY", u_ahb.op_waits[0]));
     end
   endtask
 
@@ -374,7 +379,7 @@ module pyrope_prec_tb;
     u_wgt.load({directory, "/wgt.hex"}, int'(case_lines[2]));
     u_sec.load(directory, int'(case_lines[3]));
     $display("[%0t] case %s: %0d descriptor beats, %0d grid beats, %0d weight beats, %0d section beats in %0d windows",
-             $time, name, case_lines[0], case_lines[1], case_lines[2], case_lines[3], u_sec.windows);
+             $realtime, name, case_lines[0], case_lines[1], case_lines[2], case_lines[3], u_sec.windows);
   endtask
 
   task automatic start_streams();
@@ -415,7 +420,7 @@ module pyrope_prec_tb;
       end
       if (u_sec.count > 0 && u_sec.received * 4 / u_sec.count > reported_quarter) begin
         reported_quarter = u_sec.received * 4 / u_sec.count;
-        $display("[%0t] %0d of %0d section beats", $time, u_sec.received, u_sec.count);
+        $display("[%0t] %0d of %0d section beats", $realtime, u_sec.received, u_sec.count);
       end
     end
 
@@ -431,7 +436,7 @@ module pyrope_prec_tb;
     names = '{"WINDOW_ADMITTED", "WINDOW_DROPPED", "DESC_FORMAT", "DESC_COUNT_ZERO", "DESC_RANGE",
               "DESC_INDEX", "GRID_LENGTH", "WGT_LOADED", "WGT_LENGTH", "WGT_INVALID", "SECTION_SENT",
               "FRAMER_STALL"};
-    $display("[%0t] reading counters", $time);
+    $display("[%0t] reading counters", $realtime);
     for (int i = 0; i < 11; i++) begin
       expect_read(REG_COUNT + 12'(4 * i), case_events[i], 32'hFFFF_FFFF, {what, " ", names[i]});
     end
@@ -456,7 +461,7 @@ module pyrope_prec_tb;
     load_case(name);
     start_case();
     wait_case_done();
-    $display("[%0t] case %s done: %0d sections, %0d windows", $time, name, u_sec.sections, u_sec.windows_started);
+    $display("[%0t] case %s done: %0d sections, %0d windows", $realtime, name, u_sec.sections, u_sec.windows_started);
   endtask
 
   // Steady-state cycles per resource element at the section port
@@ -480,7 +485,7 @@ module pyrope_prec_tb;
   // placed away from the fabric edges.
   task automatic release_fabric_reset();
     fabric_rst_n = 1'b1;
-    $display("[%0t] fabric reset released", $time);
+    $display("[%0t] fabric reset released", $realtime);
     fabric_cycles(2);
   endtask
 
@@ -498,11 +503,13 @@ module pyrope_prec_tb;
     u_ahb.add(1'b0, REG_COUNT, 32'h0);
     u_ahb.add(1'b0, REG_ID, 32'h0);
     u_ahb.run();
-    check(u_ahb.op_resp[0] === 1'b1, "counter read in the first cycle after reset was not ERROR");
+    check(u_ahb.op_resp[0] === 1'b1 && u_ahb.op_waits[0] == 1,
+          "counter read in the first cycle after reset was not ERROR at once");
     check(u_ahb.op_resp[1] === 1'b0 && u_ahb.op_rdata[1] === ID_VALUE, "ID read in the first cycle after reset");
     wait_core_running();
     core_cycles(4);
     core_check_off = 1'b0;
+    u_sec.ready_mode = u_sec.READY_ALWAYS;
     expect_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after reset");
   endtask
 
@@ -512,6 +519,8 @@ module pyrope_prec_tb;
     play_case("workload");
     check_counters("workload", 1);
     figure = cycles_per_re();
+    $display("[%0t] window 2 starts at cycle %0d and window %0d at cycle %0d", $realtime,
+             u_sec.window_start_cycle[1], u_sec.windows, u_sec.window_start_cycle[u_sec.windows - 1]);
     $display("FIGURE cycles_per_re %0.4f", figure);
     check(figure <= 8.0, $sformatf("cycles per resource element %0.4f above 8.0", figure));
   endtask
@@ -530,7 +539,7 @@ module pyrope_prec_tb;
     u_wgt.long_gap_percent = 5;
     play_case("backpressure");
     check_counters("backpressure", 0);
-    $display("[%0t] framer held the port for %0d cycles", $time, u_sec.stall_cycles);
+    $display("[%0t] framer held the port for %0d cycles", $realtime, u_sec.stall_cycles);
     check(u_sec.stall_cycles > 1000, "too little back-pressure was applied");
   endtask
 
@@ -539,7 +548,7 @@ module pyrope_prec_tb;
     play_case("short_windows");
     check_counters("short_windows", 1);
     figure = cycles_per_re();
-    $display("[%0t] short windows: %0.4f cycles per resource element", $time, figure);
+    $display("[%0t] short windows: %0.4f cycles per resource element", $realtime, figure);
     check(figure <= 8.0, $sformatf("short windows take %0.4f cycles per resource element", figure));
   endtask
 
@@ -558,7 +567,7 @@ module pyrope_prec_tb;
     end
     cycles = u_sec.last_beat_cycle - first + 1;
     $display("[%0t] %s: symbol took %0d cycles from the first input beat to the last section beat, limit %0d",
-             $time, name, cycles, SYMBOL_CYCLES);
+             $realtime, name, cycles, SYMBOL_CYCLES);
     check(cycles <= SYMBOL_CYCLES, $sformatf("symbol took %0d cycles", cycles));
   endtask
 
@@ -644,7 +653,7 @@ module pyrope_prec_tb;
     string what;
     what = moment == 0 ? "descriptor" : moment == 1 ? "grid window" : moment == 2 ? "weight set" : "section";
 
-    $display("[%0t] core reset in a %s", $time, what);
+    $display("[%0t] core reset in a %s", $realtime, what);
     case (moment)
       0: wait_source_paused(what, u_desc.pause_at, u_desc.sent);
       1: wait_source_paused(what, u_grid.pause_at, u_grid.sent);
@@ -668,9 +677,10 @@ module pyrope_prec_tb;
     core_rst_n = 1'b0;
     asserted_at = $realtime;
     core_check_off = 1'b1;
-    $display("[%0t] core reset asserted", $time);
+    $display("[%0t] core reset asserted", $realtime);
     #(2.0);
     abort_streams();
+    expect_stopped = 1;
     u_desc.pause_at = -1;
     u_grid.pause_at = -1;
     u_wgt.pause_at = -1;
@@ -690,14 +700,15 @@ module pyrope_prec_tb;
     end
     #(RESET_NS - ($realtime - asserted_at));
     core_rst_n = 1'b1;
-    $display("[%0t] core reset released", $time);
+    $display("[%0t] core reset released", $realtime);
 
     // Access a core register in the first fabric cycle after the release
     u_ahb.clear();
     u_ahb.add(1'b0, REG_COUNT, 32'h0);
     u_ahb.add(1'b0, REG_SCRATCH, 32'h0);
     u_ahb.run();
-    check(u_ahb.op_resp[0] === 1'b1, "counter read just after the core reset was not ERROR");
+    check(u_ahb.op_resp[0] === 1'b1 && u_ahb.op_waits[0] == 1,
+          "counter read just after the core reset was not ERROR at once");
     check(u_ahb.op_resp[1] === 1'b0 && u_ahb.op_rdata[1] === 32'h5A00_0000 + moment, "SCRATCH just after core reset");
 
     u_sec.ready_mode = u_sec.READY_ALWAYS;
@@ -744,7 +755,7 @@ module pyrope_prec_tb;
     #(0.3 + random_offset(1.8));
     fabric_rst_n = 1'b0;
     fabric_check_off = 1'b1;
-    $display("[%0t] fabric reset asserted", $time);
+    $display("[%0t] fabric reset asserted", $realtime);
     #(15.0);
     expect_stopped = 1;
     #(RESET_NS - 15.0);
@@ -758,14 +769,15 @@ module pyrope_prec_tb;
     u_ahb.add(1'b0, REG_SCRATCH, 32'h0);
     u_ahb.add(1'b0, REG_CTRL, 32'h0);
     u_ahb.run();
-    check(u_ahb.op_resp[0] === 1'b1, "counter read in the first cycle after the fabric reset was not ERROR");
+    check(u_ahb.op_resp[0] === 1'b1 && u_ahb.op_waits[0] == 1,
+          "counter read in the first cycle after the fabric reset was not ERROR at once");
     check(u_ahb.op_resp[1] === 1'b0 && u_ahb.op_rdata[1] === ID_VALUE, "ID just after the fabric reset");
     check(u_ahb.op_resp[2] === 1'b0 && u_ahb.op_rdata[2] === 32'h0, "SCRATCH not cleared by the fabric reset");
     check(u_ahb.op_resp[3] === 1'b0 && u_ahb.op_rdata[3] === 32'h0, "CTRL not cleared by the fabric reset");
     wait_core_running();
     reg_read(REG_COUNT, admitted, resp);
     check(resp === 1'b0, "counter read after the fabric reset gave ERROR");
-    $display("[%0t] %0d windows admitted after the fabric reset", $time, admitted);
+    $display("[%0t] %0d windows admitted after the fabric reset", $realtime, admitted);
 
     // Let the admitted windows drain with the core disabled
     core_cycles(7000);
@@ -774,7 +786,7 @@ module pyrope_prec_tb;
     check(u_sec.section_beat == 0, "output stopped inside a section");
     expect_read(REG_COUNT + 12'(40), u_sec.sections, 32'hFFFF_FFFF, "SECTION_SENT while disabled");
     check(u_sec.received < u_sec.count, "the case ended before the fabric reset took effect");
-    $display("[%0t] output stopped after %0d sections, enabling again", $time, u_sec.sections);
+    $display("[%0t] output stopped after %0d sections, enabling again", $realtime, u_sec.sections);
     expect_stopped = 0;
     enable_core();
     wait_case_done();
@@ -800,8 +812,11 @@ module pyrope_prec_tb;
     read_waits = u_ahb.op_waits[0];
     steps = $rtoi((read_waits + 3) * FABRIC_PERIOD_NS / period_ns) + 2;
     $display("[%0t] a counter read waits %0d fabric cycles, sweeping the core reset over %0d core cycles",
-             $time, read_waits, steps);
+             $realtime, read_waits, steps);
     error_count = 0;
+    expect_write(REG_CTRL, 32'h0, "disable");
+    core_cycles(8);
+    expect_stopped = 1;
     for (int delay = 0; delay < steps; delay++) begin
       u_ahb.clear();
       u_ahb.add(1'b0, REG_COUNT + 12'(40), 32'h0);
@@ -838,7 +853,7 @@ module pyrope_prec_tb;
       old_value = 32'h0;
     end
     core_check_off = 1'b0;
-    $display("[%0t] %0d of %0d interrupted reads ended with ERROR", $time, error_count, steps);
+    $display("[%0t] %0d of %0d interrupted reads ended with ERROR", $realtime, error_count, steps);
     check(error_count > 0, "no interrupted read ended with ERROR");
   endtask
 
@@ -849,7 +864,7 @@ module pyrope_prec_tb;
     logic [31:0] errors_bits;
     logic [31:0] mask;
 
-    $display("[%0t] fabric registers", $time);
+    $display("[%0t] fabric registers", $realtime);
     expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS");
     expect_read(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH reset value");
@@ -882,7 +897,7 @@ module pyrope_prec_tb;
     u_ahb.run();
     expect_read(REG_SCRATCH, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "SCRATCH after an unselected write");
 
-    $display("[%0t] error responses", $time);
+    $display("[%0t] error responses", $realtime);
     expect_error(1'b0, 12'h010, 3'd2, "unmapped");
     expect_error(1'b1, 12'h010, 3'd2, "unmapped");
     expect_error(1'b0, 12'h0FC, 3'd2, "unmapped");
@@ -900,7 +915,7 @@ module pyrope_prec_tb;
     expect_error(1'b0, 12'h102, 3'd2, "unaligned");
     expect_read(REG_SCRATCH, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "SCRATCH after refused writes");
 
-    $display("[%0t] back-to-back transfers", $time);
+    $display("[%0t] back-to-back transfers", $realtime);
     u_ahb.clear();
     u_ahb.add(1'b1, REG_SCRATCH, 32'h0123_4567);
     u_ahb.add(1'b0, REG_SCRATCH, 32'h0);
@@ -932,7 +947,7 @@ module pyrope_prec_tb;
     // Let the cleared ENABLE reach the core before the streams start
     core_cycles(8);
 
-    $display("[%0t] counters and error bits", $time);
+    $display("[%0t] counters and error bits", $realtime);
     play_case("registers");
     check_counters("registers", 1);
     errors_bits = case_events[12];
@@ -967,7 +982,7 @@ module pyrope_prec_tb;
     void'($value$plusargs("cases=%s", cases_dir));
     $timeformat(-9, 3, " ns", 10);
     $display("[%0t] run %s, seed %0d, core clock %0.3f ns, fabric clock %0.1f ns",
-             $time, test_name, seed, period_ns, FABRIC_PERIOD_NS);
+             $realtime, test_name, seed, period_ns, FABRIC_PERIOD_NS);
 
     power_on();
 

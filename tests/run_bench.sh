@@ -41,8 +41,8 @@ if missing:
 PY
 top=$(cat "$build/top")
 
-# Build once for Verilator
-if [ "$mode" = verilator ]; then
+# Build once for Verilator, unless NO_BUILD=1 reuses the last build
+if [ "$mode" = verilator ] && [ "${NO_BUILD:-0}" != 1 ]; then
   echo "building $top in $build/obj"
   start=$(date +%s.%N)
   if ! verilator --binary --timing -j 2 --timescale 1ns/1ps --x-initial unique --x-assign unique \
@@ -74,14 +74,15 @@ while IFS= read -r plusargs; do
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   if [ "$mode" = verilator ]; then
-    timeout 300 "$build/obj/V$top" $plusargs +verilator+seed+7 +verilator+rand+reset+2 \
+    timeout 300 "$build/obj/V$top" $plusargs \
       +period_ns=$period_ns > "$log" 2>&1
   else
     timeout 600 tools/run_sim.sh "$build/files.f" "$top" $plusargs +period_ns=$period_ns > "$log" 2>&1
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
-  last=$(tail -n 1 "$log")
+  # Verilator adds its own lines after $finish, which start with "- "
+  last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     result=pass
   else
