@@ -1,0 +1,55 @@
+# Pyrope-PREC layout settings
+
+export FLOW_DIR ?= $(abspath $(dir $(DESIGN_CONFIG)))
+export PROJECT_DIR ?= $(abspath $(FLOW_DIR)/..)
+
+# Design
+export DESIGN_NAME = pyrope_prec
+export DESIGN_NICKNAME = pyrope_prec
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# Flops with Q have no scan twin, and scan flops and clock gates come only from the RTL or the scan script
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# Macros
+MACRO_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+MACRO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+export ADDITIONAL_LEFS = $(MACRO_LEF_DIR)/fakeram_256x128.lef \
+                         $(MACRO_LEF_DIR)/fakeram7_256x256.lef \
+                         $(MACRO_LEF_DIR)/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeram_256x128.lib \
+                         $(MACRO_LIB_DIR)/fakeram7_256x256.lib \
+                         $(MACRO_LIB_DIR)/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# The L outline is derived in the floorplan document from the first synthesis
+export DIE_AREA = 0 0 255.42 0 255.42 100.44 153.36 100.44 153.36 182.52 0 182.52
+export CORE_AREA = 1.08 1.08 254.34 1.08 254.34 99.36 152.28 99.36 152.28 181.44 1.08 181.44
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# Macro placement, taps and power grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export SKIP_REPORT_METRICS = 1

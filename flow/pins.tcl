@@ -1,0 +1,84 @@
+# Pin placement by interface
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+# Find the notch corner from the outline polygon
+set notch_x $die_width
+set notch_y $die_height
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  if {$x > 0 && $x < $die_width} {
+    set notch_x $x
+    set notch_y $y
+  }
+}
+puts "pins: die $die_width x $die_height um, notch corner at $notch_x $notch_y"
+
+# Ports of one interface, in order
+proc bus_bits {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# Place ports along one edge from a start point, one track grid step apart
+proc place_row {ports layer edge fixed start pitch} {
+  set track 0.048
+  set offset 0.012
+  set position $start
+  foreach port $ports {
+    set along [expr {$offset + round(($position - $offset) / $track) * $track}]
+    if {$edge eq "vertical"} {
+      place_pin -pin_name $port -layer $layer -location [list $fixed $along]
+    } else {
+      place_pin -pin_name $port -layer $layer -location [list $along $fixed]
+    }
+    set position [expr {$position + $pitch}]
+  }
+  return $position
+}
+
+# Layer grids on the left edge, level with the layer banks
+set grid_ports [concat [bus_bits grid_tdata 128] grid_tvalid grid_tlast grid_tready]
+set next [place_row $grid_ports M4 vertical 0 8.0 0.576]
+
+# Clocks, resets and scan between the grids and the descriptors
+set control_ports [concat core_clk core_rst_n fabric_clk fabric_rst_n scan_en scan_mode \
+  [bus_bits scan_in 8] [bus_bits scan_out 8]]
+set next [place_row $control_ports M4 vertical 0 [expr {$next + 1.0}] 0.48]
+
+# Descriptors and AHB-Lite on the upper left edge
+set descriptor_ports [concat [bus_bits desc_tdata 64] desc_tvalid desc_tlast desc_tready]
+set next [place_row $descriptor_ports M4 vertical 0 [expr {$next + 1.0}] 0.48]
+set ahb_ports [concat ahb_hsel [bus_bits ahb_haddr 12] [bus_bits ahb_htrans 2] ahb_hwrite \
+  [bus_bits ahb_hsize 3] [bus_bits ahb_hwdata 32] ahb_hready ahb_hreadyout \
+  [bus_bits ahb_hrdata 32] ahb_hresp]
+set next [place_row $ahb_ports M4 vertical 0 [expr {$next + 1.0}] 0.48]
+if {$next > $die_height - 2.0} {
+  error "pins: left edge overfull, last pin at $next um"
+}
+
+# Weights on the bottom edge, under the weight SRAMs
+set weight_ports [concat [bus_bits wgt_tdata 128] wgt_tvalid wgt_tlast wgt_tready]
+set next [place_row $weight_ports M5 horizontal 0 [expr {$notch_x - 2.0}] 0.72]
+if {$next > $die_width - 2.0} {
+  error "pins: bottom edge overfull, last pin at $next um"
+}
+
+# Sections on both notch edges, close to the inner corner
+set section_ports [concat sec_tready sec_tvalid sec_tlast [bus_bits sec_tkeep 8] \
+  [bus_bits sec_tuser 16] [bus_bits sec_tdata 64]]
+set corner_ports [lrange $section_ports 0 45]
+set floor_ports [lrange $section_ports 46 end]
+place_row $corner_ports M4 vertical $notch_x [expr {$notch_y + 1.5}] 0.48
+place_row $floor_ports M5 horizontal $notch_y [expr {$notch_x + 1.5}] 0.48
+
+puts "pins: [llength [$block getBTerms]] ports placed"
