@@ -1,20 +1,24 @@
 #!/bin/bash
-# Build and run the top-level testbench runs listed in design.json
-#
-#   tests/run_bench.sh [--sim] [RUN ...]
-#
-# Without --sim the runs are built and run in Verilator. With --sim they run
-# in the four-state simulator through tools/run_sim.sh. A RUN is a name as
-# signoff gives it (test=backpressure,seed=1) and selects runs from the list.
+# Testbench runs in Verilator or the four-state simulator
 
 set -u
 cd "$(dirname "$0")/.."
 
 mode=verilator
-if [ "${1:-}" = "--sim" ]; then
-  mode=sim
-  shift
-fi
+case "${1:-}" in
+  --sim)
+    mode=sim
+    shift
+    ;;
+  -h|--help)
+    echo "usage: tests/run_bench.sh [--sim] [RUN ...]"
+    echo "  --sim           run in the four-state simulator (tools/run_sim.sh) instead of Verilator"
+    echo "  RUN             a run name such as test=backpressure,seed=1; default every run of design.json"
+    echo "  NO_BUILD=1      reuse the last Verilator build"
+    echo "  RANDOM_START=N  start every Verilator run from a random state with seed N"
+    exit 0
+    ;;
+esac
 period_ns=0.941
 build=build/bench/$mode
 mkdir -p "$build"
@@ -41,7 +45,7 @@ if missing:
 PY
 top=$(cat "$build/top")
 
-# Build once for Verilator, unless NO_BUILD=1 reuses the last build
+# Build once for Verilator
 if [ "$mode" = verilator ] && [ "${NO_BUILD:-0}" != 1 ]; then
   echo "building $top in $build/obj"
   start=$(date +%s.%N)
@@ -72,10 +76,12 @@ while IFS= read -r plusargs; do
   log="$build/$(echo "$name" | tr '=,' '_-').log"
   echo "run $name"
   start=$(date +%s.%N)
-  # shellcheck disable=SC2086
   if [ "$mode" = verilator ]; then
-    timeout 300 "$build/obj/V$top" $plusargs \
-      +period_ns=$period_ns > "$log" 2>&1
+    start_state=""
+    if [ -n "${RANDOM_START:-}" ]; then
+      start_state="+verilator+rand+reset+2 +verilator+seed+$RANDOM_START"
+    fi
+    timeout 300 "$build/obj/V$top" $plusargs $start_state +period_ns=$period_ns > "$log" 2>&1
   else
     timeout 600 tools/run_sim.sh "$build/files.f" "$top" $plusargs +period_ns=$period_ns > "$log" 2>&1
   fi
