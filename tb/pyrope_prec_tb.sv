@@ -395,6 +395,10 @@ module pyrope_prec_tb;
     u_wgt.abort();
   endtask
 
+  function automatic bit case_done();
+    return u_sec.done() && u_desc.done() && u_grid.done() && u_wgt.done();
+  endfunction
+
   // Wait for the whole case to come out, failing if nothing moves
   task automatic wait_case_done();
     int still;
@@ -404,7 +408,7 @@ module pyrope_prec_tb;
     still = 0;
     last_progress = -1;
     reported_quarter = 0;
-    while (!(u_sec.done() && u_desc.done() && u_grid.done() && u_wgt.done())) begin
+    while (!case_done()) begin
       core_cycles(1);
       progress = u_sec.received + u_desc.sent + u_grid.sent + u_wgt.sent;
       if (progress == last_progress) begin
@@ -525,6 +529,29 @@ module pyrope_prec_tb;
     check(figure <= 8.0, $sformatf("cycles per resource element %0.4f above 8.0", figure));
   endtask
 
+  // Clear and set CTRL.ENABLE while packets are in flight
+  task automatic toggle_enable();
+    int toggles;
+    toggles = 0;
+    while (!case_done()) begin
+      core_cycles(800 + int'(next_random(seed) % 2500));
+      if (case_done()) begin
+        break;
+      end
+      expect_write(REG_CTRL, 32'h0, "disable in traffic");
+
+      // The readies must fall within four core cycles of the write
+      core_cycles(5);
+      expect_stopped = 1;
+      core_cycles(50 + int'(next_random(seed) % 800));
+      expect_stopped = 0;
+      expect_write(REG_CTRL, 32'h1, "enable in traffic");
+      toggles++;
+    end
+    $display("[%0t] CTRL.ENABLE was cleared %0d times in traffic", $realtime, toggles);
+    check(toggles > 0, "CTRL.ENABLE was never cleared in traffic");
+  endtask
+
   task automatic run_backpressure();
     u_sec.seed = seed * 7 + 1;
     u_sec.ready_mode = u_sec.READY_RANDOM;
@@ -537,7 +564,12 @@ module pyrope_prec_tb;
     u_wgt.seed = seed * 17 + 7;
     u_wgt.gap_percent = 20;
     u_wgt.long_gap_percent = 5;
-    play_case("backpressure");
+    load_case("backpressure");
+    start_case();
+    fork
+      wait_case_done();
+      toggle_enable();
+    join
     check_counters("backpressure", 0);
     $display("[%0t] framer held the port for %0d cycles", $realtime, u_sec.stall_cycles);
     check(u_sec.stall_cycles > 1000, "too little back-pressure was applied");
@@ -793,17 +825,103 @@ module pyrope_prec_tb;
     check_counters("fabric_reset", 1);
   endtask
 
-  // Both resets together, then a core reset in each cycle of a counter read
-  task automatic run_both_resets();
-    logic [31:0] old_value;
-    logic [31:0] data;
-    logic resp;
-    int read_waits;
-    int steps;
-    int error_count;
+  // Both resets together in mid-traffic
+  task automatic both_resets_in_traffic();
+    load_case("reset_a");
+    start_case();
+    while (u_sec.received < u_sec.count / 2) begin
+      core_cycles(1);
+    end
+
+    @(posedge fabric_clk);
+    #(0.3 + random_offset(1.8));
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    core_check_off = 1'b1;
+    fabric_check_off = 1'b1;
+    $display("[%0t] both resets asserted", $realtime);
+    #(2.0);
+    abort_streams();
+    expect_stopped = 1;
+    #(RESET_NS - 2.0);
+    core_rst_n = 1'b1;
+    release_fabric_reset();
+
+    // Access in the first fabric cycle in which the slave runs
+    fabric_check_off = 1'b0;
+    u_ahb.clear();
+    u_ahb.add(1'b0, REG_COUNT, 32'h0);
+    u_ahb.add(1'b0, REG_ID, 32'h0);
+    u_ahb.add(1'b0, REG_SCRATCH, 32'h0);
+    u_ahb.add(1'b0, REG_CTRL, 32'h0);
+    u_ahb.run();
+    check(u_ahb.op_resp[0] === 1'b1 && u_ahb.op_waits[0] == 1,
+          "counter read in the first cycle after both resets was not ERROR at once");
+    check(u_ahb.op_resp[1] === 1'b0 && u_ahb.op_rdata[1] === ID_VALUE, "ID just after both resets");
+    check(u_ahb.op_resp[2] === 1'b0 && u_ahb.op_rdata[2] === 32'h0, "SCRATCH after both resets");
+    check(u_ahb.op_resp[3] === 1'b0 && u_ahb.op_rdata[3] === 32'h0, "CTRL after both resets");
+    wait_core_running();
+    core_check_off = 1'b0;
+
+    // Restart from a window boundary and check the next case whole
     play_case("reset_b");
     check_counters("both_resets", 1);
-    old_value = case_events[10];
+  endtask
+
+  // Core reset in one cycle of a snapshot handshake
+  task automatic interrupted_access(input logic write, input int delay, input logic [31:0] old_value,
+                                    inout int error_count);
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic resp;
+    string what;
+    addr = write ? REG_ERRORS : REG_COUNT + 12'(40);
+    what = write ? "ERRORS clear" : "counter read";
+    u_ahb.clear();
+    u_ahb.add(write, addr, 32'h7F);
+    @(posedge fabric_clk);
+    fork
+      u_ahb.run();
+      begin
+        // Count from the edge that takes the address phase
+        do begin
+          @(posedge fabric_clk);
+        end while (!(ahb_htrans[1] === 1'b1 && u_ahb.ready_seen === 1'b1));
+        core_cycles(delay);
+        #(random_offset(period_ns * 0.8) + 0.05);
+        core_rst_n = 1'b0;
+        core_check_off = 1'b1;
+        #(RESET_NS);
+        core_rst_n = 1'b1;
+      end
+    join
+    data = u_ahb.op_rdata[0];
+    resp = u_ahb.op_resp[0];
+    if (resp === 1'b1) begin
+      error_count++;
+    end else begin
+      check(resp === 1'b0 && (write || data === old_value || data === 32'h0),
+            $sformatf("%s with a core reset %0d cycles in gave %b %h", what, delay, resp, data));
+    end
+
+    // A reset that reaches the core before the request must end the access with ERROR
+    if (delay <= 1) begin
+      check(resp === 1'b1, $sformatf("%s with a core reset %0d cycles in did not end with ERROR", what, delay));
+    end
+
+    // The next accesses must work
+    expect_read(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, {"access after an interrupted ", what});
+    wait_core_running();
+    expect_read(REG_COUNT + 12'(40), 32'h0, 32'hFFFF_FFFF, {"counter read after an interrupted ", what});
+  endtask
+
+  // Both resets together, then a core reset in each cycle of a snapshot handshake
+  task automatic run_both_resets();
+    int read_waits;
+    int steps;
+    int read_errors;
+    int write_errors;
+    both_resets_in_traffic();
 
     // Time a counter read without a reset
     u_ahb.clear();
@@ -813,48 +931,19 @@ module pyrope_prec_tb;
     steps = $rtoi((read_waits + 3) * FABRIC_PERIOD_NS / period_ns) + 2;
     $display("[%0t] a counter read waits %0d fabric cycles, sweeping the core reset over %0d core cycles",
              $realtime, read_waits, steps);
-    error_count = 0;
     expect_write(REG_CTRL, 32'h0, "disable");
     core_cycles(8);
     expect_stopped = 1;
+    read_errors = 0;
+    write_errors = 0;
     for (int delay = 0; delay < steps; delay++) begin
-      u_ahb.clear();
-      u_ahb.add(1'b0, REG_COUNT + 12'(40), 32'h0);
-      @(posedge fabric_clk);
-      fork
-        u_ahb.run();
-        begin
-          // Count from the edge that takes the address phase
-          do begin
-            @(posedge fabric_clk);
-          end while (!(ahb_htrans == 2'b10 && ahb_hreadyout === 1'b1));
-          core_cycles(delay);
-          #(random_offset(period_ns * 0.8) + 0.05);
-          core_rst_n = 1'b0;
-          core_check_off = 1'b1;
-          #(RESET_NS);
-          core_rst_n = 1'b1;
-        end
-      join
-      data = u_ahb.op_rdata[0];
-      resp = u_ahb.op_resp[0];
-      if (resp === 1'b1) begin
-        error_count++;
-      end else begin
-        check(resp === 1'b0 && (data === old_value || data === 32'h0),
-              $sformatf("read with a core reset %0d cycles in gave %b %h", delay, resp, data));
-      end
-      if (delay <= 1) begin
-        check(resp === 1'b1, $sformatf("read with a core reset %0d cycles in did not end with ERROR", delay));
-      end
-      expect_read(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "access after an interrupted read");
-      wait_core_running();
-      expect_read(REG_COUNT + 12'(40), 32'h0, 32'hFFFF_FFFF, "counter read after the core reset");
-      old_value = 32'h0;
+      interrupted_access(1'b0, delay, delay == 0 ? case_events[10] : 32'h0, read_errors);
+      interrupted_access(1'b1, delay, 32'h0, write_errors);
     end
     core_check_off = 1'b0;
-    $display("[%0t] %0d of %0d interrupted reads ended with ERROR", $realtime, error_count, steps);
-    check(error_count > 0, "no interrupted read ended with ERROR");
+    $display("[%0t] %0d reads and %0d clears of %0d each ended with ERROR", $realtime, read_errors,
+             write_errors, steps);
+    check(read_errors > 0 && write_errors > 0, "no interrupted access ended with ERROR");
   endtask
 
   // Registers
