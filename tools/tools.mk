@@ -64,6 +64,10 @@ endef
 comma := ,
 space := $(subst ,, )
 
+# Short name of the equivalence target
+.PHONY: eqcheck
+eqcheck: equivalence
+
 # Versions of the team tools
 .PHONY: tools-check
 tools-check:
