@@ -21,9 +21,9 @@ PLACE_SCRIPTS := flow/scan_stitch.tcl
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
         WORK_HOME=$(abspath $(WORK)) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan picture ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place equivalence early check-floorplan picture ci-flow clean-flow FORCE
 
-all: place eqcheck check-floorplan
+all: place equivalence check-floorplan
 
 # Content stamps: a stage reruns only when the hash of its inputs changes, whatever the dates say
 define stamp
@@ -71,11 +71,11 @@ $(WORK)/placed.def: $(STAMPS)/place.hash
 place: $(WORK)/placed.def
 
 # Equivalence of the placed netlist with the RTL
-$(WORK)/eqcheck/passed: $(WORK)/placed.def
-	$(call run_equivalence,$(RTL_FILES),$(WORK)/placed.v,$(WORK)/eqcheck,$(WORK)/synth/stages)
+$(WORK)/equivalence/passed: $(WORK)/placed.def
+	$(call run_equivalence,$(RTL_FILES),$(WORK)/placed.v,$(WORK)/equivalence,$(WORK)/synth/stages)
 	touch $@
 
-eqcheck: $(WORK)/eqcheck/passed
+equivalence: $(WORK)/equivalence/passed
 
 # Constraints and taps by the sign-off command, on the placed layout
 early: $(WORK)/placed.def
@@ -93,7 +93,7 @@ picture: $(WORK)/placed.def
 # Everything that continuous integration runs on the layout
 ci-flow:
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 

@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 puts [format "placed: %d cells, %.1f um2 of cells" $cells $area]
-puts "placed: setup WNS [worst_slack -max] TNS [total_negative_slack -max] hold [worst_slack -min]"
+puts [format "placed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
 if {[llength $failures] > 0} {
   error "placed: failed checks: [lsort -unique $failures]"

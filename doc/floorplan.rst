@@ -1,0 +1,347 @@
+Pyrope-PREC floorplan
+=====================
+
+Pyrope-PREC is one flat ASAP7 block on an L-shaped outline. The framer of the
+chip takes the notch at the top right, so the section stream leaves on the two
+notch edges, while the layer grids, descriptors and AHB-Lite enter on the left
+edge and the weights on the bottom edge. The ten SRAM macros are placed by
+script from the data flow, and the standard cells fill the rest of the L.
+This document derives the outline, the macro regions, the channels, the pins,
+the power grid and the clock and scan plan, and says how you build and check
+the floorplan.
+
+Outline
+-------
+
+The outline is an L in a 1.4:1 bounding box, with a notch of 40% of the width
+by 45% of the height at the top right. It is sized so that the cells and the
+macros fill 54% of the core of the L, from the area of the first synthesis of
+the full RTL at SS. Two additions are counted on top of that area, because the
+synthesis netlist does not yet hold them:
+
+* Scan flops. Every flop becomes an SDFH cell of the same drive, which is one
+  site of 0.27 um by 0.27 um larger.
+* Hold buffers at the SRAM inputs. Each of the 1,648 SRAM inputs is counted
+  with five BUFx2 cells, because the macros need about 50 ps of hold at every
+  corner.
+
+.. list-table:: Area of the first synthesis
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Standard cells
+     - 29,876
+     - 4,516.3
+   * - Scan growth of the flops
+     - 5,716
+     - 416.7
+   * - Hold buffers at SRAM inputs
+     - 8,240
+     - 600.7
+   * - Macros, by their LEF outlines
+     - 10
+     - 14,574.7
+   * - Total
+     -
+     - 20,108.4
+
+At 54% this needs a core of 37,238 um2. The core is the die inset by 1.08 um
+(four rows) on every edge, the notch edges included. Solving for the box width
+and rounding up to 0.54 um (two rows, ten sites) gives the outline below. You
+can repeat the derivation with ``scripts/size_outline.py`` on the cell report
+of a synthesis.
+
+.. list-table:: L outline
+   :header-rows: 1
+
+   * - Dimension
+     - Value
+   * - Bounding box
+     - 255.42 um by 182.52 um (1.399:1)
+   * - Notch
+     - 102.06 um by 82.08 um, corner at (153.36, 100.44)
+   * - Die area of the L
+     - 38,242 um2
+   * - Core area of the L
+     - 37,300.9 um2
+   * - Starting utilization
+     - 53.9%
+
+The die is a rectilinear polygon of six corners (``DIE_AREA`` and ``CORE_AREA``
+in ``flow/config.mk``). Every step through detailed placement took the polygon,
+and so did the early sign-off run on the placed DEF, so no rectangular die
+with blockages over the notch is needed. The outline is fixed at RTL freeze.
+Later RTL that grows the cell area moves the utilization, not the outline.
+
+Regions
+-------
+
+The regions follow from the macro heights. Every macro stands upright, 84 um
+tall (33.6 um for the compressor SRAMs), with its pins on one vertical edge on
+M4. A macro in orientation R0 has its pins on the west edge. One that must face
+east is mirrored (MY). Every macro keeps at least 5.2 um to every edge of the
+L, and a channel of at least 10 um on its pin side.
+
+The part of the L below the notch is 100.44 um tall. It holds an 84 um macro
+with 6.48 um below it and 9.96 um above it. The upper part of the left column
+is 82.08 um tall, which is less than a macro, so the output banks reach 7.56 um
+below the level of the notch corner.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Orientation
+     - Lower left (um)
+   * - Layer bank 0
+     - ``u_grid_buffer.g_bank[0]``
+     - MY
+     - 5.616, 6.480
+   * - Layer bank 1
+     - ``u_grid_buffer.g_bank[1]``
+     - R0
+     - 42.336, 6.480
+   * - Weight bank 0, even antennas
+     - ``u_weight_buffer.g_bank[0].g_parity[0]``
+     - MY
+     - 149.904, 6.480
+   * - Weight bank 1, even antennas
+     - ``u_weight_buffer.g_bank[1].g_parity[0]``
+     - R0
+     - 181.008, 6.480
+   * - Weight bank 0, odd antennas
+     - ``u_weight_buffer.g_bank[0].g_parity[1]``
+     - MY
+     - 202.176, 6.480
+   * - Weight bank 1, odd antennas
+     - ``u_weight_buffer.g_bank[1].g_parity[1]``
+     - R0
+     - 233.280, 6.480
+   * - Output bank 0
+     - ``u_sender.g_bank[0]``
+     - MY
+     - 66.960, 92.880
+   * - Output bank 1
+     - ``u_sender.g_bank[1]``
+     - R0
+     - 114.480, 92.880
+   * - Compressor SRAM, row 0
+     - ``g_compressor[0]``
+     - MY
+     - 91.584, 47.520
+   * - Compressor SRAM, row 1
+     - ``g_compressor[1]``
+     - R0
+     - 114.480, 47.520
+
+``flow/macros.tcl`` finds each macro by its master and the instance path of its
+wrapper, and computes these places from the outline. The layer banks face one
+shared channel near the left edge, where the grid input register and the bank
+select sit. The array fills the lower middle of the left column, level with the
+read data, which leaves the banks on their lowest 37 um. The weight SRAMs stand
+on the bottom edge at the bottom right in two mirrored pairs. Each pair holds
+the same antenna parity of both banks, so the read multiplexer of one array row
+sits in one channel. The output banks stand left of the notch's left edge and
+face one channel, whose lower end opens towards the notch corner, where the
+sender, the port FIFO and the stall register belong. The compressor SRAMs stand
+under that channel, between the output banks and the array, with their own
+shared channel for the packer.
+
+Channels
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+     - Contents
+   * - Between the layer banks
+     - 20.0
+     - Grid input register, bank select, hold buffers of both banks
+   * - Between each weight pair
+     - 14.4
+     - Weight read multiplexer of one row, hold buffers
+   * - Between the output banks
+     - 14.3
+     - Ring write and read multiplexers, hold buffers
+   * - Between the compressor SRAMs
+     - 14.5
+     - Compressor write and read logic, hold buffers
+   * - Backs of the two weight pairs
+     - 4.4
+     - Row halos only
+
+Macro x positions are multiples of 0.432 um, which lie on both the site grid
+and the M5 tracks, and y positions are multiples of 2.16 um, which lie on both
+the rows and the M4 tracks, so every macro pin is on an M4 track. Rows stop
+2 um from every macro.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Span (um)
+   * - Layer grids (``grid_*``)
+     - Left, level with the layer banks
+     - M4
+     - y 7.98 to 82.86
+   * - Clocks, resets and scan
+     - Left
+     - M4
+     - y 84.44 to 94.52
+   * - Descriptors (``desc_*``)
+     - Left
+     - M4
+     - y 96.01 to 127.69
+   * - AHB-Lite (``ahb_*``)
+     - Left
+     - M4
+     - y 129.18 to 169.98
+   * - Weights (``wgt_*``)
+     - Bottom, under the weight SRAMs
+     - M5
+     - x 151.36 to 244.96
+   * - Sections, ``sec_tready`` to ``sec_tdata[18]``
+     - Notch left edge, from the corner up
+     - M4
+     - y 101.96 to 123.56
+   * - Sections, ``sec_tdata[19]`` to ``sec_tdata[63]``
+     - Notch bottom edge, from the corner right
+     - M5
+     - x 154.86 to 175.98
+
+``flow/pins.tcl`` places every port on the track grid, ten tracks apart or
+more, and fixes it.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - Along the rows
+     - 0.018
+     - 0.54
+     - Rails
+   * - M5
+     - Vertical
+     - 0.12
+     - 10.8
+     - Straps, which also join the SRAMs' M4 supply bars
+   * - M6
+     - Horizontal
+     - 0.288
+     - 10.8
+     - Straps
+   * - M7
+     - Vertical
+     - 0.544
+     - 21.6
+     - Straps
+   * - M8
+     - Horizontal
+     - 1.6
+     - 21.6
+     - Mesh
+   * - M9
+     - Vertical
+     - 1.6
+     - 21.6
+     - Mesh and block pins
+
+The M6 to M7 vias use a cut pitch of 0.34 um by 0.08 um and the M8 to M9 vias
+one of 0.114 um, because the default via arrays break the spacing rules of
+the deck there. Signals use M2 to M7. The flow checks both supply nets with
+every macro after the grid is built, and again on the placed layout.
+
+Clocks
+------
+
+``core_clk`` enters on the left edge at y = 84.4 um, between the layer banks
+and the control logic of the upper left, and ``fabric_clk`` beside it. The
+fabric clock serves only the AHB-Lite slave and its registers in the upper
+left. Each SRAM is clocked through the clock gate of its wrapper, enabled by
+its access, and the pipeline registers through one clock gate per register
+group. The tree itself is built after placement.
+
+Scan
+----
+
+Every flop is swapped for the SDFH scan flop of the same drive and Vt after
+the floorplan, except the four flops of the two reset synchronizers, which
+``scan_mode`` bypasses. SDFH has only the inverted output, like the plain flop
+that it replaces, so the function is unchanged and the chains invert from
+stage to stage. After a first global placement the flops of each clock are
+ordered in a snake over 10.8 um bands and stitched from ``scan_in[i]`` to
+``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``core_clk``
+     - Equal shares, at most one apart
+   * - 7
+     - ``fabric_clk``
+     - All fabric flops
+
+No chain ends on the first stage of a synchronizer, and no chain crosses
+between the clocks, so no lockup latch is needed. Chain 7 is much shorter
+than the others because the fabric domain holds only the AHB-Lite slave.
+
+Building and checking
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make synth``
+     - Netlist and reports in ``build/flow/synth/``
+   * - ``make floorplan``
+     - Outline, pins, scan flops, macros, taps and power grid
+   * - ``make place``
+     - Scan chains, global and detailed placement, ``build/flow/placed.def``
+       and ``placed.v``, and the placed-layout checks
+   * - ``make equivalence``
+     - Proof that the placed netlist equals the RTL with ``scan_en`` at 0
+   * - ``make early``
+     - The sign-off command's early run on the placed DEF
+   * - ``make check-floorplan``
+     - The floorplan and scan check of the placed DEF
+   * - ``make ci-flow``
+     - All of the above, as continuous integration runs it
+
+A stage runs again only when the content of its inputs changes. Give
+``RUN=name`` to build into ``build/name/``. The tools behind each step are
+listed in ``tools/README.rst``.
+
+``scripts/check_floorplan.py`` holds the placed DEF and ``flow/config.mk`` to
+this document. It fails when the outline is not the L of the settings, the
+placed utilization exceeds 70%, a macro is not upright, off its M4 tracks,
+within 5 um of an edge of the L or without a free 10 um channel on its pin
+side, an instance lies in the notch, a port is off its interface edge or above
+M7, the supply grid lacks M8 or M9 straps, or a scan chain is broken,
+unbalanced, clocked by the wrong clock or ends on a synchronizer's first
+stage. The placed-layout checks of ``make place`` fail on an unconstrained
+endpoint, a constraint that matches nothing, an illegal cell or macro and an
+unconnected supply pin.
