@@ -13,8 +13,8 @@ set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
 # Check that every endpoint and input is constrained
-set setup_text [with_output_to_variable setup_text {check_setup -verbose}]
-if {[string match *Warning* $setup_text]} {
+set setup_clean [with_output_to_variable setup_text {check_setup -verbose}]
+if {!$setup_clean || [string match *Warning* $setup_text]} {
   puts $setup_text
   lappend failures "constraints"
 }
