@@ -699,8 +699,9 @@ resets before functional operation.
        fabric leaves reset, then follows the core.
    * - AHB slave
      - Fabric registers work as usual.
-     - ``ahb_hreadyout`` high and ``ahb_hresp`` low. Transfers are ignored, so
-       the bus must stay idle.
+     - ``ahb_hreadyout`` and ``ahb_hresp`` low from the edge that resets the
+       logic until one fabric cycle after the logic leaves reset, so no
+       transfer completes while the registers are in reset.
 
 Both resets together clear everything that either clears alone, and the block
 starts as after power-up. STATUS.CORE_IN_RESET reads 0 only once both domains

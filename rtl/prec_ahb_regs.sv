@@ -48,7 +48,19 @@ module prec_ahb_regs
   logic core_wait;
   logic error_first;
 
-  assign ahb_hreadyout = resp_ready;
+  // Hold hreadyout low through reset and its first cycle, so that no
+  // transfer completes while the registers behind it are in reset.
+  logic started;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      started <= 1'b0;
+    end else begin
+      started <= 1'b1;
+    end
+  end
+
+  assign ahb_hreadyout = resp_ready & started;
   assign ahb_hresp = resp_error;
   assign core_wait = ~resp_ready & ~resp_error;
   assign error_first = ~resp_ready & resp_error;
@@ -76,7 +88,7 @@ module prec_ahb_regs
   logic       core_start;
 
   assign transfer = (ahb_htrans == HTRANS_NONSEQ) | (ahb_htrans == HTRANS_SEQ);
-  assign accept = ahb_hsel & transfer & ahb_hready & resp_ready;
+  assign accept = ahb_hsel & transfer & ahb_hready & resp_ready & started;
   assign word = ahb_haddr[11:2];
   assign sel_fabric = word <= WORD_SCRATCH;
   assign sel_core = (word >= WORD_ERRORS) & (word <= WORD_LAST_COUNT);

@@ -236,7 +236,7 @@ module pyrope_prec_tb;
   end
 
   always @(negedge fabric_clk) begin
-    if (fabric_low_edges >= 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+    if (fabric_low_edges >= 3 && (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)) begin
       report_error($sformatf("AHB slave in fabric reset: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
     end
     if (fabric_high_edges >= 3 && !fabric_check_off) begin
