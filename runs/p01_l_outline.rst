@@ -79,6 +79,24 @@ the ready gating, so the case analysis on ``scan_mode`` does not cut the path
 from ``core_rst_n`` to ``wgt_tready``, ``desc_tready`` and registers of the
 sender. The worst of them leaves 114.6 ps.
 
+Checks seen to fail
+-------------------
+
+The floorplan check was run once on a copy of this DEF with output bank 1
+moved 2.5 um towards the notch edge and ``grid_tdata[5]`` moved to the bottom
+edge, and failed on both:
+
+.. code-block:: text
+
+   FAIL u_sender.g_bank\[1\].u_bank.u_macro is closer than 5.0 um to an edge of the L
+   FAIL port grid_tdata[5] at 60.00 0.00 is not on the left edge
+   check_floorplan: 2 failures
+
+The placed-layout check was run once with a copy of the functional
+constraints that lacked the input delay of ``core_rst_n`` and named a port
+that does not exist. It failed on the unconstrained endpoint, and the make
+step fails on the unmatched name (STA-0366).
+
 What was not checked
 --------------------
 
@@ -86,4 +104,5 @@ Hold at placement is judged with ideal clocks and means little. No clock tree,
 routing or extraction was run, so there is no DRC count. The channels between
 the layer banks and between the weight SRAMs are still nearly empty of cells,
 because the placer spreads the logic by wire length. The fast corner and the
-shift mode were not timed in the flow.
+shift mode were not timed in the flow. The failure branches of the placed-layout
+check for an illegal macro and an unconnected supply pin were not provoked.
