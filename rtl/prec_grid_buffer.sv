@@ -58,11 +58,12 @@ module prec_grid_buffer (
     .gclk    (beat_gclk)
   );
 
+  // capture beats while ready, data with no reset
   always_ff @(posedge beat_gclk) begin
     beat_data <= grid_tdata;
   end
 
-  // packet length check
+  // check the packet length
   logic [7:0] beat_count;
   logic       overrun;
   logic [8:0] last_index;
@@ -92,7 +93,7 @@ module prec_grid_buffer (
     end
   end
 
-  // bank ownership
+  // track which banks hold a window
   logic       fill_pointer;
   logic [1:0] bank_busy;
   logic       read_release;

@@ -66,7 +66,6 @@ module prec_sequencer
   output logic                            ev_wgt_invalid
 );
 
-  // ---------------------------------------------------------------------
   // descriptor input register
   logic        desc_ready;
   logic        beat_valid;
@@ -93,11 +92,12 @@ module prec_sequencer
     .gclk    (beat_gclk)
   );
 
+  // capture beats while ready, data with no reset
   always_ff @(posedge beat_gclk) begin
     beat_data <= desc_tdata[62:0];
   end
 
-  // beats since the last tlast: 0, 1, or 2 for more
+  // count beats since the last tlast, stopping at 2
   logic [1:0]  beat_index;
   logic [62:0] first_beat;
   logic        desc_complete;
@@ -162,7 +162,6 @@ module prec_sequencer
     end
   end
 
-  // ---------------------------------------------------------------------
   // descriptor queue of two
   logic [1:0]            queue_valid;
   logic [1:0][8:0]       queue_start;
@@ -182,7 +181,7 @@ module prec_sequencer
   logic [1:0]            queue_used_next;
   logic                  decide;
 
-  // grid packet order
+  // assign grid packets in queue order
   logic [1:0] needs_packet;
   logic       fill_entry;
 
@@ -279,8 +278,8 @@ module prec_sequencer
     end
   end
 
-  // Ready looks one descriptor ahead: two completions are at least two beats
-  // apart, so at most one can land after ready falls.
+  // Ready falls while the queue will be full after this edge. Two completions
+  // are at least two beats apart, so at most one more can land after that.
   assign queue_used_next = 2'(queue_valid[0]) + 2'(queue_valid[1]) + 2'(desc_complete) - 2'(decide);
 
   always_ff @(posedge clk) begin
@@ -303,8 +302,7 @@ module prec_sequencer
     end
   end
 
-  // ---------------------------------------------------------------------
-  // admission
+  // decide on the head window
   logic                 next_valid;
   logic                 head_ready;
   logic                 set_good;
@@ -363,7 +361,7 @@ module prec_sequencer
     layer_drop_bank <= queue_bank[queue_head];
   end
 
-  // window table and output ring
+  // allocate and free the window table and ring
   always_ff @(posedge clk) begin
     if (reset) begin
       win_valid <= '0;
@@ -396,7 +394,7 @@ module prec_sequencer
     end
   end
 
-  // next window, loaded at admission and never held
+  // load the next window at admission, never held
   logic             take_next;
   logic [4:0]       next_count;
   logic [15:0][4:0] next_matrix;
@@ -424,8 +422,7 @@ module prec_sequencer
     end
   end
 
-  // ---------------------------------------------------------------------
-  // issue: PRB p, antenna pair k, resource element r
+  // issue slots in PRB, antenna pair and resource element order
   logic             issue_gclk;
   logic             window_gclk;
   logic             read_gclk;
@@ -504,7 +501,7 @@ module prec_sequencer
     end
   end
 
-  // read stage
+  // R stage
   prec_clock_gate u_read_gate (
     .clk     (clk),
     .enable  (reset | (~stall & (i_valid | r_valid))),
@@ -532,7 +529,7 @@ module prec_sequencer
     r_tag.last_window <= i_last;
   end
 
-  // idle for the empty term of the stall
+  // report idle to the stall
   always_ff @(posedge clk) begin
     if (reset) begin
       idle <= 1'b1;

@@ -64,11 +64,12 @@ module prec_weight_buffer #(
     .gclk    (beat_gclk)
   );
 
+  // capture beats while ready, data with no reset
   always_ff @(posedge beat_gclk) begin
     beat_data <= wgt_tdata[95:0];
   end
 
-  // set length check
+  // check the set length
   logic [8:0] beat_count;
   logic       overrun;
   logic       set_done;
@@ -95,7 +96,7 @@ module prec_weight_buffer #(
     end
   end
 
-  // reload and swap
+  // reload and swap the banks
   logic loading;
   logic draining;
   logic reload_bank;
@@ -157,7 +158,7 @@ module prec_weight_buffer #(
     end
   end
 
-  // weight SRAMs, bank b and antenna parity p
+  // weight SRAMs by bank and antenna parity
   logic [1:0][1:0][127:0] sram_rdata;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
