@@ -99,3 +99,17 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(WORK)
+
+# Tests that continuous integration runs: model, lock, testbench and mutants, then the layout through placement
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: test test-model test-function
+
+test-model:
+	python3 tests/test_model.py
+
+test-function:
+	signoff lock
+	signoff run signoff/pyrope_prec.toml --only $(FUNCTION_CHECKS) -j 8 --out build/signoff/function
+
+test: test-model test-function ci-flow

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/pyrope_prec/synth/pyrope_prec.v"
+synth = "build/flow/synth/synth.v"
 def = "build/pyrope_prec/final/pyrope_prec.def"
 gds = "build/pyrope_prec/final/pyrope_prec.gds"
 
