@@ -113,3 +113,4 @@ test-function:
 	signoff run signoff/pyrope_prec.toml --only $(FUNCTION_CHECKS) -j 8 --out build/signoff/function
 
 test: test-model test-function ci-flow
+include checks.mk

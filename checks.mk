@@ -1,0 +1,27 @@
+# Project checks beyond the sign-off command
+
+include tools/check_tools.mk
+
+CHECKS_DIR = build/checks
+CHECK_NETLIST ?= $(WORK)/placed.v
+CHECK_LAYOUT ?= $(WORK)/placed.def
+CHECK_STITCH_LOG ?= $(LOGS)/3_1_place_gp_skip_io.log
+CHECK_RTL ?= $(RTL_FILES)
+CHECK_SECONDS ?= 120
+KIT_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+MACRO_MODELS = $(sort $(wildcard models/*.v))
+
+# Checks that sign-off runs beside the sign-off command
+PROJECT_CHECKS = check-cells
+
+.PHONY: checks $(PROJECT_CHECKS) check-models
+
+checks: $(PROJECT_CHECKS)
+
+check-models:
+	@test -n "$(KIT_CELL_MODELS)" || { echo "FAIL no cell models in $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; false; }
+	@test -n "$(MACRO_MODELS)" || { echo "FAIL no macro models in models/"; false; }
+
+# Cell count and SLVT share of a layout or netlist
+check-cells:
+	python3 scripts/check_cells.py $(CHECK_LAYOUT)
