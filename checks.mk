@@ -12,7 +12,7 @@ KIT_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = $(sort $(wildcard models/*.v))
 
 # Checks that sign-off runs beside the sign-off command
-PROJECT_CHECKS = check-cells
+PROJECT_CHECKS = check-scan check-cells
 
 .PHONY: checks $(PROJECT_CHECKS) check-models
 
@@ -21,6 +21,17 @@ checks: $(PROJECT_CHECKS)
 check-models:
 	@test -n "$(KIT_CELL_MODELS)" || { echo "FAIL no cell models in $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; false; }
 	@test -n "$(MACRO_MODELS)" || { echo "FAIL no macro models in models/"; false; }
+
+# Scan shift through every chain of a placed or routed netlist
+check-scan: check-models
+	@echo "check-scan: $(CHECK_NETLIST)"
+	python3 scripts/scan_chains.py --netlist $(CHECK_NETLIST) --stitch-log $(CHECK_STITCH_LOG) --out $(CHECKS_DIR)/scan
+	printf '%s\n' $(KIT_CELL_MODELS) $(MACRO_MODELS) $(CHECKS_DIR)/scan/netlist.v tests/scan/scan_shift_tb.sv \
+	  > $(CHECKS_DIR)/scan/files.f
+	timeout $(CHECK_SECONDS) $(CHECK_SIM_NETLIST) $(CHECKS_DIR)/scan/files.f scan_shift_tb $(CHECKS_DIR)/scan \
+	  $$(cat $(CHECKS_DIR)/scan/chains.args) > $(CHECKS_DIR)/scan/sim.log 2>&1; \
+	  status=$$?; grep -v "warning" $(CHECKS_DIR)/scan/sim.log; \
+	  [ $$status = 0 ] && grep -qx "SCAN PASS" $(CHECKS_DIR)/scan/sim.log
 
 # Cell count and SLVT share of a layout or netlist
 check-cells:
