@@ -12,7 +12,7 @@ KIT_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = $(sort $(wildcard models/*.v))
 
 # Checks that sign-off runs beside the sign-off command
-PROJECT_CHECKS = check-scan check-cells
+PROJECT_CHECKS = check-scan check-reset check-cells
 
 .PHONY: checks $(PROJECT_CHECKS) check-models
 
@@ -32,6 +32,16 @@ check-scan: check-models
 	  $$(cat $(CHECKS_DIR)/scan/chains.args) > $(CHECKS_DIR)/scan/sim.log 2>&1; \
 	  status=$$?; grep -v "warning" $(CHECKS_DIR)/scan/sim.log; \
 	  [ $$status = 0 ] && grep -qx "SCAN PASS" $(CHECKS_DIR)/scan/sim.log
+
+# Control outputs after both resets, from an unknown state
+check-reset: check-models
+	@echo "check-reset: $(words $(CHECK_RTL)) RTL files"
+	@mkdir -p $(CHECKS_DIR)/reset
+	printf '%s\n' $(KIT_CELL_MODELS) $(CHECK_RTL) $(MACRO_MODELS) tests/reset/reset_x_tb.sv > $(CHECKS_DIR)/reset/files.f
+	timeout $(CHECK_SECONDS) $(CHECK_SIM) $(CHECKS_DIR)/reset/files.f reset_x_tb $(CHECKS_DIR)/reset \
+	  > $(CHECKS_DIR)/reset/sim.log 2>&1; \
+	  status=$$?; grep -v "warning" $(CHECKS_DIR)/reset/sim.log; \
+	  [ $$status = 0 ] && grep -qx "RESET PASS" $(CHECKS_DIR)/reset/sim.log
 
 # Cell count and SLVT share of a layout or netlist
 check-cells:
