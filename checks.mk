@@ -14,7 +14,7 @@ MACRO_MODELS = $(sort $(wildcard models/*.v))
 # Checks that sign-off runs beside the sign-off command
 PROJECT_CHECKS = check-scan check-reset check-cells
 
-.PHONY: checks $(PROJECT_CHECKS) check-models
+.PHONY: checks $(PROJECT_CHECKS) check-models trial-synthesis
 
 checks: $(PROJECT_CHECKS)
 
@@ -46,3 +46,16 @@ check-reset: check-models
 # Cell count and SLVT share of a layout or netlist
 check-cells:
 	python3 scripts/check_cells.py $(CHECK_LAYOUT)
+
+# Trial synthesis of the array at two and four antenna rows
+TRIAL_DIR = $(CHECKS_DIR)/trial
+TRIAL_SDC = tests/cases/trial/unit.sdc
+
+trial-synthesis:
+	$(call run_synthesis,$(RTL_FILES),$(FUNC_SDC),$(TRIAL_DIR)/design)
+	$(call run_unit_synthesis,$(RTL_FILES),prec_array,ANTENNA_ROWS=2,$(TRIAL_SDC),$(TRIAL_DIR)/array_2)
+	$(call run_unit_synthesis,$(RTL_FILES),prec_array,ANTENNA_ROWS=4,$(TRIAL_SDC),$(TRIAL_DIR)/array_4)
+	$(call run_unit_synthesis,$(RTL_FILES),prec_compressor,ROW=0,$(TRIAL_SDC),$(TRIAL_DIR)/compressor)
+	python3 scripts/trial_rows.py --design $(TRIAL_DIR)/design/synth.v \
+	  --array2 $(TRIAL_DIR)/array_2/synth.v --array4 $(TRIAL_DIR)/array_4/synth.v \
+	  --compressor $(TRIAL_DIR)/compressor/synth.v | tee $(TRIAL_DIR)/estimate.txt

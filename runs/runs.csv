@@ -2,3 +2,4 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2
 s01_first_synthesis,synthesis,-60,,,,,4516.3
 f01_pdn_twice,floorplan (failed at the power grid),,,,,,
 p01_l_outline,detailed placement,10.2,0.0,19.4,0.0987,,5229.0
+t01_antenna_rows,synthesis of prec_array alone at 4 rows (trial),1,,,,,4683.4
