@@ -362,25 +362,32 @@ module prec_sender
   end
 
   // The port registers load whenever the port is free, even from an empty
-  // FIFO, to keep the ready input off the FIFO count.
+  // FIFO, to keep the ready input off the FIFO count. Load zeros into the
+  // sideband from an empty FIFO, because its words have no reset and the
+  // framer must never see an unknown tlast, tkeep or tuser.
+  logic fifo_filled;
+
+  assign fifo_filled = (fifo_count != 2'd0);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sec_tvalid <= 1'b0;
       sec_tlast <= 1'b0;
       sec_tkeep <= '0;
+      sec_tuser <= '0;
       out_window_end <= 1'b0;
     end else if (port_load) begin
-      sec_tvalid <= (fifo_count != 2'd0);
-      sec_tlast <= fifo_last[fifo_read];
-      sec_tkeep <= fifo_half[fifo_read] ? 8'h0F : 8'hFF;
-      out_window_end <= fifo_window_end[fifo_read];
+      sec_tvalid <= fifo_filled;
+      sec_tlast <= fifo_filled && fifo_last[fifo_read];
+      sec_tkeep <= fifo_filled ? (fifo_half[fifo_read] ? 8'h0F : 8'hFF) : 8'h00;
+      sec_tuser <= fifo_filled ? fifo_user[fifo_read] : 16'h0000;
+      out_window_end <= fifo_filled && fifo_window_end[fifo_read];
     end
   end
 
   always_ff @(posedge clk) begin
     if (port_load) begin
       sec_tdata <= fifo_data[fifo_read];
-      sec_tuser <= fifo_user[fifo_read];
     end
   end
 
