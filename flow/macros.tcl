@@ -111,7 +111,9 @@ set compressor_width [macro_width $compressor_0]
 set channel_middle [expr {($output_0_x + $output_width + $output_1_x) / 2}]
 set compressor_y [snap [expr {$output_y - 10.0 - [macro_height $compressor_0]}] $y_step]
 set compressor_0_x [snap [expr {$channel_middle - $shared_channel / 2 - $compressor_width}] $x_step]
-set compressor_1_x [snap_up [expr {$channel_middle + $shared_channel / 2}] $x_step]
+# Move the east-facing compressor SRAM half an M5 pitch off the track grid. Its pins share rows with the
+# macro's own M4 supply bars, and a via dropped onto a pin from an M5 track breaks spacing to them.
+set compressor_1_x [expr {[snap_up [expr {$channel_middle + $shared_channel / 2}] $x_step] + 0.024}]
 put_macro $compressor_0 $compressor_0_x $compressor_y MY
 put_macro $compressor_1 $compressor_1_x $compressor_y R0
 

@@ -30,16 +30,21 @@ proc bus_bits {name width} {
 }
 
 # Place ports along one edge from a start point, one track grid step apart
-proc place_row {ports layer edge fixed start pitch} {
+# The location is the centre of the pin, so each pin is moved half its length inwards, towards the side
+# that inward gives (1 or -1), to keep its shape inside the die.
+proc place_row {ports layer edge fixed start pitch inward} {
   set track 0.048
   set offset 0.012
+  set width 0.024
+  set length 0.084
+  set across [expr {$fixed + $inward * $length / 2}]
   set position $start
   foreach port $ports {
     set along [expr {$offset + round(($position - $offset) / $track) * $track}]
     if {$edge eq "vertical"} {
-      place_pin -pin_name $port -layer $layer -location [list $fixed $along]
+      place_pin -pin_name $port -layer $layer -location [list $across $along] -pin_size [list $length $width]
     } else {
-      place_pin -pin_name $port -layer $layer -location [list $along $fixed]
+      place_pin -pin_name $port -layer $layer -location [list $along $across] -pin_size [list $width $length]
     }
     set position [expr {$position + $pitch}]
   }
@@ -48,27 +53,27 @@ proc place_row {ports layer edge fixed start pitch} {
 
 # Layer grids on the left edge, level with the layer banks
 set grid_ports [concat [bus_bits grid_tdata 128] grid_tvalid grid_tlast grid_tready]
-set next [place_row $grid_ports M4 vertical 0 8.0 0.576]
+set next [place_row $grid_ports M4 vertical 0 8.0 0.576 1]
 
 # Clocks, resets and scan between the grids and the descriptors
 set control_ports [concat core_clk core_rst_n fabric_clk fabric_rst_n scan_en scan_mode \
   [bus_bits scan_in 8] [bus_bits scan_out 8]]
-set next [place_row $control_ports M4 vertical 0 [expr {$next + 1.0}] 0.48]
+set next [place_row $control_ports M4 vertical 0 [expr {$next + 1.0}] 0.48 1]
 
 # Descriptors and AHB-Lite on the upper left edge
 set descriptor_ports [concat [bus_bits desc_tdata 64] desc_tvalid desc_tlast desc_tready]
-set next [place_row $descriptor_ports M4 vertical 0 [expr {$next + 1.0}] 0.48]
+set next [place_row $descriptor_ports M4 vertical 0 [expr {$next + 1.0}] 0.48 1]
 set ahb_ports [concat ahb_hsel [bus_bits ahb_haddr 12] [bus_bits ahb_htrans 2] ahb_hwrite \
   [bus_bits ahb_hsize 3] [bus_bits ahb_hwdata 32] ahb_hready ahb_hreadyout \
   [bus_bits ahb_hrdata 32] ahb_hresp]
-set next [place_row $ahb_ports M4 vertical 0 [expr {$next + 1.0}] 0.48]
+set next [place_row $ahb_ports M4 vertical 0 [expr {$next + 1.0}] 0.48 1]
 if {$next > $die_height - 2.0} {
   error "pins: left edge overfull, last pin at $next um"
 }
 
 # Weights on the bottom edge, under the weight SRAMs
 set weight_ports [concat [bus_bits wgt_tdata 128] wgt_tvalid wgt_tlast wgt_tready]
-set next [place_row $weight_ports M5 horizontal 0 [expr {$notch_x - 2.0}] 0.72]
+set next [place_row $weight_ports M5 horizontal 0 [expr {$notch_x - 2.0}] 0.72 1]
 if {$next > $die_width - 2.0} {
   error "pins: bottom edge overfull, last pin at $next um"
 }
@@ -78,7 +83,7 @@ set section_ports [concat sec_tready sec_tvalid sec_tlast [bus_bits sec_tkeep 8]
   [bus_bits sec_tuser 16] [bus_bits sec_tdata 64]]
 set corner_ports [lrange $section_ports 0 45]
 set floor_ports [lrange $section_ports 46 end]
-place_row $corner_ports M4 vertical $notch_x [expr {$notch_y + 1.5}] 0.48
-place_row $floor_ports M5 horizontal $notch_y [expr {$notch_x + 1.5}] 0.48
+place_row $corner_ports M4 vertical $notch_x [expr {$notch_y + 1.5}] 0.48 -1
+place_row $floor_ports M5 horizontal $notch_y [expr {$notch_x + 1.5}] 0.48 -1
 
 puts "pins: [llength [$block getBTerms]] ports placed"
