@@ -18,10 +18,13 @@ FUNC_SDC := constraints/func.sdc
 FLOW_CONFIG := flow/config.mk
 FLOOR_SCRIPTS := flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_SCRIPTS := flow/route.mk
+FINAL_SCRIPTS := flow/final_pre.tcl
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
         WORK_HOME=$(abspath $(WORK)) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place equivalence early check-floorplan picture ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route final gds views signoff equivalence early check-floorplan picture ci-flow clean-flow FORCE
 
 all: place equivalence check-floorplan
 
@@ -30,6 +33,12 @@ define stamp
 	@mkdir -p $(STAMPS)
 	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Write stage $(1) of the flow as $(WORK)/$(2).def and $(2).v
+define export_stage
+	RESULTS_DIR=$(abspath $(RESULTS)) OUT_DIR=$(abspath $(WORK)) EXPORT_STAGE=$(1) EXPORT_NAME=$(2) \
+	  $(PNR_SCRIPT) flow/export.tcl > $(WORK)/export_$(2).log 2>&1 || (tail -20 $(WORK)/export_$(2).log; false)
 endef
 
 # Synthesis
@@ -61,14 +70,84 @@ $(STAMPS)/place.hash: $(WORK)/floorplan.done FORCE
 
 $(WORK)/placed.def: $(STAMPS)/place.hash
 	$(FLOW) do-place
-	RESULTS_DIR=$(abspath $(RESULTS)) OUT_DIR=$(abspath $(WORK)) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) \
-	  SDC=$(abspath $(FUNC_SDC)) $(PNR_SCRIPT) flow/export.tcl > $(WORK)/export.log 2>&1 || (tail -20 $(WORK)/export.log; false)
+	$(call export_stage,3_place,placed)
 	RESULTS_DIR=$(abspath $(RESULTS)) OUT_DIR=$(abspath $(WORK)) \
 	  LIBS="$(SYNTH_LIBS)" SDC=$(abspath $(FUNC_SDC)) $(PNR_SCRIPT) flow/check_placed.tcl > $(WORK)/check_placed.log 2>&1 || (tail -30 $(WORK)/check_placed.log; false)
 	! grep -E "STA-03[0-9][0-9]|not found" $(WORK)/check_placed.log
 	grep "^placed:" $(WORK)/check_placed.log
 
 place: $(WORK)/placed.def
+
+# Clock tree, with the SRAM clocks on the register tree, then setup and hold repair at both corners
+$(STAMPS)/cts.hash: $(WORK)/placed.def FORCE
+	$(call stamp,$(STAMPS)/place.hash $(CTS_SCRIPTS),$(ORFS_TOOLS))
+
+$(WORK)/cts.def: $(STAMPS)/cts.hash
+	$(FLOW) do-cts
+	$(call export_stage,4_cts,cts)
+
+cts: $(WORK)/cts.def
+
+# Global routing with repair at both corners and antenna repair
+$(STAMPS)/grt.hash: $(WORK)/cts.def FORCE
+	$(call stamp,$(STAMPS)/cts.hash $(ROUTE_SCRIPTS),$(ORFS_TOOLS))
+
+$(WORK)/grt.def: $(STAMPS)/grt.hash
+	$(FLOW) do-5_1_grt
+	$(call export_stage,5_1_grt,grt)
+
+grt: $(WORK)/grt.def
+
+# Detailed routing, antenna repair and filler cells
+$(WORK)/routed.def: $(WORK)/grt.def
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call export_stage,5_route,routed)
+
+route: $(WORK)/routed.def
+
+# Final database, extraction and the merged GDS, copied under the design's name for the sign-off command
+$(STAMPS)/final.hash: $(WORK)/routed.def FORCE
+	$(call stamp,$(STAMPS)/grt.hash $(WORK)/routed.def $(FINAL_SCRIPTS),$(ORFS_TOOLS))
+
+$(WORK)/final/pyrope_prec.gds: $(STAMPS)/final.hash
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	mkdir -p $(WORK)/final
+	for view in def v spef sdc; do cp $(RESULTS)/6_final.$$view $(WORK)/final/pyrope_prec.$$view; done
+	cp $(RESULTS)/6_final.gds $@
+
+final gds: $(WORK)/final/pyrope_prec.gds
+
+# Hand-off views: GDS, LEF, netlist, SPEF, SS and FF Liberty, constraints and pin order
+VIEWS := $(WORK)/views
+VIEW_LIBS_slow := $(SYNTH_LIBS)
+VIEW_LIBS_fast := $(subst _SS_,_FF_,$(SYNTH_LIBS))
+
+$(VIEWS)/pyrope_prec.pins.csv: $(WORK)/final/pyrope_prec.gds
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	for view in gds v spef sdc; do cp $(WORK)/final/pyrope_prec.$$view $(VIEWS)/; done
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS)/views.sdc
+	$(foreach corner,slow fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_SDC=$(abspath $(VIEWS)/views.sdc) \
+	  RESULTS_DIR=$(abspath $(RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) \
+	  $(PNR_SCRIPT) flow/views.tcl > $(VIEWS)/$(corner).log 2>&1 || (tail -20 $(VIEWS)/$(corner).log; false);)
+	rm $(VIEWS)/views.sdc
+	RESULTS_DIR=$(abspath $(RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) \
+	  $(PNR_SCRIPT) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 || (tail -20 $(VIEWS)/abstract.log; false)
+	@echo "views: $$(ls $(VIEWS) | grep -v log | tr '\n' ' ')"
+
+views: $(VIEWS)/pyrope_prec.pins.csv
+
+# Sign-off: the routed design and its views from this checkout, the whole command run, then the project's own checks
+SIGNOFF_OUT ?= build/signoff/$(RUN)
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := check-floorplan
+
+signoff:
+	$(MAKE) --no-print-directory final views
+	signoff run signoff/pyrope_prec.toml -D run=$(RUN) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); \
+	status=$$?; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # Equivalence of the placed netlist with the RTL
 $(WORK)/equivalence/passed: $(WORK)/placed.def

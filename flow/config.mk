@@ -11,6 +11,12 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 
+# Corners
+# Every step times and repairs at SS and FF. The SRAMs have only a typical view, which stands in at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Flops with Q have no scan twin, and scan flops and clock gates come only from the RTL or the scan script
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
@@ -53,3 +59,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree, routing and the final stages, each hashed with its own stage
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

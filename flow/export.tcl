@@ -1,8 +1,9 @@
-# Placed layout export
+# Stage export
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(EXPORT_STAGE).odb
 
-# Write the layout for the sign-off command and the pictures, and the netlist without taps for the equivalence check
-write_def $::env(OUT_DIR)/placed.def
-write_verilog -remove_cells {TAPCELL*} $::env(OUT_DIR)/placed.v
-puts "export: placed.def and placed.v written"
+# Write the layout for the sign-off command and the pictures, and the netlist without physical cells for the equivalence check
+set name $::env(EXPORT_NAME)
+write_def $::env(OUT_DIR)/$name.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(OUT_DIR)/$name.v
+puts "export: $name.def and $name.v written from $::env(EXPORT_STAGE).odb"

@@ -2,10 +2,16 @@ include = "signoff/pyrope_prec.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+run = "flow"
+
 [files]
-synth = "build/flow/synth/synth.v"
-def = "build/pyrope_prec/final/pyrope_prec.def"
-gds = "build/pyrope_prec/final/pyrope_prec.gds"
+synth = "build/$run/synth/synth.v"
+def = "build/$run/final/pyrope_prec.def"
+gds = "build/$run/final/pyrope_prec.gds"
+
+[power]
+workload = "test=workload"
 
 [[mode]]
 name = "func"
