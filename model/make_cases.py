@@ -308,12 +308,14 @@ def malformed():
     good(3, swap=True)
     good(1)
 
-    # descriptor packets of 1 and 3 beats, both with the swap flag
+    # descriptor packets of 1, 3 and 6 beats, all with the swap flag
     first, second = Descriptor(start=5, count=2, swap=True).beats()
     traffic.desc.extend(packet([first]))
     good(4)
     traffic.desc.extend(packet([first, second, second]))
     good(2)
+    traffic.desc.extend(packet([first, second, second, first, second, second]))
+    good(1)
 
     # zero count, without and with swap
     traffic.descriptor(7, 0)
@@ -396,6 +398,41 @@ def registers():
     traffic.desc.extend(packet([Descriptor(count=1).beats()[0]]))
     traffic.descriptor(2, 0)
     traffic.window(2, 3, set_size=set_size)
+    return traffic
+
+
+@case
+def window_table():
+    # One long window and three short ones fill the window table while the
+    # long window's sections are still leaving.
+    traffic = Traffic(12)
+    set_size = traffic.random_weight_set(5)
+    for number, (start, count) in enumerate(carrier_split([16, 1, 1, 1, 2, 1, 3])):
+        traffic.window(start, count, swap=number == 0, set_size=set_size)
+    return traffic
+
+
+@case
+def stall_sweep():
+    traffic = Traffic(13)
+    for number, (start, count) in enumerate(carrier_split([8] * 30)):
+        set_size = traffic.random_weight_set(1 + number % 4)
+        traffic.window(start, count, swap=True, set_size=set_size)
+    return traffic
+
+
+@case
+def error_clear():
+    # A long run of one-beat descriptor packets gives a DESC_FORMAT event in
+    # every core cycle while the ERRORS clears are made.
+    traffic = Traffic(14)
+    set_size = traffic.random_weight_set(2)
+    traffic.window(20, 2, swap=True, set_size=set_size)
+    traffic.descriptor(30, 0)
+    first = Descriptor(start=40, count=1).beats()[0]
+    for _ in range(1500):
+        traffic.desc.extend(packet([first]))
+    traffic.window(40, 3, set_size=set_size)
     return traffic
 
 
