@@ -90,12 +90,14 @@ module prec_tb_ahb #(
   task automatic run();
     int address_index;
     int data_index;
+    int idle_waits;
 
     // Keep the first address phase clear of a clock edge
     busy = 1;
     #(SKEW_NS / 2.0);
     address_index = 0;
     data_index = -1;
+    idle_waits = 0;
     drive_address(0);
     while (data_index < op_count) begin
       @(posedge clk);
@@ -120,6 +122,13 @@ module prec_tb_ahb #(
         op_waits[data_index]++;
         if (op_waits[data_index] == HANG_LIMIT) begin
           $display("[%0t] ahb: transfer to 0x%03h hangs", $realtime, op_addr[data_index]);
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end else begin
+        idle_waits++;
+        if (idle_waits == HANG_LIMIT) begin
+          $display("[%0t] ahb: hreadyout stays low before the transfer to 0x%03h", $realtime, op_addr[0]);
           $display("BENCH FAIL");
           $finish;
         end

@@ -59,6 +59,7 @@ module pyrope_prec_tb;
   logic core_check_off = 1'b1;
   logic fabric_check_off = 1'b1;
   bit   expect_stopped = 0;
+  logic scan_mode = 1'b0;
 
   // case contents
   logic [31:0] case_lines [4];
@@ -100,7 +101,7 @@ module pyrope_prec_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
   );
@@ -915,12 +916,65 @@ module pyrope_prec_tb;
     expect_read(REG_COUNT + 12'(40), 32'h0, 32'hFFFF_FFFF, {"counter read after an interrupted ", what});
   endtask
 
-  // Both resets together, then a core reset in each cycle of a snapshot handshake
+  // In scan mode the resets bypass their synchronizers
+  task automatic scan_reset_bypass();
+    enable_core();
+    core_cycles(8);
+    check(desc_tready === 1'b1 && wgt_tready === 1'b1, "input readies low before scan mode");
+
+    // Raise scan_mode with both resets high, which must leave the block running
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    scan_mode = 1'b1;
+    $display("[%0t] scan_mode raised with both resets high", $realtime);
+    core_cycles(30);
+    check(desc_tready === 1'b1 && wgt_tready === 1'b1, "input readies fell when scan_mode rose");
+    expect_write(REG_SCRATCH, 32'h5CA0_0001, "SCRATCH in scan mode");
+    expect_read(REG_SCRATCH, 32'h5CA0_0001, 32'hFFFF_FFFF, "SCRATCH in scan mode");
+    expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS in scan mode");
+    expect_read(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL in scan mode");
+    expect_read(REG_COUNT + 12'(40), 32'h0, 32'hFFFF_FFFF, "counter read in scan mode");
+    check(desc_tready === 1'b1 && wgt_tready === 1'b1, "input readies fell in scan mode");
+
+    // Core reset in scan mode, which must stop the inputs by the first edge
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    core_check_off = 1'b1;
+    $display("[%0t] core reset asserted in scan mode", $realtime);
+    @(negedge core_clk);
+    check(desc_tready === 1'b0 && grid_tready === 1'b0 && wgt_tready === 1'b0,
+          "input readies did not fall before the first core edge of a core reset in scan mode");
+    fabric_cycles(4);
+    expect_read(REG_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS in a core reset in scan mode");
+
+    // Fabric reset in scan mode, which must hold hreadyout low from the first edge
+    @(posedge fabric_clk);
+    #(0.3);
+    fabric_rst_n = 1'b0;
+    fabric_check_off = 1'b1;
+    $display("[%0t] fabric reset asserted in scan mode", $realtime);
+    @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    check(ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0,
+          "hreadyout did not fall at the first fabric edge of a fabric reset in scan mode");
+
+    // Leave scan mode inside the resets, then apply both as after scan
+    #(5.0);
+    scan_mode = 1'b0;
+    $display("[%0t] scan_mode dropped, resetting both domains", $realtime);
+    power_on();
+    expect_read(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after the resets that follow scan mode");
+  endtask
+
+  // Scan reset bypass, both resets together, then a core reset in each cycle
+  // of a snapshot handshake
   task automatic run_both_resets();
     int read_waits;
     int steps;
     int read_errors;
     int write_errors;
+    scan_reset_bypass();
     both_resets_in_traffic();
 
     // Time a counter read without a reset
