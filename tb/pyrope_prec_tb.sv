@@ -583,6 +583,33 @@ module pyrope_prec_tb;
     figure = cycles_per_re();
     $display("[%0t] short windows: %0.4f cycles per resource element", $realtime, figure);
     check(figure <= 8.0, $sformatf("short windows take %0.4f cycles per resource element", figure));
+    power_on();
+    run_window_table();
+  endtask
+
+  // A 16-PRB window and three 1-PRB windows fill the window table while the
+  // long window's sections leave. The next window must be admitted when the
+  // long window is sent, with the framer then held so that no other slot frees.
+  task automatic run_window_table();
+    load_case("window_table");
+    start_case();
+    while (u_sec.sections < 12) begin
+      core_cycles(1);
+    end
+    expect_read(REG_COUNT, 32'd4, 32'hFFFF_FFFF, "WINDOW_ADMITTED with the window table full");
+
+    // Hold the framer once the first window has left
+    while (u_sec.sections < 16) begin
+      core_cycles(1);
+    end
+    u_sec.ready_mode = u_sec.READY_LOW;
+    $display("[%0t] first window sent, framer held", $realtime);
+    core_cycles(100);
+    expect_read(REG_COUNT, 32'd5, 32'hFFFF_FFFF, "WINDOW_ADMITTED after the first window was sent");
+
+    u_sec.ready_mode = u_sec.READY_ALWAYS;
+    wait_case_done();
+    check_counters("window_table", 0);
   endtask
 
   // The symbol runs from the first input transfer to the last section beat
