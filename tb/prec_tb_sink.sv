@@ -19,6 +19,12 @@ module prec_tb_sink
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
+  localparam int READY_SWEEP = 3;
+
+  // One-cycle stalls 14 cycles apart step one cycle further through the
+  // 12 cycles of an antenna pair each time
+  localparam int SWEEP_GAP = 14;
+  localparam int SWEEP_BURST_GAP = 20;
 
   logic [91:0] expected [DEPTH];
   logic [31:0] window_lines [MAX_WINDOWS];
@@ -47,6 +53,13 @@ module prec_tb_sink
   int phase_period = 9;
   int phase_low = 1;
   int phase_step = 0;
+
+  longint last_stall_cycle = -1000;
+  longint valid_low_cycles = 0;
+  int sweep_shift = 0;
+  int sweep_bursts = 0;
+  int sweep_steps = 0;
+  int sweep_runs = 0;
 
   localparam real SKEW_NS = 0.1;
 
@@ -116,6 +129,9 @@ module prec_tb_sink
     first_beat_cycle = -1;
     last_beat_cycle = -1;
     held_valid = 1'b0;
+    sweep_bursts = 0;
+    sweep_runs = 0;
+    sweep_steps = 0;
   endtask
 
   function automatic bit done();
@@ -178,6 +194,39 @@ module prec_tb_sink
     return ready;
   endfunction
 
+  // Count runs of 12 stalls that each fall one cycle later in the pair
+  function automatic void count_sweep_step();
+    if (cycle - last_stall_cycle == SWEEP_GAP) begin
+      sweep_steps++;
+      if (sweep_steps == 11) begin
+        sweep_runs++;
+        sweep_steps = 0;
+      end
+    end else begin
+      sweep_steps = 0;
+    end
+    last_stall_cycle = cycle;
+  endfunction
+
+  // Drop ready for one cycle, SWEEP_GAP cycles after the last stall. Each
+  // burst of sections after a pause starts one cycle later than the one
+  // before, so that across windows the stalls meet every cycle near the
+  // window boundary.
+  function automatic logic sweep_ready();
+    if (tvalid !== 1'b1) begin
+      valid_low_cycles++;
+      return 1'b1;
+    end
+    if (valid_low_cycles >= SWEEP_BURST_GAP) begin
+      sweep_shift = (sweep_shift + 1) % SWEEP_GAP;
+      sweep_bursts++;
+      last_stall_cycle = cycle + sweep_shift;
+      sweep_steps = -1;
+    end
+    valid_low_cycles = 0;
+    return !(cycle - last_stall_cycle >= SWEEP_GAP - 1);
+  endfunction
+
   // Sample the stream at the falling edge and drive ready just after the
   // rising edge, because the simulator may clock gated registers after
   // testbench writes made at the same edge
@@ -202,6 +251,7 @@ module prec_tb_sink
 
     if (valid_seen === 1'b1 && tready !== 1'b1) begin
       stall_cycles++;
+      count_sweep_step();
     end
 
     if (valid_seen === 1'b1 && tready === 1'b1) begin
@@ -225,6 +275,7 @@ module prec_tb_sink
     case (ready_mode)
       READY_RANDOM: tready = random_ready();
       READY_LOW: tready = 1'b0;
+      READY_SWEEP: tready = sweep_ready();
       default: tready = 1'b1;
     endcase
   end

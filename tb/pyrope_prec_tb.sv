@@ -553,7 +553,8 @@ module pyrope_prec_tb;
     check(toggles > 0, "CTRL.ENABLE was never cleared in traffic");
   endtask
 
-  task automatic run_backpressure();
+  task automatic backpressure_pass(input int unsigned seed);
+    $display("[%0t] back-pressure with seed %0d", $realtime, seed);
     u_sec.seed = seed * 7 + 1;
     u_sec.ready_mode = u_sec.READY_RANDOM;
     u_desc.seed = seed * 11 + 3;
@@ -574,6 +575,36 @@ module pyrope_prec_tb;
     check_counters("backpressure", 0);
     $display("[%0t] framer held the port for %0d cycles", $realtime, u_sec.stall_cycles);
     check(u_sec.stall_cycles > 1000, "too little back-pressure was applied");
+  endtask
+
+  // One-cycle stalls swept over the antenna pairs and the weight swaps
+  task automatic stall_sweep_pass();
+    int windows;
+    u_desc.gap_percent = 0;
+    u_grid.gap_percent = 0;
+    u_wgt.gap_percent = 0;
+    u_desc.long_gap_percent = 0;
+    u_grid.long_gap_percent = 0;
+    u_wgt.long_gap_percent = 0;
+    u_sec.ready_mode = u_sec.READY_SWEEP;
+    play_case("stall_sweep");
+    check_counters("stall_sweep", 0);
+    windows = u_sec.windows;
+    $display("[%0t] stall sweep: %0d stalls, %0d runs through all 12 cycles of a pair, %0d section bursts",
+             $realtime, u_sec.stall_cycles, u_sec.sweep_runs, u_sec.sweep_bursts);
+    check(u_sec.sweep_runs >= 2 * windows, "too few stall runs through an antenna pair");
+    check(u_sec.sweep_bursts >= u_sec.SWEEP_GAP, "the stall pattern did not take every offset from a window boundary");
+  endtask
+
+  // Two back-pressure seeds from this run's seed, then the sweep
+  task automatic run_backpressure();
+    int unsigned first_seed;
+    first_seed = seed;
+    backpressure_pass(first_seed);
+    power_on();
+    backpressure_pass(first_seed + 1);
+    power_on();
+    stall_sweep_pass();
   endtask
 
   task automatic run_short_windows();
