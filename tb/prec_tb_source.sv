@@ -28,6 +28,7 @@ module prec_tb_source
   int gap_left = 0;
   int unsigned seed = 1;
   longint first_cycle = -1;
+  longint last_cycle = -1;
   longint cycle = 0;
 
   initial begin
@@ -89,6 +90,7 @@ module prec_tb_source
       if (tlast) begin
         packets++;
       end
+      last_cycle = cycle;
       sent++;
       tvalid = 1'b0;
     end

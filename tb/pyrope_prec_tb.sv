@@ -1174,6 +1174,72 @@ module pyrope_prec_tb;
     expect_write(REG_ERRORS, 32'hFFFF_FFFF, "ERRORS clear all");
     expect_read(REG_ERRORS, 32'h0, 32'hFFFF_FFFF, "ERRORS after clearing all");
     expect_read(REG_COUNT, case_events[0], 32'hFFFF_FFFF, "WINDOW_ADMITTED after clearing ERRORS");
+
+    power_on();
+    run_error_clear();
+  endtask
+
+  // ERRORS clears against DESC_FORMAT events that stop at a later beat each
+  // time. The clear's core edge is not visible at the ports, so only trials
+  // whose events end clearly before or after the write are judged.
+  task automatic run_error_clear();
+    localparam int TRIALS = 48;
+    localparam int FIRST_SHORT_PACKET = 4;
+    logic [31:0] data;
+    logic resp;
+    longint write_start;
+    longint write_end;
+    int early;
+    int late;
+    int during;
+
+    load_case("error_clear");
+    u_desc.pause_at = FIRST_SHORT_PACKET;
+    start_case();
+    wait_source_paused("error clear", FIRST_SHORT_PACKET, u_desc.sent);
+    while (u_sec.sections < 16) begin
+      core_cycles(1);
+    end
+    expect_read(REG_ERRORS, 32'h2, 32'hFFFF_FFFF, "ERRORS before the clears");
+
+    early = 0;
+    late = 0;
+    during = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      // Start a burst of one-beat packets, then clear DESC_FORMAT inside it
+      u_desc.pause_at = u_desc.sent + 2 + trial;
+      core_cycles(12);
+      write_start = core_cycle;
+      reg_write(REG_ERRORS, trial == 0 ? 32'h3 : 32'h1, resp);
+      write_end = core_cycle;
+      check(resp === 1'b0, "ERRORS clear gave ERROR");
+      while (u_desc.sent != u_desc.pause_at) begin
+        core_cycles(1);
+      end
+      core_cycles(8);
+      reg_read(REG_ERRORS, data, resp);
+      check(resp === 1'b0 && data[31:1] === 31'h0, $sformatf("ERRORS after clear %0d gave %b %h", trial, resp, data));
+
+      // An event lands three core edges after its beat
+      if (u_desc.last_cycle + 3 < write_start) begin
+        early++;
+        check(data[0] === 1'b0, $sformatf("DESC_FORMAT not cleared by clear %0d", trial));
+      end else if (u_desc.last_cycle > write_end) begin
+        late++;
+        check(data[0] === 1'b1, $sformatf("DESC_FORMAT event after clear %0d was lost", trial));
+      end else begin
+        during++;
+      end
+    end
+    $display("[%0t] %0d clears: events ended before %0d, after %0d, during %0d", $realtime, TRIALS,
+             early, late, during);
+    check(early > 0 && late > 0 && during > 0, "the clears did not sweep across the events");
+
+    // Every event stays in its counter
+    u_desc.pause_at = -1;
+    wait_case_done();
+    case_events[12] = case_events[12] & ~32'h2;
+    check_counters("error_clear", 1);
   endtask
 
   // Main sequence
