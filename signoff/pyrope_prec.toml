@@ -38,3 +38,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[coverage.exclude]]
+module = "prec_grid_buffer"
+text = ["end else if (!overrun) begin"]
+reason = "overrun is set only by the beat at the packet's last index, and the beat count then stays at that index until tlast, so every later beat takes the at_end arm and the implicit else of the overrun test cannot be reached"
+
+[[coverage.exclude]]
+module = "prec_weight_buffer"
+text = ["end else if (!overrun) begin"]
+reason = "overrun is set only by the beat that finds the count at all ones, and the count then stays at all ones until tlast, so every later beat takes the count-full arm and the implicit else of the overrun test cannot be reached"
