@@ -117,7 +117,8 @@ module prec_compressor
     change <= block_change;
   end
 
-  // Keep the finished block's exponent, place and tag
+  // Keep the finished block's exponent, place and tag. These, the change
+  // bits and the mantissas are data registers and need no reset.
   always_ff @(posedge block_clk) begin
     exponent <= next_exponent;
     read_base <= block_base;

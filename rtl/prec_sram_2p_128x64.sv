@@ -35,6 +35,7 @@ module prec_sram_2p_128x64 (
     end
   end
 
+  // last_read_addr is a data register and needs no reset
   always_ff @(posedge clk) begin
     last_read_addr <= macro_read_addr;
   end
