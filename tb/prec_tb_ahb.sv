@@ -35,6 +35,7 @@ module prec_tb_ahb #(
   int          op_count = 0;
   int          errors = 0;
   bit          busy = 0;
+  bit          abort_request = 0;
 
   localparam real SKEW_NS = 0.1;
 
@@ -102,6 +103,14 @@ module prec_tb_ahb #(
     while (data_index < op_count) begin
       @(posedge clk);
       #(SKEW_NS);
+
+      // Give up the queue when the bench resets the slave under it
+      if (abort_request) begin
+        abort_request = 0;
+        drive_address(op_count);
+        break;
+      end
+
       if (ready_seen === 1'b1) begin
         if (data_index >= 0) begin
           op_rdata[data_index] = rdata_seen;

@@ -842,11 +842,24 @@ module pyrope_prec_tb;
       core_cycles(1);
     end
 
-    @(posedge fabric_clk);
-    #(0.3 + random_offset(1.8));
-    fabric_rst_n = 1'b0;
-    fabric_check_off = 1'b1;
-    $display("[%0t] fabric reset asserted", $realtime);
+    // Reset the fabric while a counter read waits for its snapshot
+    u_ahb.clear();
+    u_ahb.add(1'b0, REG_COUNT + 12'(40), 32'h0);
+    fork
+      u_ahb.run();
+      begin
+        while (u_ahb.op_waits[0] < 2) begin
+          @(posedge fabric_clk);
+        end
+        @(posedge fabric_clk);
+        #(0.3 + random_offset(1.8));
+        fabric_rst_n = 1'b0;
+        fabric_check_off = 1'b1;
+        u_ahb.abort_request = 1;
+        $display("[%0t] fabric reset asserted after %0d wait states of a counter read", $realtime,
+                 u_ahb.op_waits[0]);
+      end
+    join
     #(15.0);
     expect_stopped = 1;
     #(RESET_NS - 15.0);
