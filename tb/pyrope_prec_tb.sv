@@ -1205,6 +1205,9 @@ module pyrope_prec_tb;
     int early;
     int late;
     int during;
+    int lower;
+    int upper;
+    int counting;
 
     load_case("error_clear");
     u_desc.pause_at = FIRST_SHORT_PACKET;
@@ -1218,6 +1221,7 @@ module pyrope_prec_tb;
     early = 0;
     late = 0;
     during = 0;
+    counting = 0;
     for (int trial = 0; trial < TRIALS; trial++) begin
       // Start a burst of one-beat packets, then clear DESC_FORMAT inside it
       u_desc.pause_at = u_desc.sent + 2 + trial;
@@ -1226,6 +1230,18 @@ module pyrope_prec_tb;
       reg_write(REG_ERRORS, trial == 0 ? 32'h3 : 32'h1, resp);
       write_end = core_cycle;
       check(resp === 1'b0, "ERRORS clear gave ERROR");
+
+      // Snapshot DESC_FORMAT, which may still be counting
+      lower = u_desc.sent - FIRST_SHORT_PACKET;
+      core_cycles(3);
+      reg_read(REG_COUNT + 12'(8), data, resp);
+      upper = u_desc.sent - FIRST_SHORT_PACKET;
+      check(resp === 1'b0 && data >= lower && data <= upper,
+            $sformatf("DESC_FORMAT snapshot %0d outside %0d to %0d", data, lower, upper));
+      if (data > lower && data < upper) begin
+        counting++;
+      end
+
       while (u_desc.sent != u_desc.pause_at) begin
         core_cycles(1);
       end
@@ -1247,6 +1263,8 @@ module pyrope_prec_tb;
     $display("[%0t] %0d clears: events ended before %0d, after %0d, during %0d", $realtime, TRIALS,
              early, late, during);
     check(early > 0 && late > 0 && during > 0, "the clears did not sweep across the events");
+    $display("[%0t] %0d DESC_FORMAT snapshots were copied while the count moved", $realtime, counting);
+    check(counting > 0, "no snapshot met a counted event");
 
     // Every event stays in its counter
     u_desc.pause_at = -1;
