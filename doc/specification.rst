@@ -4,17 +4,107 @@ Pyrope-PREC specification
 Pyrope-PREC precodes four downlink layers onto sixteen antennas and compresses
 the result for one 100 MHz carrier at 30 kHz subcarrier spacing. It is one flat
 ASAP7 block, ``pyrope_prec``, with ten SRAM macros, closed at 1.0625 GHz
-(941 ps) at SS, 0.63 V, 100 C. This document is the contract for the RTL, the
-reference model and the testbench. Port timing and registers are in the
-interface specification, and the floorplan in the floorplan document.
+(941 ps) at SS, 0.63 V, 100 C. Descriptors and layer grids enter on the left
+edge and weights on the bottom edge. Each cycle one layer word is broadcast to
+two antenna rows of four complex multipliers, which produce one antenna sample
+each. Two compressors pack the samples into block floating point, and a packer
+and a sender build the U-plane sections for the framer in the notch of the
+L-shaped outline.
+
+This document is the contract for the RTL, the reference model and the
+testbench, and it describes the pipeline, memories and clocks as built. You
+will find port timing and the registers in the interface specification, the
+outline, macro placement, pins, power grid and scan stitching in the floorplan
+document, and what the chip must provide in the integration notes.
 
 Terms
 -----
 
 A *window* is 1 to 16 consecutive PRBs described by one descriptor. A *block*
 is the compressed form of one PRB for one antenna (12 resource elements). A
-*section* is one antenna's part of a window on the output stream: a 4-byte
-section header followed by one 28-byte block for each PRB of the window.
+*section* is one antenna's part of a window on the output stream, a 4-byte
+section header followed by one 28-byte block for each PRB of the window. A
+*slot* is one cycle of issue, which covers one resource element of one PRB for
+one antenna pair.
+
+Rates
+-----
+
+A 100 MHz carrier at 30 kHz spacing has 273 PRBs of 12 resource elements in
+every symbol. The array takes 8 cycles per resource element, so the block
+keeps up with a full carrier with room to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Symbol (1/28 ms)
+     - 35.71 us at 1.0625 GHz
+     - 37,946 cycles
+   * - Full carrier
+     - 273 x 12 x 8
+     - 26,208 cycles, 69% of a symbol
+   * - Full window of 16 PRBs
+     - 16 x 12 x 8
+     - 1,536 cycles
+   * - Section of a full window
+     - 4 + 28 x 16 bytes in 8-byte beats
+     - 452 bytes, 57 beats
+   * - Sections of a full window
+     - 16 x 57
+     - 912 beats
+
+The constraints use a period of 941 ps, slightly shorter than 1/1.0625 GHz, so
+a symbol holds a few more cycles than the table shows. With the framer always
+ready, the section stream is busy for 912 of the 1,536 cycles of a full
+window, and the sender can catch up after back-pressure.
+
+Antenna rows
+------------
+
+The top level, array, weight buffer and packer take the parameter
+``ANTENNA_ROWS``, which is 2, and one compressor is built for each row. A
+resource element takes 16 / ``ANTENNA_ROWS`` cycles, so a PRB takes
+8 x 12 = 96 cycles. The memories that the requirements fix decide the value.
+The four weight SRAMs give two weight words a cycle (one even and one odd
+antenna of the active bank), and each compressor's 128x64 two-port SRAM takes
+one sample a cycle. Four rows would need four weight words a cycle and two
+samples a cycle into each compressor, which only a per-PRB weight register and
+a transposing compressor input could provide.
+
+The trial synthesis of the array at both row counts gave these standard-cell
+counts, without the SRAM macros. The figures at four rows for the whole
+design are estimates, because only the array was built at four rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Cells
+     - Share of 47,000
+   * - Array alone, 2 rows
+     - 16,671
+     -
+   * - Array alone, 4 rows
+     - 32,990
+     -
+   * - Whole design, 2 rows, synthesized
+     - 31,493
+     - 0.67
+   * - Whole design, 4 rows, array growth added
+     - 47,812
+     - 1.02
+   * - Whole design, 4 rows, with 4 compressors
+     - 49,960
+     - 1.06
+
+Four rows would come nearer the planned 47,000 cells, but they need other
+memories, and the requirements fix the memories. The count therefore stays at
+2, and the design comes out smaller than planned. The cell figure of the
+requirements is an estimate, and no logic is added to reach it. The run record
+t01_antenna_rows gives the synthesis details and what it left unchecked.
 
 Input formats
 -------------
@@ -48,7 +138,7 @@ or beyond n are ignored.
 
 A layer-grid window arrives on ``grid_*`` as one packet of 12 x n beats, in
 PRB order and within a PRB in resource-element order. A beat is one resource
-element of four layers: layer l occupies bits 32l+31:32l, with I in the low 16
+element of four layers. Layer l occupies bits 32l+31:32l, with I in the low 16
 bits and Q in the high 16 bits, both two's complement.
 
 A weight set arrives on ``wgt_*`` as one packet of 16 x m beats for m
@@ -83,29 +173,57 @@ v = 511 gives e = 1 and mantissa 256), and such a value saturates to 255.
 
 The block is 28 bytes. Byte 0 is udCompParam, with the exponent in bits 3:0 and
 zero in bits 7:4. Bytes 1 to 27 hold the 24 mantissas as a bit stream, most
-significant bit first: RE 0 I, RE 0 Q, RE 1 I and so on up to RE 11 Q, nine bits
-each. The first bit of the stream is bit 7 of byte 1.
+significant bit first, in the order RE 0 I, RE 0 Q, RE 1 I and so on up to
+RE 11 Q, nine bits each. The first bit of the stream is bit 7 of byte 1.
 
 Sections and the output stream
 ------------------------------
 
-The section header is four bytes, in network order: byte 0 holds section ID
-bits 11:4; byte 1 holds section ID bits 3:0 in bits 7:4, rb (0) in bit 3,
-symInc (0) in bit 2 and start PRB bits 9:8 in bits 1:0; byte 2 holds start PRB
-bits 7:0; byte 3 holds n. A section is the header followed by the blocks of
-PRBs 0 to n-1, 4 + 28n bytes in all.
+The section header is four bytes in network order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+   * - 0
+     - 7:0
+     - Section ID bits 11:4
+   * - 1
+     - 7:4
+     - Section ID bits 3:0
+   * - 1
+     - 3
+     - rb, 0
+   * - 1
+     - 2
+     - symInc, 0
+   * - 1
+     - 1:0
+     - Start PRB bits 9:8
+   * - 2
+     - 7:0
+     - Start PRB bits 7:0
+   * - 3
+     - 7:0
+     - n
+
+A section is the header followed by the blocks of PRBs 0 to n-1, 4 + 28n bytes
+in all.
 
 Each section is one packet on ``sec_*``. Stream byte 8j+b goes in beat j, bits
 8b+7:8b. ``sec_tkeep`` is all ones except on the last beat of a section with an
-even n, where it is 0x0F. Bytes outside ``sec_tkeep`` are zero. ``sec_tuser`` holds the eAxC ID, eAxC base + a
-(modulo 2^16), on every beat of antenna a's section. Sections leave in window
-order, and within a window in antenna order 0 to 15.
+even n, where it is 0x0F. Bytes outside ``sec_tkeep`` are zero. ``sec_tuser``
+holds the eAxC ID, eAxC base + a (modulo 2^16), on every beat of antenna a's
+section. Sections leave in window order, and within a window in antenna order
+0 to 15.
 
 Processing order and throughput
 -------------------------------
 
 Within a window, PRBs are processed in order. Within a PRB the array processes
-one antenna pair at a time: for pair k from 0 to 7 it reads the 12 layer words
+one antenna pair at a time. For pair k from 0 to 7 it reads the 12 layer words
 of the PRB in 12 cycles, with the weights of antennas 2k and 2k+1 held. Row 0
 produces antenna 2k and row 1 antenna 2k+1. A PRB therefore takes 96 cycles,
 8 cycles per resource element, and every block of a PRB leaves its compressor
@@ -121,29 +239,134 @@ before the last slot of the current one.
 Pipeline
 --------
 
+The sequencer issues one slot a cycle, and each stage passes it on at every
+edge where ``stall`` is low. The table lists the stages as built.
+
 .. list-table::
    :header-rows: 1
+   :widths: 8 14 78
 
    * - Stage
+     - Unit
      - Registers and work
    * - I
-     - Issue registers in the sequencer: layer bank and address, weight bank
-       and address, weight load flag (r = 0), tag
+     - Sequencer
+     - Issue registers: valid, layer bank and address, weight bank and
+       address, weight load flag (set for r = 0) and the slot tag (window
+       slot, PRB, pair, resource element, last slot of the window). The
+       fields of the window in issue sit beside them.
    * - R
-     - The SRAMs read the I addresses. R registers in the sequencer hold the
-       tag, the banks and the weight load flag of the word on the SRAM outputs
+     - Sequencer
+     - The SRAMs read the I addresses. The R registers hold valid, the
+       banks, the weight load flag and the tag of the words on the SRAM
+       outputs.
    * - M1
-     - Operand registers of the eight complex multiply-accumulates. The layer
-       operand loads on every valid slot, the weight operand only when the
-       weight load flag is set, each under a clock gate of its own
-   * - M2, M3
-     - Partial products and their reduction across the four layers
-   * - S1, S2
-     - 31-bit sum, then rounding and saturation to 16 bits
+     - Array
+     - Operand registers of the eight ``prec_cmac``. The layer operand loads
+       on every valid slot and the weight operand only when the weight load
+       flag is set, each under a clock gate of its own.
+   * - M2
+     - Array
+     - Four 23-bit partial products in each ``prec_cmac``. Each weight is
+       split at bit 6 into an unsigned low part and a signed high part, so
+       that a product fits one stage.
+   * - M3
+     - Array
+     - For each row, the I and Q sums of layers 0 and 1 and of layers 2 and
+       3, 30 bits each
+   * - S1
+     - Array
+     - For each row, the 31-bit I and Q sums
+   * - S2
+     - Array
+     - For each row, the rounded and saturated 16-bit sample (``s_i``,
+       ``s_q``), with ``s_valid`` and ``s_tag``
    * - C
-     - Compressor write, readback, shift, round and block assembly
+     - Compressor
+     - Sample write into the compressor SRAM while the exponent bits of the
+       block build up. At the block's last sample its exponent, SRAM place
+       and tag are kept, and the six words are read back one a cycle, each
+       scaled, rounded and saturated into a mantissa register.
    * - P
-     - Packer: header merge and output ring write
+     - Packer
+     - For each row, the 256-bit ring word with the header merged for PRB 0,
+       then its ring address one cycle later. Row 0 is written to the ring in
+       the next cycle and row 1 in the cycle after.
+
+The compressor holds one block's exponent, place and tag at a time, because
+the next block of its row ends 12 samples later, after the readback. Its SRAM
+holds two PRB slots of 48 words, chosen by bit 0 of the PRB, with six words for
+each antenna and two resource elements a word.
+
+.. list-table:: Latency without a stall
+   :header-rows: 1
+
+   * - Interval
+     - Cycles
+   * - From a slot in I to its sample in S2
+     - 6
+   * - From the block's last sample in S2 to ``blk_valid``
+     - 8
+   * - From the I stage of a block's last layer read to ``blk_valid``
+     - 14
+   * - From ``blk_valid`` to the ring write of row 0 and of row 1
+     - 2 and 3
+
+The block latency of 14 cycles is within the limit of 20. Every stall cycle in
+between adds one. The assertion ``block_latency`` in ``prec_compressor``
+checks the 8 cycles from the last sample to ``blk_valid`` in every testbench
+run on the RTL, and the 6 stages ahead of it are plain registers with no
+condition other than the stall.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 24 14 18 14
+
+   * - Function
+     - Count
+     - Macro
+     - Size (um)
+     - Words used
+     - Power for IR
+   * - Layer banks
+     - 2
+     - fakeram_256x128, 1RW
+     - 16.72 x 84.0
+     - 192 of 256
+     - 4 mW
+   * - Weight banks, active and reload, even and odd antennas
+     - 4
+     - fakeram_256x128, 1RW
+     - 16.72 x 84.0
+     - 256, 96 bits of 128
+     - 2 mW
+   * - Compressor buffers
+     - 2
+     - fakeregfile_128x64, 1R1W with bit mask
+     - 8.36 x 33.6
+     - 96 of 128
+     - 2 mW
+   * - Output banks
+     - 2
+     - fakeram7_256x256, 1RW
+     - 33.25 x 84.0
+     - 256
+     - 4 mW
+
+The macros take 14,574.7 um2, and the floorplan document places them. Each
+sits behind its ``prec_sram_*`` wrapper, which gates the macro clock by the
+access enable. The power column is what the requirements give for the IR
+check, and the integration notes explain why sign-off counts more.
+
+The Liberty views of the macros are typical (0.7 V, 25 C) and are used at
+every corner, so the constraints derate their cell delays by 10% in both
+directions. Every SRAM timing or power figure that rests on these views is an
+estimate. Read data leaves the 256x128 macro 218 ps after its clock. The kit's
+model of the register file has the wrong ports, so the project simulates with
+its own model of that macro.
 
 Stall
 -----
@@ -154,10 +377,10 @@ and the packer keeps its value at the next edge. The descriptor intake,
 admission, grid and weight writes and the sender are never held. The register
 is set from two terms:
 
-1. Framer back-pressure: ``sec_tvalid`` high and ``sec_tready`` low.
-2. Empty: the sequencer is idle (no window in issue or admitted, I and R stages
-   empty) and the array, both compressors and the packer report no valid
-   data.
+1. Framer back-pressure, when ``sec_tvalid`` is high and ``sec_tready`` is low.
+2. Empty, when the sequencer is idle (no window in issue or admitted, I and R
+   stages empty) and the array, both compressors and the packer report no
+   valid data.
 
 A held read must return the same data after the stall ends, because the SRAM
 model drives unknown data after an edge with its enable low. Each SRAM wrapper
@@ -165,6 +388,12 @@ has a ``hold`` input. While ``hold`` is high the macro's pins repeat the enable
 and address that it registered at the last edge, with the write enable low, so
 a held read repeats and a held write is done once. The write enable of a held
 write port is gated by ``~hold``.
+
+The layer banks and the compressor SRAMs are driven with ``hold``. The weight
+SRAMs need none, because their reads are twelve slots apart. While the R stage
+holds a weight read, the I stage reads no weights, so the macro clock stays
+off and the outputs keep their data. The output banks are not held, because
+the sender never is.
 
 A layer bank is released for writing only after the M1 stage has loaded the
 last slot of its window, and a weight bank only after the last read of it has
@@ -177,14 +406,15 @@ The sequencer counts beats from the last ``desc_tlast``. A packet of any length
 other than two beats is dropped whole and counted (DESC_FORMAT). It consumes no
 grid window and performs no swap.
 
-A two-beat descriptor enters a queue of two entries. Its checks, in this
+A two-beat descriptor enters a queue of two entries. It is checked in this
 order:
 
-* n = 0: DESC_COUNT_ZERO. The window has no grid packet and consumes no grid
-  beats. It is dropped at admission, and its swap, if set, still takes place.
-* n > 16, or start PRB + n > 273: DESC_RANGE. Its grid packet is consumed up to
-  its ``grid_tlast`` and discarded without a length check. It is dropped at
-  admission, and its swap still takes place.
+* n = 0 counts DESC_COUNT_ZERO. The window has no grid packet and consumes no
+  grid beats. It is dropped at admission, and its swap, if set, still takes
+  place.
+* n > 16, or start PRB + n > 273, counts DESC_RANGE. Its grid packet is
+  consumed up to its ``grid_tlast`` and discarded without a length check. It
+  is dropped at admission, and its swap still takes place.
 
 A dropped window counts one cause, the first that applies in the order
 DESC_COUNT_ZERO, DESC_RANGE, GRID_LENGTH, WGT_INVALID, DESC_INDEX. A packet
@@ -195,16 +425,30 @@ Grid windows
 
 Grid packets belong to queued descriptors in order, except those with n = 0.
 The grid buffer fills a free layer bank (the two banks alternate) with the
-packet of the oldest descriptor whose packet has not yet arrived. ``grid_tready``
-is low while no such descriptor is queued, while the next packet needs a bank
-and none is free, while the core is not enabled and during reset.
-``desc_tready`` is low while the queue is full, and ``wgt_tready`` while the
-reload bank is not free, and both are low while the core is not enabled and
-during reset. When ``CTRL.ENABLE`` falls, the three ready signals fall within
-four core cycles, even inside a packet, and the packet resumes from its next
-beat once the core is enabled again. Admitted windows finish and are sent. If ``grid_tlast`` comes before beat 12n,
-or is not on beat 12n, the window is bad: GRID_LENGTH is counted, beats are
-discarded up to ``grid_tlast``, and the window is dropped at admission.
+packet of the oldest descriptor whose packet has not yet arrived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Output
+     - Low while
+   * - ``grid_tready``
+     - No such descriptor is queued, or the next packet needs a bank and none
+       is free, or the core is not enabled, or the core is in reset
+   * - ``desc_tready``
+     - The queue is full, or the core is not enabled, or the core is in reset
+   * - ``wgt_tready``
+     - The reload bank is not free, or the core is not enabled, or the core
+       is in reset
+
+When ``CTRL.ENABLE`` falls, the three ready signals fall within four core
+cycles, even inside a packet, and the packet resumes from its next beat once
+the core is enabled again. Admitted windows finish and are sent.
+
+If ``grid_tlast`` comes before beat 12n, or is not on beat 12n, the window is
+bad. GRID_LENGTH is counted, beats are discarded up to ``grid_tlast``, and the
+window is dropped at admission.
 
 Weight sets and swaps
 ---------------------
@@ -213,7 +457,8 @@ There is an active and a reload weight bank, each an even and an odd SRAM. A
 set is written into the reload bank once the reload bank is released.
 ``wgt_tready`` is low from the end of a set until its swap. A set whose length
 is not a whole number of matrices, or is over 32 matrices, is complete but bad
-(WGT_LENGTH); the beats beyond 512 are discarded. A good set counts WGT_LOADED.
+(WGT_LENGTH), and the beats beyond 512 are discarded. A good set counts
+WGT_LOADED.
 
 Each window whose descriptor has the swap flag uses up exactly one set, in
 order, whether the window is admitted or dropped. The swap waits until the
@@ -224,15 +469,16 @@ Admission
 ---------
 
 The window at the head of the queue is admitted or dropped once its grid
-packet is complete (or it has none), its swap set is complete when it asks for
-a swap, and, for a window that will be admitted, the output ring has 16n free
-words and the window table has a free slot. It is dropped when:
+packet is complete (or it has none) and its swap set is complete when it asks
+for a swap. A window that will be admitted also needs 16n free words in the
+output ring and a free slot in the window table. It is dropped when any of
+these holds:
 
-* a check on intake failed, or its grid packet was bad;
+* a check on intake failed, or its grid packet was bad
 * the set that it uses (the swapped-in set if it swaps, else the active one)
-  is bad or missing (WGT_INVALID);
+  is bad or missing (WGT_INVALID)
 * a matrix index of PRBs 0 to n-1 is at or beyond that set's size
-  (DESC_INDEX).
+  (DESC_INDEX)
 
 A dropped window counts WINDOW_DROPPED, releases its layer bank at once and
 sends nothing. An admitted window counts WINDOW_ADMITTED, takes 16n words of
@@ -242,10 +488,10 @@ Output ring and sender
 ----------------------
 
 The two output banks form one ring of 512 words (bank = address bit 8). A
-window of n PRBs occupies 16n consecutive words from its base; antenna a, PRB
-p is at ``base + a x n + p`` (modulo 512). The word for p = 0 holds the section
-header in bytes 0 to 3 and the block in bytes 4 to 31. Other words hold the
-block in bytes 0 to 27. Byte b of a word is bits 8b+7:8b.
+window of n PRBs occupies 16n consecutive words from its base, and antenna a,
+PRB p is at ``base + a x n + p`` (modulo 512). The word for p = 0 holds the
+section header in bytes 0 to 3 and the block in bytes 4 to 31. Other words hold
+the block in bytes 0 to 27. Byte b of a word is bits 8b+7:8b.
 
 The packer writes both blocks of an antenna pair, one word a cycle, and
 signals ``section_done`` when it writes the word of PRB n-1 of an antenna, so
@@ -255,14 +501,155 @@ signals ``window_sent`` after the last section of a window. Packer writes have
 priority at the banks. The sender has a port FIFO and is never held by the
 stall.
 
+Clocks and modes
+----------------
+
+The two clocks are asynchronous to each other. Both carry 30 ps of setup
+uncertainty and 8 ps of hold uncertainty in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 10 50
+
+   * - Clock
+     - Port
+     - Functional
+     - Shift
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 941 ps
+     - 10 ns
+     - The four streams, sequencer, buffers, array, compressors, packer,
+       sender, stall, counters and snapshot register
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - 2.5 ns
+     - 10 ns
+     - The AHB-Lite slave, ID, CTRL, STATUS and SCRATCH, and the request side
+       of the snapshot handshake
+
+The domains meet only at the crossings below. A synchronizer is a
+``prec_sync`` of two flip-flops in the receiving domain, reset by that
+domain's reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 24 10 30
+
+   * - Signal
+     - Direction
+     - Synchronizer
+     - Reset value
+     - Use
+   * - Core reset state
+     - Core to fabric
+     - ``u_core_in_reset_sync``
+     - 1
+     - STATUS.CORE_IN_RESET. Holds CTRL.ENABLE at 0, refuses and ends
+       core-register accesses.
+   * - Fabric reset state
+     - Fabric to core
+     - ``u_fabric_in_reset_sync``
+     - 1
+     - Clears the core enable
+   * - CTRL.ENABLE
+     - Fabric to core
+     - ``u_enable_sync``
+     - 0
+     - Core enable, together with the fabric reset state
+   * - Snapshot request
+     - Fabric to core
+     - ``u_req_sync`` in ``prec_counters``
+     - 0
+     - Starts a copy, or a clear of ERRORS
+   * - Snapshot acknowledge
+     - Core to fabric
+     - ``u_ack_sync`` in ``prec_ahb_regs``
+     - 1
+     - Ends the wait of the access
+   * - Snapshot data, 391 bits
+     - Core to fabric
+     - None
+     - No reset
+     - Loaded at one core edge and stable until the next request. The slave
+       samples it only after the synchronized acknowledge.
+   * - Clear flag and clear mask
+     - Fabric to core
+     - None
+     - No reset
+     - Stable while the request is high. The core samples them only in the
+       copy cycle.
+
+Each reset-state synchronizer starts as "other domain in reset", so that
+neither side acts on the other until it has seen it run. The acknowledge
+synchronizer starts at 1, so that after a fabric reset no request is raised
+until the core is seen to drop the acknowledge of an older one.
+
+Every path between the clocks is bounded in both directions by
+``set_max_delay -ignore_clock_latency`` of 0.941 ns, with the hold check
+removed by ``set_false_path -hold``, in both modes. The data of a crossing
+therefore settles within one core period, well before the far side samples it.
+The reset inputs reach only the first stage of their synchronizers and are
+bounded the same way from the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Use
+   * - func
+     - 0
+     - 0
+     - Normal operation. The resets pass through their synchronizers.
+   * - shift
+     - 1
+     - 1
+     - Both clocks at 10 ns, both resets held released. Every scan flop
+       takes its chain input and every clock gate is open.
+
+The block has 8 scan chains. Chains 0 to 6 run on ``core_clk`` and chain 7 on
+``fabric_clk``, and no chain crosses between the clocks. Every flip-flop is on
+a chain except the four of the two reset synchronizers, which ``scan_mode``
+bypasses so that the reset inputs act directly. Every clock gate takes
+``scan_en`` on its test enable. The floorplan document gives the stitching.
+
+Register snapshot
+-----------------
+
+ERRORS and the counters live in the core domain, and the slave reads them
+through a snapshot. A read of ERRORS or a counter, and a write to ERRORS, hold
+``ahb_hreadyout`` low from the first cycle of the data phase. The slave raises
+the request one fabric cycle after the address phase. The core sees it after
+its two-stage synchronizer, loads the snapshot (or applies the clear) and
+raises the acknowledge at the next core edge. The slave sees the acknowledge
+after two more fabric edges, and at the following edge it loads
+``ahb_hrdata``, drops the request and ends the access. At 941 ps and 2.5 ns an
+access that finds the handshake idle therefore has 4 or 5 wait states,
+depending on the phase of the clocks. An access whose address phase falls in
+the last cycle of the previous core-register access first waits for that
+acknowledge to fall and can take 6. The interface specification bounds every
+such access at 12 wait states.
+
+A core reset seen while an access waits ends it with ERROR, unless the
+synchronized acknowledge reached the slave in an earlier fabric cycle than the
+reset state did. In that case the access completes with OKAY and the snapshot
+taken before the reset, which holds because the snapshot register has no
+reset. While STATUS.CORE_IN_RESET is 1, which includes the first two fabric
+cycles after a fabric reset, these accesses get ERROR with no wait state
+before it.
+
 Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are synchronized in their own domains, in
 assertion and in release, through two flip-flops (``prec_reset_sync``), and
 every other flip-flop that needs a reset has a synchronous reset from that
-output. Ports therefore
-change only on a clock edge. In scan mode the synchronizers are bypassed.
+output. Ports therefore change only on a clock edge. In scan mode the
+synchronizers are bypassed.
 
 A core reset clears the core's run state, ends a section in flight without
 ``sec_tlast``, and holds ``desc_tready``, ``grid_tready`` and ``wgt_tready`` low.
@@ -273,7 +660,9 @@ response while the core is in reset, and so does an access that is waiting for
 a snapshot when the core reset arrives.
 
 A fabric reset clears the fabric registers, so ``CTRL.ENABLE`` falls. The core
-finishes the windows already admitted and admits no new one.
+finishes the windows already admitted and admits no new one. The AHB slave
+holds ``ahb_hreadyout`` low through the fabric reset and its first cycle, so no
+transfer completes while the registers behind it are in reset.
 
 Each reset must be held low for at least 20 ns with both clocks running, which
 covers the two synchronizer stages of each domain, one more edge to clear the
@@ -285,31 +674,51 @@ Units
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 40 38
 
    * - Unit
      - Job
+     - Holds
    * - ``prec_sequencer``
-     - Descriptor intake and checks, queue of two, grid packet order, weight
-       swap order, admission, window table, ring allocation, issue, I and R
-       registers
+     - Descriptor intake and checks, grid packet order, weight swap order,
+       admission, ring allocation, issue
+     - Descriptor input register, queue of two, window table of four slots,
+       the next admitted window, I and R registers
    * - ``prec_grid_buffer``
-     - Grid input register, two layer banks, fill and release
+     - Grid input, fill and release of the layer banks
+     - Grid input register, two layer banks
    * - ``prec_weight_buffer``
-     - Weight input register, four weight SRAMs, set checks, swap and release
+     - Weight input, set checks, swap and release
+     - Weight input register, four weight SRAMs, active and reload set state
    * - ``prec_array``
      - ``ANTENNA_ROWS`` rows of four ``prec_cmac``, sums, rounding
+       (``prec_round_sat``)
+     - M1 to S2 registers
    * - ``prec_compressor``
-     - One row's block floating point, with its 128x64 two-port SRAM
+     - One row's block floating point
+     - Its 128x64 two-port SRAM, one block's exponent, place and tag, six
+       mantissa words
    * - ``prec_packer``
      - Block and header merge, ring writes, finished sections
+     - One ring word and its address for each row
    * - ``prec_sender``
-     - Both output banks, section stream, port FIFO
+     - Section stream
+     - Both output banks, two read words, port FIFO of two beats, port
+       registers
    * - ``prec_stall``
      - The stall register
+     - ``stall`` and the FRAMER_STALL event
    * - ``prec_ahb_regs``
      - AHB-Lite slave and fabric registers
+     - CTRL, SCRATCH, response state, snapshot request, read data
    * - ``prec_counters``
      - Event counters, error bits and their snapshot
+     - Twelve 32-bit counters, seven error bits, the snapshot register
+   * - Wrappers
+     - ``prec_sram_1p_256x128``, ``prec_sram_1p_256x256``,
+       ``prec_sram_2p_128x64``, ``prec_clock_gate``, ``prec_sync``,
+       ``prec_reset_sync``
+     - The macros, clock gates and synchronizer flip-flops
 
 Unit interfaces
 ---------------
@@ -318,57 +727,108 @@ Every unit takes ``clk``, ``reset`` (synchronous, active high) and, where it
 has clock gates, ``scan_en``. Pulses last one cycle. The top level
 (``pyrope_prec``) shows every connection.
 
-Sequencer and grid buffer:
+.. list-table:: Sequencer and grid buffer
+   :header-rows: 1
+   :widths: 32 14 54
 
-* ``fill_valid``, ``fill_count``, ``fill_discard``: the next grid packet in
-  order belongs to a queued descriptor with this n. ``fill_discard`` means the
-  descriptor failed DESC_RANGE, so the packet is consumed to its tlast and
-  discarded without a bank. ``fill_valid`` stays high until ``fill_done``.
-* ``fill_done``, ``fill_good``, ``fill_bank``: the packet has ended (its tlast
-  consumed). ``fill_good`` is low for a bad or discarded packet. ``fill_bank``
-  is the bank that holds it.
-* ``layer_drop``, ``layer_drop_bank``: a window with a filled bank was dropped,
-  so the bank is free at once.
-* The grid buffer releases a read bank when a slot with ``r_last_window`` set
-  leaves the R stage (``r_valid`` high, ``stall`` low).
+   * - Signals
+     - From
+     - Meaning
+   * - ``fill_valid``, ``fill_count``, ``fill_discard``
+     - Sequencer
+     - The next grid packet in order belongs to a queued descriptor with this
+       n. ``fill_discard`` marks a descriptor that failed DESC_RANGE, whose
+       packet is consumed to its tlast and discarded without a bank.
+       ``fill_valid`` stays high until ``fill_done``.
+   * - ``fill_done``, ``fill_good``, ``fill_bank``
+     - Grid buffer
+     - The packet has ended (its tlast consumed). ``fill_good`` is low for a
+       bad or discarded packet. ``fill_bank`` is the bank that holds it.
+   * - ``layer_drop``, ``layer_drop_bank``
+     - Sequencer
+     - A window with a filled bank was dropped, and the bank is free at once.
 
-Sequencer and weight buffer:
+The grid buffer releases a read bank when a slot with ``r_last_window`` set
+leaves the R stage (``r_valid`` high, ``stall`` low).
 
-* ``weight_swap``: a window takes the reload set. Only sent while
-  ``reload_ready`` is high.
-* ``reload_ready``, ``reload_good``, ``reload_size``: the reload set is complete
-  and waits for its swap; its size is in matrices (1 to 32).
-* ``active_good``, ``active_size``, ``active_bank``: the active set. After
-  ``weight_swap`` these show the new set from the next cycle.
+.. list-table:: Sequencer and weight buffer
+   :header-rows: 1
+   :widths: 32 14 54
 
-Issue and read stages (held by ``stall``):
+   * - Signals
+     - From
+     - Meaning
+   * - ``weight_swap``
+     - Sequencer
+     - A window takes the reload set. It is sent only while ``reload_ready``
+       is high.
+   * - ``reload_ready``, ``reload_good``, ``reload_size``
+     - Weight buffer
+     - The reload set is complete and waits for its swap. Its size is in
+       matrices (1 to 32).
+   * - ``active_good``, ``active_size``, ``active_bank``
+     - Weight buffer
+     - The active set. After ``weight_swap`` these show the new set from the
+       next cycle.
 
-* ``i_valid``, ``i_layer_bank``, ``i_layer_addr``, ``i_weight_load``,
-  ``i_weight_bank``, ``i_weight_addr``: the slot whose reads the SRAMs register
-  at the next edge. The weights are read only when ``i_weight_load`` is set.
-* ``r_valid``, ``r_layer_bank``, ``r_weight_load``, ``r_weight_bank``,
-  ``r_tag``: the slot whose data is on the SRAM outputs. ``layer_word`` and
-  ``weight_word`` are those outputs, selected by bank.
-* ``s_valid``, ``s_tag``, ``s_i``, ``s_q``: the rounded samples of each row,
-  from registers.
+.. list-table:: Issue, read and sample stages
+   :header-rows: 1
+   :widths: 32 14 54
 
-Between held units, a valid signal is a register output that the stall holds
-like the data, and the receiver takes it only at an edge where ``stall`` is
-low. Each transfer therefore happens exactly once.
+   * - Signals
+     - From
+     - Meaning
+   * - ``i_valid``, ``i_layer_bank``, ``i_layer_addr``, ``i_weight_load``,
+       ``i_weight_bank``, ``i_weight_addr``
+     - Sequencer
+     - The slot whose reads the SRAMs register at the next edge. The weights
+       are read only when ``i_weight_load`` is set.
+   * - ``r_valid``, ``r_layer_bank``, ``r_weight_load``, ``r_weight_bank``,
+       ``r_tag``
+     - Sequencer
+     - The slot whose data is on the SRAM outputs
+   * - ``layer_word``, ``weight_word``
+     - Grid and weight buffers
+     - Those SRAM outputs, selected by bank
+   * - ``s_valid``, ``s_tag``, ``s_i``, ``s_q``
+     - Array
+     - The rounded samples of each row, from registers
 
-Compressors and packer: ``blk_valid``, ``blk_data`` (the 28 bytes of the
-block, byte b in bits 8b+7:8b) and ``blk_tag`` (window slot, PRB, antenna).
-Both rows give their blocks in the same cycle.
+The issue and read stages are held by ``stall``. Between held units, a valid
+signal is a register output that the stall holds like the data, and the
+receiver takes it only at an edge where ``stall`` is low. Each transfer
+therefore happens exactly once.
 
-Packer and sender: ``ring_wr_valid``, ``ring_wr_addr``, ``ring_wr_data`` are
-asserted only while ``stall`` is low, and the sender performs the write in that
-cycle. ``section_done`` pulses once for each finished section.
+.. list-table:: Compressors, packer, sender and window table
+   :header-rows: 1
+   :widths: 32 14 54
 
-Window table (sequencer): four slots written at admission and freed in order by
-``window_sent``. ``win_valid``, ``win_base``, ``win_count``, ``win_eaxc``,
-``win_section``, ``win_start`` give each slot's fields. The sender serves the
-slots in admission order and reports each freed ring word with
-``ring_word_freed``.
-
-Idle and busy: ``idle`` (sequencer) and ``busy`` (array, compressors, packer)
-are register outputs that feed the empty term of the stall.
+   * - Signals
+     - From
+     - Meaning
+   * - ``blk_valid``, ``blk_data``, ``blk_tag``
+     - Compressors
+     - A block, with its 28 bytes (byte b in bits 8b+7:8b) and its tag
+       (window slot, PRB, antenna). Both rows give their blocks in the same
+       cycle.
+   * - ``ring_wr_valid``, ``ring_wr_addr``, ``ring_wr_data``
+     - Packer
+     - A ring write, asserted only while ``stall`` is low. The sender
+       performs it in that cycle.
+   * - ``section_done``
+     - Packer
+     - Pulses once for each finished section
+   * - ``win_valid``, ``win_base``, ``win_count``, ``win_eaxc``,
+       ``win_section``, ``win_start``
+     - Sequencer
+     - The fields of each of the four window table slots, written at
+       admission
+   * - ``window_sent``
+     - Sender
+     - Frees the oldest slot. The sender serves the slots in admission order.
+   * - ``ring_word_freed``
+     - Sender
+     - One ring word has been read and is free
+   * - ``idle``, ``busy``
+     - Sequencer (``idle``), array, compressors and packer (``busy``)
+     - Register outputs that feed the empty term of the stall
