@@ -25,10 +25,10 @@ module prec_compressor
 
   localparam int WORDS_PER_BLOCK = RES_PER_PRB / 2;
 
-  logic       take;
-  logic       take_last;
-  logic [6:0] block_base;
-  logic [6:0] write_addr;
+  logic        take;
+  logic        take_last;
+  logic [6:0]  block_base;
+  logic [6:0]  write_addr;
   logic [63:0] write_data;
   logic [63:0] write_mask;
 
@@ -37,8 +37,6 @@ module prec_compressor
   logic [15:9] change;
   logic [2:0]  next_exponent;
 
-  logic        change_enable;
-  logic        block_enable;
   logic        change_clk;
   logic        block_clk;
   logic [2:0]  exponent;
@@ -96,19 +94,16 @@ module prec_compressor
     end
   end
 
-  assign change_enable = take;
-  assign block_enable = take_last;
-
   prec_clock_gate u_change_gate (
     .clk     (clk),
-    .enable  (change_enable),
+    .enable  (take),
     .scan_en (scan_en),
     .gclk    (change_clk)
   );
 
   prec_clock_gate u_block_gate (
     .clk     (clk),
-    .enable  (block_enable),
+    .enable  (take_last),
     .scan_en (scan_en),
     .gclk    (block_clk)
   );
@@ -117,8 +112,10 @@ module prec_compressor
     change <= block_change;
   end
 
-  // Keep the finished block's exponent, place and tag. These, the change
-  // bits and the mantissas are data registers and need no reset.
+  // Keep the finished block's exponent, place and tag. One set is enough,
+  // because the next block ends at least 12 samples later, after this one
+  // has left. These, the change bits and the mantissas are data registers
+  // and need no reset.
   always_ff @(posedge block_clk) begin
     exponent <= next_exponent;
     read_base <= block_base;
@@ -127,7 +124,7 @@ module prec_compressor
     block_pair <= s_tag.pair;
   end
 
-  // Read the block back, one word a cycle
+  // Read the block back, one word a cycle, from the edge after its last write
   assign last_read = read_word == 3'(WORDS_PER_BLOCK - 1);
   assign read_addr = read_base + 7'(read_word);
 
