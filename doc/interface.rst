@@ -605,9 +605,11 @@ the block sends.
    * - Case
      - Outcome
    * - Stall in the cycle of a weight swap
-     - The swap takes place at the first issue of its window, in window
-       order. Held SRAM reads repeat, and no sample is lost, repeated or
-       reordered.
+     - The swap takes place when its window is admitted or dropped, in window
+       order, and is not held by the stall. The window before it keeps
+       reading its own bank, which is released for the next set only after
+       its last read reaches M1. Held SRAM reads repeat, and no sample is
+       lost, repeated or reordered.
    * - Stall in any cycle of a resource element
      - The issue state and the I and R stages hold, and held reads repeat. The
        output data does not change.
