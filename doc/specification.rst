@@ -470,8 +470,11 @@ Admission
 
 The window at the head of the queue is admitted or dropped once its grid
 packet is complete (or it has none) and its swap set is complete when it asks
-for a swap. A window that will be admitted also needs 16n free words in the
-output ring and a free slot in the window table. It is dropped when any of
+for a swap. The decision is made only while the core is enabled and the
+next-window register ahead of issue is free, so a window, admitted or
+dropped, waits while the window before it waits to be issued. A window that
+will be admitted also needs 16n free words in the output ring and a free slot
+in the window table. It is dropped when any of
 these holds:
 
 * a check on intake failed, or its grid packet was bad
