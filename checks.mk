@@ -12,7 +12,7 @@ KIT_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = $(sort $(wildcard models/*.v))
 
 # Checks that sign-off runs beside the sign-off command
-PROJECT_CHECKS = check-scan check-reset check-cells
+PROJECT_CHECKS = check-scan check-reset check-cells check-clocks
 
 .PHONY: checks $(PROJECT_CHECKS) check-models trial-synthesis
 
@@ -59,3 +59,23 @@ trial-synthesis:
 	python3 scripts/trial_rows.py --design $(TRIAL_DIR)/design/synth.v \
 	  --array2 $(TRIAL_DIR)/array_2/synth.v --array4 $(TRIAL_DIR)/array_4/synth.v \
 	  --compressor $(TRIAL_DIR)/compressor/synth.v | tee $(TRIAL_DIR)/estimate.txt
+
+# Clock arrival and skew at the port registers of a layout after the tree, at SS
+CLOCK_RUN ?= $(RUN)
+CLOCK_LAYOUT ?= build/$(CLOCK_RUN)/final/pyrope_prec.def
+CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_LAYOUT)).spef)
+CLOCK_BAR_PERCENT ?= 5
+CLOCK_BAR_PS ?= 30
+CLOCK_DIR = build/clocks/$(CLOCK_RUN)
+
+check-clocks:
+	@mkdir -p $(CLOCK_DIR)
+	@echo "check-clocks: $(CLOCK_LAYOUT)"
+	@CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(FUNC_SDC) CLOCK_LIBS="$(SYNTH_LIBS)" \
+	  CLOCK_BAR_PERCENT=$(CLOCK_BAR_PERCENT) CLOCK_BAR_PS=$(CLOCK_BAR_PS) CLOCK_REPORT=$(CLOCK_DIR)/clocks.txt \
+	  timeout $(CHECK_SECONDS) $(PNR_SCRIPT) scripts/clock_report.tcl > $(CLOCK_DIR)/clocks.log 2>&1; \
+	  status=$$?; \
+	  awk '/^Clock /{table=1} table || /^check-clocks:/{print} /^check-clocks: (pass|FAIL)/{table=0}' $(CLOCK_DIR)/clocks.log; \
+	  if ! tail -1 $(CLOCK_DIR)/clocks.log | grep -q "^check-clocks: \(pass\|FAIL\)"; then \
+	    tail -5 $(CLOCK_DIR)/clocks.log; echo "check-clocks: FAIL no result (exit $$status)"; status=1; fi; \
+	  [ $$status = 0 ] && tail -1 $(CLOCK_DIR)/clocks.log | grep -qx "check-clocks: pass"
