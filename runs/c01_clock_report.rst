@@ -71,8 +71,8 @@ Earlier layouts and sign-off
 ----------------------------
 
 The same report on the two earlier routed layouts, and the sign-off clocks
-check of r02_route (``build/signoff/r02_full``), are given below for
-comparison.
+check of r02_route (``build/signoff/r02_full``) and of r04_reset
+(``build/signoff/r04_layout``), are given below for comparison.
 
 .. list-table:: ``core_clk`` port registers at SS
    :header-rows: 1
@@ -97,10 +97,15 @@ comparison.
      - 213.6
      - -10.3 (``u_stall.ev_framer_stall``)
      - 411
+   * - r04_reset, sign-off
+     - 214.0
+     - 10.5 (``u_stall.ev_framer_stall``)
+     - 411
 
-On r02_route the report found the same port registers and the same worst
-register as sign-off for both clocks (83 port registers of ``fabric_clk``,
-2.7 ps here against 2.95 ps). The mean is 3 ps lower here, because sign-off
+On both layouts the report found as many port registers as sign-off and the
+same worst register for both clocks. For ``fabric_clk`` there are 83 port
+registers, and the worst is 2.8 ps from the mean on r04_reset here against
+3.4 ps at sign-off. The mean is up to 3 ps lower here, because sign-off
 extracts the parasitics again and this report reads the flow's SPEF.
 
 Failures seen
