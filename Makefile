@@ -16,7 +16,7 @@ REPORTS := $(WORK)/reports/asap7/pyrope_prec/base
 RTL_FILES := rtl/prec_pkg.sv $(filter-out rtl/prec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
 FLOW_CONFIG := flow/config.mk
-FLOOR_SCRIPTS := flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/scan_swap.tcl
+FLOOR_SCRIPTS := flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/reset_bypass.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_SCRIPTS := flow/route.mk
@@ -24,7 +24,7 @@ FINAL_SCRIPTS := flow/final_pre.tcl
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
         WORK_HOME=$(abspath $(WORK)) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place cts grt route final gds views signoff equivalence early check-floorplan picture ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route final gds views signoff equivalence early check-floorplan picture picture-final ci-flow clean-flow FORCE
 
 all: place equivalence check-floorplan
 
@@ -125,7 +125,8 @@ VIEW_LIBS_fast := $(subst _SS_,_FF_,$(SYNTH_LIBS))
 
 $(VIEWS)/pyrope_prec.pins.csv: $(WORK)/final/pyrope_prec.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	for view in gds v spef sdc; do cp $(WORK)/final/pyrope_prec.$$view $(VIEWS)/; done
+	for view in gds v spef; do cp $(WORK)/final/pyrope_prec.$$view $(VIEWS)/; done
+	for mode in func shift; do cp constraints/$$mode.sdc $(VIEWS)/pyrope_prec.$$mode.sdc; done
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS)/views.sdc
 	$(foreach corner,slow fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_SDC=$(abspath $(VIEWS)/views.sdc) \
 	  RESULTS_DIR=$(abspath $(RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) \
@@ -140,13 +141,17 @@ views: $(VIEWS)/pyrope_prec.pins.csv
 # Sign-off: the routed design and its views from this checkout, the whole command run, then the project's own checks
 SIGNOFF_OUT ?= build/signoff/$(RUN)
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := check-floorplan
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS = check-floorplan $(PROJECT_CHECKS)
 
 signoff:
 	$(MAKE) --no-print-directory final views
-	signoff run signoff/pyrope_prec.toml -D run=$(RUN) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); \
+	signoff run signoff/pyrope_prec.toml -D run=$(RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
 	status=$$?; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(WORK)/final/pyrope_prec.v \
+	    CHECK_LAYOUT=$(WORK)/final/pyrope_prec.def || status=1; \
+	done; \
 	exit $$status
 
 # Equivalence of the placed netlist with the RTL
@@ -164,10 +169,14 @@ early: $(WORK)/placed.def
 check-floorplan: $(WORK)/placed.def
 	python3 scripts/check_floorplan.py --def $(WORK)/placed.def --config $(FLOW_CONFIG)
 
-# Picture of the placed layout
+# Pictures of the placed and the routed layout
 picture: $(WORK)/placed.def
 	DEF=$(abspath $(WORK)/placed.def) IMAGE=$(abspath $(WORK)/placed.png) $(OPENROAD_SCRIPT) flow/picture.tcl > $(WORK)/picture.log 2>&1
 	@echo "picture: $(WORK)/placed.png"
+
+picture-final: $(WORK)/final/pyrope_prec.gds
+	DEF=$(abspath $(WORK)/final/pyrope_prec.def) IMAGE=$(abspath $(WORK)/final.png) $(OPENROAD_SCRIPT) flow/picture.tcl > $(WORK)/picture_final.log 2>&1
+	@echo "picture: $(WORK)/final.png"
 
 # Everything that continuous integration runs on the layout
 ci-flow:

@@ -36,7 +36,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export DIE_AREA = 0 0 255.42 0 255.42 100.44 153.36 100.44 153.36 182.52 0 182.52
 export CORE_AREA = 1.08 1.08 254.34 1.08 254.34 99.36 152.28 99.36 152.28 181.44 1.08 181.44
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
 export REMOVE_ABC_BUFFERS = 0
 
 # Macro placement, taps and power grid

@@ -1,4 +1,4 @@
-# Placed layout picture
+# Layout picture
 
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
