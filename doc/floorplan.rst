@@ -135,7 +135,7 @@ below the level of the notch corner.
    * - Compressor SRAM, row 1
      - ``g_compressor[1]``
      - R0
-     - 114.480, 47.520
+     - 114.504, 47.520
 
 ``flow/macros.tcl`` finds each macro by its master and the instance path of its
 wrapper, and computes these places from the outline. The layer banks face one
@@ -169,7 +169,7 @@ Channels
      - 14.3
      - Ring write and read multiplexers, hold buffers
    * - Between the compressor SRAMs
-     - 14.5
+     - 14.6
      - Compressor write and read logic, hold buffers
    * - Backs of the two weight pairs
      - 4.4
@@ -179,6 +179,13 @@ Macro x positions are multiples of 0.432 um, which lie on both the site grid
 and the M5 tracks, and y positions are multiples of 2.16 um, which lie on both
 the rows and the M4 tracks, so every macro pin is on an M4 track. Rows stop
 2 um from every macro.
+
+The compressor SRAM of row 1 is the exception in x. It stands 24 nm (half an
+M5 pitch) right of that grid, so that its pin column lies between M5 tracks.
+The pins of ``fakeregfile_128x64`` share their rows with the macro's own M4
+supply bars, and a via dropped onto a pin from an M5 track breaks spacing to
+them (run r01_route). The mirrored SRAM of row 0 has its pins between M5
+tracks already.
 
 Pins
 ----
@@ -225,6 +232,11 @@ more, and fixes it.
 Power grid
 ----------
 
+The SRAMs draw most of the current. On the workload of the sign-off run, the
+block takes 65.3 mW, of which 49.2 mW is the SRAMs' Liberty power and the
+macro power of the specification, so the grid below M8 is sized for the SRAM
+current rather than for the cells.
+
 .. list-table::
    :header-rows: 1
 
@@ -241,17 +253,22 @@ Power grid
    * - M5
      - Vertical
      - 0.12
-     - 10.8
-     - Straps, which also join the SRAMs' M4 supply bars
+     - 5.4
+     - Straps
+   * - M5 over each SRAM
+     - Vertical
+     - 0.12
+     - 2.16
+     - Straps that join the SRAM's M4 supply bars to M6
    * - M6
      - Horizontal
      - 0.288
-     - 10.8
+     - 5.4
      - Straps
    * - M7
      - Vertical
      - 0.544
-     - 21.6
+     - 10.8
      - Straps
    * - M8
      - Horizontal
@@ -267,17 +284,83 @@ Power grid
 The M6 to M7 vias use a cut pitch of 0.34 um by 0.08 um and the M8 to M9 vias
 one of 0.114 um, because the default via arrays break the spacing rules of
 the deck there. Signals use M2 to M7. The flow checks both supply nets with
-every macro after the grid is built, and again on the placed layout.
+every macro after the grid is built, and again on the placed layout. The
+final report of the flow gives M8 and M9 the sheet resistance of the
+extraction rules, because the platform leaves them at zero.
 
-Clocks
-------
+The first grid had M5 and M6 at 10.8 um and M7 at 21.6 um, which fed each
+compressor SRAM through one M5 strap per net. Its drop was 3.4% on VDD and
+4.7% on VSS, with the worst point on the compressor SRAM of row 1. Halving
+the pitch of M5, M6 and M7 and adding the M5 straps over the SRAMs brought the
+drop under the limit of 2% (runs r02_route and r04_reset).
+
+.. list-table:: Static IR drop at sign-off, fed over the M9 pins
+   :header-rows: 1
+
+   * - Run
+     - VDD
+     - VSS
+   * - r02_route, first grid
+     - 3.44%
+     - 4.68%
+   * - r04_reset, grid above
+     - 1.23%
+     - 1.22%
+
+Clock tree
+----------
 
 ``core_clk`` enters on the left edge at y = 84.4 um, between the layer banks
 and the control logic of the upper left, and ``fabric_clk`` beside it. The
 fabric clock serves only the AHB-Lite slave and its registers in the upper
 left. Each SRAM is clocked through the clock gate of its wrapper, enabled by
 its access, and the pipeline registers through one clock gate per register
-group. The tree itself is built after placement.
+group.
+
+Both trees are built of LVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f
+at the root), aiming at 60 ps of slew at the registers at SS and at most
+30 ps of skew. The clock gates are sinks of the register tree, so the gated
+branches are balanced with the free ones. Before the tree is built,
+``flow/cts_pre.tcl`` takes the twelve SRAM clock pins off their clock gates,
+and ``flow/cts_post.tcl`` connects them again afterwards. Each SRAM is then
+clocked behind its clock gate on the register tree, 90 to 120 ps after the
+registers at SS, instead of early on a macro tree of its own. The post-tree hook reads the functional constraints again, so
+that the port delays count from the mean clock arrival of the built tree, and
+then repairs setup and hold at SS and FF.
+
+``scan_en`` is held at 0 by the constraints, which hides the slew of its
+buffer tree from the repairs. After the tree the flow lifts that case
+analysis and sets a false path from ``scan_en``, so that its tree is sized
+for slew and is not timed.
+
+.. list-table:: Clock figures at sign-off (run r04_reset)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - ``core_clk`` registers, mean latency at SS
+     - 214 ps
+     -
+   * - ``core_clk`` skew at SS
+     - 23.2 ps
+     -
+   * - ``fabric_clk`` mean latency at SS
+     - 114 ps
+     -
+   * - Worst clock slew at the registers at TT
+     - 35.7 ps
+     - 60 ps
+   * - Port registers, worst distance from the mean arrival
+     - 10.5 ps
+     - 47 ps (5% of the period)
+   * - Clock buffers
+     - 287 (278 on ``core_clk``)
+     -
+
+Hold at the SRAM inputs needs about 50 ps at every corner. The repairs after
+the tree and at global route add about 6,700 hold buffers, most of them in the
+pin channels of the SRAMs.
 
 Scan
 ----
@@ -330,6 +413,22 @@ Building and checking
      - The floorplan and scan check of the placed DEF
    * - ``make ci-flow``
      - All of the above, as continuous integration runs it
+   * - ``make cts``
+     - Clock trees and repair at SS and FF, ``build/flow/cts.def``
+   * - ``make grt``
+     - Global routing with repair at SS and FF, ``build/flow/grt.def``
+   * - ``make route``
+     - Detailed routing, antenna repair and filler cells, ``build/flow/routed.def``
+   * - ``make final``
+     - Final database, extraction and GDS in ``build/flow/final/``
+   * - ``make views``
+     - Hand-off views in ``build/flow/views/``: GDS, LEF, netlist, SPEF, SS and
+       FF Liberty, the constraints of both modes and the pin order
+   * - ``make picture-final``
+     - Picture of the routed layout, ``build/flow/final.png``
+   * - ``make signoff``
+     - Everything above from a clean checkout, the whole sign-off run in
+       ``build/signoff/flow/`` and the project's own checks
 
 A stage runs again only when the content of its inputs changes. Give
 ``RUN=name`` to build into ``build/name/``. The tools behind each step are
