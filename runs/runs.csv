@@ -3,3 +3,5 @@ s01_first_synthesis,synthesis,-60,,,,,4516.3
 f01_pdn_twice,floorplan (failed at the power grid),,,,,,
 p01_l_outline,detailed placement,10.2,0.0,19.4,0.0987,,5229.0
 t01_antenna_rows,synthesis of prec_array alone at 4 rows (trial),1,,,,,4683.4
+r01_route,detailed routing (final report failed in extraction),6.9,0.0,10.0,0,405,6066.5
+r02_route,GDS and full sign-off,19.2,0.0,7.1,0,0,5960.8
