@@ -5,3 +5,5 @@ p01_l_outline,detailed placement,10.2,0.0,19.4,0.0987,,5229.0
 t01_antenna_rows,synthesis of prec_array alone at 4 rows (trial),1,,,,,4683.4
 r01_route,detailed routing (final report failed in extraction),6.9,0.0,10.0,0,405,6066.5
 r02_route,GDS and full sign-off,19.2,0.0,7.1,0,0,5960.8
+r04_reset,GDS and sign-off of the layout checks,30.5,0.0,8.8,0,0,5879.7
+r05_signoff,GDS and full sign-off (SIGNOFF PASS),30.5,0.0,8.8,0,0,5879.7
