@@ -188,8 +188,8 @@ ci-flow:
 clean-flow:
 	rm -rf $(WORK)
 
-# Tests that continuous integration runs: model, lock, testbench and mutants, then the layout through placement
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Tests that continuous integration runs: model, lock, testbench, coverage and mutants, then the layout through placement
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-model test-function
 
