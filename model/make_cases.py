@@ -365,6 +365,17 @@ def malformed():
     size = traffic.random_weight_set(4)
     good(1, swap=True, indices=[3])
     good(2)
+
+    # Queue a window behind a swap, so that its index must be checked against
+    # the set that it will use, not the set that is active when it arrives.
+    size = traffic.random_weight_set(32)
+    good(1, swap=True, indices=[31])
+    traffic.random_weight_set(4)
+    traffic.window(100, 1, swap=True, indices=[3])
+    traffic.window(101, 1, indices=[10])
+    size = traffic.random_weight_set(32)
+    traffic.window(102, 1, swap=True, indices=[31])
+    traffic.window(103, 1, indices=[10])
     return traffic
 
 
