@@ -154,8 +154,8 @@ that checks the case, and the results of these runs go to runs/.
        behind one read port.
      - Serious
      - Within a PRB the array runs one antenna pair at a time over the 12
-       resource elements with the weights held. Each block leaves about 15
-       cycles after its last read.
+       resource elements with the weights held. Each block leaves 14 cycles
+       after its last read.
      - RTL latency assertion in every run, workload
    * - S2
      - A dropped window or a discarded weight set shifts every later swap by
