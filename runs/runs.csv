@@ -7,3 +7,4 @@ r01_route,detailed routing (final report failed in extraction),6.9,0.0,10.0,0,40
 r02_route,GDS and full sign-off,19.2,0.0,7.1,0,0,5960.8
 r04_reset,GDS and sign-off of the layout checks,30.5,0.0,8.8,0,0,5879.7
 r05_signoff,GDS and full sign-off (SIGNOFF PASS),30.5,0.0,8.8,0,0,5879.7
+r06_signoff,GDS and full sign-off from the final commit (SIGNOFF PASS),30.5,0.0,8.8,0,0,5879.7
