@@ -3,7 +3,7 @@
 module prec_array
   import prec_pkg::*;
 #(
-  parameter int ANTENNA_ROWS = 2
+  parameter int ANTENNA_ROWS = 4
 ) (
   input  logic                           clk,
   input  logic                           reset,

@@ -3,7 +3,7 @@
 module prec_packer
   import prec_pkg::*;
 #(
-  parameter int ANTENNA_ROWS = 2
+  parameter int ANTENNA_ROWS = 4
 ) (
   input  logic                                 clk,
   input  logic                                 reset,
@@ -159,8 +159,8 @@ module prec_packer
     end
   end
 
-  // A new block pair must not arrive before the last row of the previous
-  // pair is being written, because it would overwrite an unwritten word.
+  // The blocks of a pass must not arrive before the last block of the
+  // previous pass is being written, because they would overwrite its word.
   property take_after_write;
     @(posedge clk) disable iff (reset)
       (|take) |-> ((pending & ~written) == '0);

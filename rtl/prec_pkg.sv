@@ -16,7 +16,7 @@ package prec_pkg;
   typedef struct packed {
     logic [1:0] slot;
     logic [3:0] prb;
-    logic [2:0] pair;
+    logic [1:0] pass;
     logic [3:0] re;
     logic       last_window;
   } slot_tag_t;

@@ -37,12 +37,14 @@ module prec_sequencer
   output logic                            i_valid,
   output logic                            i_layer_bank,
   output logic [7:0]                      i_layer_addr,
-  output logic                            i_weight_load,
+  output logic                            i_fetch,
   output logic                            i_weight_bank,
   output logic [7:0]                      i_weight_addr,
   output logic                            r_valid,
   output logic                            r_layer_bank,
   output logic                            r_weight_load,
+  output logic                            r_fetch,
+  output logic                            r_fetch_half,
   output logic                            r_weight_bank,
   output slot_tag_t                       r_tag,
 
@@ -422,36 +424,49 @@ module prec_sequencer
     end
   end
 
-  // issue slots in PRB, antenna pair and resource element order
+  // issue slots in PRB, pass and resource element order
   logic             issue_gclk;
   logic             window_gclk;
   logic             read_gclk;
   logic [4:0]       window_count;
   logic [15:0][4:0] window_matrix;
   logic [1:0]       window_slot;
+  logic             i_open;
+  logic             i_second;
+  logic             i_fetch_half;
   logic [3:0]       i_prb;
-  logic [2:0]       i_pair;
+  logic [1:0]       i_pass;
   logic [3:0]       i_re;
   logic             i_last;
   logic             re_end;
-  logic             pair_end;
-  logic             prb_end;
+  logic             pass_end;
   logic [3:0]       step_prb;
-  logic [2:0]       step_pair;
+  logic [1:0]       step_pass;
   logic [3:0]       step_re;
+  logic             step_last_prb;
+  logic             step_fetch;
+  logic [3:0]       fetch_prb;
+  logic [1:0]       fetch_pass;
 
-  assign take_next = ~stall & next_valid & (~i_valid | i_last);
+  // A new window opens only after the two prefetch reads of the last one
+  assign take_next = ~stall & next_valid & ~i_open & ~i_second & (~i_valid | i_last);
 
   assign re_end = i_re == 4'd11;
-  assign pair_end = i_pair == 3'd7;
+  assign pass_end = i_pass == 2'd3;
   assign step_re = re_end ? 4'd0 : i_re + 4'd1;
-  assign step_pair = re_end ? i_pair + 3'd1 : i_pair;
-  assign step_prb = (re_end & pair_end) ? i_prb + 4'd1 : i_prb;
-  assign prb_end = {1'b0, step_prb} == window_count - 5'd1;
+  assign step_pass = re_end ? i_pass + 2'd1 : i_pass;
+  assign step_prb = (re_end & pass_end) ? i_prb + 4'd1 : i_prb;
+  assign step_last_prb = {1'b0, step_prb} == window_count - 5'd1;
+
+  // The first two slots of a pass prefetch the weights of the next pass,
+  // which is in the next PRB after pass 3. The window's last pass has none.
+  assign step_fetch = (step_re[3:1] == 3'd0) & ~((step_pass == 2'd3) & step_last_prb);
+  assign fetch_pass = step_pass + 2'd1;
+  assign fetch_prb = (step_pass == 2'd3) ? step_prb + 4'd1 : step_prb;
 
   prec_clock_gate u_issue_gate (
     .clk     (clk),
-    .enable  (reset | (~stall & (i_valid | next_valid))),
+    .enable  (reset | (~stall & (i_valid | i_open | i_second | next_valid))),
     .scan_en (scan_en),
     .gclk    (issue_gclk)
   );
@@ -463,7 +478,7 @@ module prec_sequencer
     .gclk    (window_gclk)
   );
 
-  // current window fields are data, qualified by i_valid
+  // current window fields are data, qualified by the issue state
   always_ff @(posedge window_gclk) begin
     window_count <= next_count;
     window_matrix <= next_matrix;
@@ -472,39 +487,52 @@ module prec_sequencer
     i_weight_bank <= next_weight_bank;
   end
 
+  // open a window with its two prefetch reads, then issue its slots
   always_ff @(posedge issue_gclk) begin
     if (reset) begin
+      i_open <= 1'b0;
+      i_second <= 1'b0;
       i_valid <= 1'b0;
+      i_fetch <= 1'b0;
     end else begin
-      i_valid <= (i_valid & ~i_last) | next_valid;
+      i_open <= take_next;
+      i_second <= i_open;
+      i_valid <= i_second | (i_valid & ~i_last);
+      i_fetch <= take_next | i_open | i_second | (i_valid & ~i_last & step_fetch);
     end
   end
 
-  // slot counters and addresses are data, qualified by i_valid
+  // slot counters and addresses are data, qualified by i_valid and i_fetch
   always_ff @(posedge issue_gclk) begin
     if (i_valid && !i_last) begin
       i_prb <= step_prb;
-      i_pair <= step_pair;
+      i_pass <= step_pass;
       i_re <= step_re;
-      i_last <= (step_re == 4'd11) & (step_pair == 3'd7) & prb_end;
-      i_layer_addr <= (re_end & ~pair_end) ? i_layer_addr - 8'd11 : i_layer_addr + 8'd1;
-      i_weight_load <= re_end;
-      i_weight_addr <= {window_matrix[step_prb], step_pair};
+      i_last <= (step_re == 4'd11) & (step_pass == 2'd3) & step_last_prb;
+      i_layer_addr <= (re_end & ~pass_end) ? i_layer_addr - 8'd11 : i_layer_addr + 8'd1;
+      i_fetch_half <= step_re[0];
+      i_weight_addr <= {window_matrix[fetch_prb], fetch_pass, step_re[0]};
     end else begin
       i_prb <= 4'd0;
-      i_pair <= 3'd0;
+      i_pass <= 2'd0;
       i_re <= 4'd0;
       i_last <= 1'b0;
       i_layer_addr <= 8'd0;
-      i_weight_load <= 1'b1;
-      i_weight_addr <= {next_matrix[0], 3'd0};
+      i_fetch_half <= i_open;
+      if (i_open) begin
+        i_weight_addr <= {window_matrix[0], 2'd0, 1'b1};
+      end else if (i_second) begin
+        i_weight_addr <= {window_matrix[0], 2'd1, 1'b0};
+      end else begin
+        i_weight_addr <= {next_matrix[0], 2'd0, 1'b0};
+      end
     end
   end
 
   // R stage
   prec_clock_gate u_read_gate (
     .clk     (clk),
-    .enable  (reset | (~stall & (i_valid | r_valid))),
+    .enable  (reset | (~stall & (i_valid | i_fetch | r_valid | r_fetch))),
     .scan_en (scan_en),
     .gclk    (read_gclk)
   );
@@ -512,19 +540,22 @@ module prec_sequencer
   always_ff @(posedge read_gclk) begin
     if (reset) begin
       r_valid <= 1'b0;
+      r_fetch <= 1'b0;
     end else begin
       r_valid <= i_valid;
+      r_fetch <= i_fetch;
     end
   end
 
-  // R fields are data, qualified by r_valid
+  // R fields are data, qualified by r_valid and r_fetch
   always_ff @(posedge read_gclk) begin
     r_layer_bank <= i_layer_bank;
-    r_weight_load <= i_weight_load;
+    r_weight_load <= i_re == 4'd0;
+    r_fetch_half <= i_fetch_half;
     r_weight_bank <= i_weight_bank;
     r_tag.slot <= window_slot;
     r_tag.prb <= i_prb;
-    r_tag.pair <= i_pair;
+    r_tag.pass <= i_pass;
     r_tag.re <= i_re;
     r_tag.last_window <= i_last;
   end
@@ -534,7 +565,7 @@ module prec_sequencer
     if (reset) begin
       idle <= 1'b1;
     end else begin
-      idle <= ~next_valid & ~i_valid & ~r_valid;
+      idle <= ~next_valid & ~i_open & ~i_second & ~i_valid & ~r_valid & ~r_fetch;
     end
   end
 

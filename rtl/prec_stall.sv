@@ -1,15 +1,13 @@
 // Pipeline stall register
 
-module prec_stall #(
-  parameter int ANTENNA_ROWS = 2
-) (
+module prec_stall (
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    sec_tvalid,
   input  logic                    sec_tready,
   input  logic                    seq_idle,
   input  logic                    array_busy,
-  input  logic [ANTENNA_ROWS-1:0] comp_busy,
+  input  logic [1:0]              comp_busy,
   input  logic                    packer_busy,
   output logic                    stall,
   output logic                    ev_framer_stall

@@ -1,7 +1,7 @@
 // Weight buffer
 
 module prec_weight_buffer #(
-  parameter int ANTENNA_ROWS = 2
+  parameter int ANTENNA_ROWS = 4
 ) (
   input  logic                              clk,
   input  logic                              reset,
@@ -26,11 +26,11 @@ module prec_weight_buffer #(
   output logic                              active_bank,
 
   input  logic                              i_valid,
-  input  logic                              i_weight_load,
+  input  logic                              i_fetch,
   input  logic                              i_weight_bank,
   input  logic [7:0]                        i_weight_addr,
-  input  logic                              r_valid,
-  input  logic                              r_weight_load,
+  input  logic                              r_fetch,
+  input  logic                              r_fetch_half,
   input  logic                              r_weight_bank,
   output logic [ANTENNA_ROWS-1:0][95:0]     weight_word,
 
@@ -105,9 +105,10 @@ module prec_weight_buffer #(
   assign reload_bank = ~active_bank;
 
   // The old active bank stays busy after a swap while the I stage still
-  // issues from it or the R stage holds a read of it that M1 has not taken.
-  assign reload_busy = (i_valid & (i_weight_bank == reload_bank)) |
-                       (stall & r_valid & r_weight_load & (r_weight_bank == reload_bank));
+  // issues from it or the R stage holds a prefetch read of it that the
+  // next-weight register has not taken.
+  assign reload_busy = ((i_valid | i_fetch) & (i_weight_bank == reload_bank)) |
+                       (stall & r_fetch & (r_weight_bank == reload_bank));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -163,22 +164,24 @@ module prec_weight_buffer #(
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic read;
+    logic hold;
 
-    assign read = i_valid & i_weight_load & (i_weight_bank == bank);
+    assign read = i_fetch & (i_weight_bank == bank);
+
+    // Hold only the bank whose prefetch read sits in the R stage, so that
+    // reload writes go on during a stall.
+    assign hold = stall & r_fetch & (r_weight_bank == bank);
 
     for (genvar parity = 0; parity < 2; parity++) begin : g_parity
       logic write;
 
       assign write = bank_write & (reload_bank == bank) & (beat_count[0] == parity);
 
-      // Weight reads need no hold. Loads are twelve slots apart, so while the
-      // R stage holds a read the I stage reads nothing and the macro clock
-      // stays off.
       prec_sram_1p_256x128 u_sram (
         .clk     (clk),
         .reset   (reset),
         .scan_en (scan_en),
-        .hold    (1'b0),
+        .hold    (hold),
         .ce      (write | read),
         .we      (write),
         .addr    (write ? beat_count[8:1] : i_weight_addr),
@@ -188,9 +191,31 @@ module prec_weight_buffer #(
     end
   end
 
-  // row 0 takes the even antenna and row 1 the odd one
-  for (genvar row = 0; row < ANTENNA_ROWS; row++) begin : g_row
-    assign weight_word[row] = r_weight_bank ? sram_rdata[1][row % 2][95:0] : sram_rdata[0][row % 2][95:0];
+  // Load the next-weight register, half 0 for rows 0 and 1 and half 1 for
+  // rows 2 and 3, even antennas from the even SRAM
+  for (genvar half = 0; half < ANTENNA_ROWS / 2; half++) begin : g_next
+    logic next_enable;
+    logic next_clk;
+
+    assign next_enable = r_fetch & ~stall & (r_fetch_half == half[0]);
+
+    prec_clock_gate u_next_gate (
+      .clk     (clk),
+      .enable  (next_enable),
+      .scan_en (scan_en),
+      .gclk    (next_clk)
+    );
+
+    // next weights are data, loaded before the pass that uses them
+    for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+      logic [95:0] next_word;
+
+      always_ff @(posedge next_clk) begin
+        next_word <= r_weight_bank ? sram_rdata[1][parity][95:0] : sram_rdata[0][parity][95:0];
+      end
+
+      assign weight_word[2 * half + parity] = next_word;
+    end
   end
 
 endmodule

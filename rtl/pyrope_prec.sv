@@ -3,7 +3,7 @@
 module pyrope_prec
   import prec_pkg::*;
 #(
-  parameter int ANTENNA_ROWS = 2
+  parameter int ANTENNA_ROWS = 4
 ) (
   input  logic         core_clk,
   input  logic         fabric_clk,
@@ -48,6 +48,11 @@ module pyrope_prec
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out
 );
+
+  // The compressors take two rows each and the sequencer issues four passes
+  if (ANTENNA_ROWS != 4) begin : g_rows_check
+    $error("pyrope_prec is built for four antenna rows");
+  end
 
   // resets
   logic core_reset;
@@ -103,7 +108,7 @@ module pyrope_prec
   logic stall;
   logic seq_idle;
   logic array_busy;
-  logic [ANTENNA_ROWS-1:0] comp_busy;
+  logic [1:0] comp_busy;
   logic packer_busy;
   logic ev_framer_stall;
 
@@ -130,12 +135,14 @@ module pyrope_prec
   logic       i_valid;
   logic       i_layer_bank;
   logic [7:0] i_layer_addr;
-  logic       i_weight_load;
+  logic       i_fetch;
   logic       i_weight_bank;
   logic [7:0] i_weight_addr;
   logic       r_valid;
   logic       r_layer_bank;
   logic       r_weight_load;
+  logic       r_fetch;
+  logic       r_fetch_half;
   logic       r_weight_bank;
   slot_tag_t  r_tag;
 
@@ -157,7 +164,8 @@ module pyrope_prec
   logic [ANTENNA_ROWS-1:0][15:0]        s_i;
   logic [ANTENNA_ROWS-1:0][15:0]        s_q;
 
-  // compressed blocks
+  // compressed blocks, two from each compressor
+  logic [1:0]                           comp_valid;
   logic [ANTENNA_ROWS-1:0]              blk_valid;
   logic [ANTENNA_ROWS-1:0][223:0]       blk_data;
   block_tag_t [ANTENNA_ROWS-1:0]        blk_tag;
@@ -210,12 +218,14 @@ module pyrope_prec
     .i_valid            (i_valid),
     .i_layer_bank       (i_layer_bank),
     .i_layer_addr       (i_layer_addr),
-    .i_weight_load      (i_weight_load),
+    .i_fetch            (i_fetch),
     .i_weight_bank      (i_weight_bank),
     .i_weight_addr      (i_weight_addr),
     .r_valid            (r_valid),
     .r_layer_bank       (r_layer_bank),
     .r_weight_load      (r_weight_load),
+    .r_fetch            (r_fetch),
+    .r_fetch_half       (r_fetch_half),
     .r_weight_bank      (r_weight_bank),
     .r_tag              (r_tag),
     .win_valid          (win_valid),
@@ -282,11 +292,11 @@ module pyrope_prec
     .active_size   (active_size),
     .active_bank   (active_bank),
     .i_valid       (i_valid),
-    .i_weight_load (i_weight_load),
+    .i_fetch       (i_fetch),
     .i_weight_bank (i_weight_bank),
     .i_weight_addr (i_weight_addr),
-    .r_valid       (r_valid),
-    .r_weight_load (r_weight_load),
+    .r_fetch       (r_fetch),
+    .r_fetch_half  (r_fetch_half),
     .r_weight_bank (r_weight_bank),
     .weight_word   (weight_word),
     .ev_wgt_loaded (ev_wgt_loaded),
@@ -310,21 +320,24 @@ module pyrope_prec
     .busy          (array_busy)
   );
 
-  for (genvar row = 0; row < ANTENNA_ROWS; row++) begin : g_compressor
-    prec_compressor #(.ROW(row)) u_compressor (
+  // compressor c takes rows 2c and 2c + 1
+  for (genvar index = 0; index < 2; index++) begin : g_compressor
+    prec_compressor #(.INDEX(index)) u_compressor (
       .clk       (core_clk),
       .reset     (core_reset),
       .stall     (stall),
       .scan_en   (scan_en),
       .s_valid   (s_valid),
       .s_tag     (s_tag),
-      .s_i       (s_i[row]),
-      .s_q       (s_q[row]),
-      .blk_valid (blk_valid[row]),
-      .blk_data  (blk_data[row]),
-      .blk_tag   (blk_tag[row]),
-      .busy      (comp_busy[row])
+      .s_i       (s_i[2*index+:2]),
+      .s_q       (s_q[2*index+:2]),
+      .blk_valid (comp_valid[index]),
+      .blk_data  (blk_data[2*index+:2]),
+      .blk_tag   (blk_tag[2*index+:2]),
+      .busy      (comp_busy[index])
     );
+
+    assign blk_valid[2*index+:2] = {2{comp_valid[index]}};
   end
 
   prec_packer #(.ANTENNA_ROWS(ANTENNA_ROWS)) u_packer (
@@ -369,7 +382,7 @@ module pyrope_prec
     .ev_section_sent (ev_section_sent)
   );
 
-  prec_stall #(.ANTENNA_ROWS(ANTENNA_ROWS)) u_stall (
+  prec_stall u_stall (
     .clk             (core_clk),
     .reset           (core_reset),
     .sec_tvalid      (sec_tvalid),
