@@ -42,6 +42,10 @@ module prec_compressor
   logic            change_clk;
   logic            block_clk;
   logic [1:0][2:0] exponent;
+  logic [1:0][6:0] round_up;
+  logic [1:0][6:0] round_down;
+  logic [1:0][6:0] next_round_up;
+  logic [1:0][6:0] next_round_down;
   logic [6:0]      read_base;
   logic [1:0]      block_slot;
   logic [3:0]      block_prb;
@@ -105,6 +109,14 @@ module prec_compressor
     end
   end
 
+  // Round at half a step, one less for negative values so that ties go away
+  // from zero. Both constants are kept with the exponent, which leaves the
+  // readback a two-input add after the SRAM.
+  for (genvar row = 0; row < 2; row++) begin : g_round
+    assign next_round_up[row] = 7'd64 >> (3'd7 - next_exponent[row]);
+    assign next_round_down[row] = next_round_up[row] - 7'(next_exponent[row] != 3'd0);
+  end
+
   prec_clock_gate u_change_gate (
     .clk     (clk),
     .enable  (take),
@@ -127,6 +139,8 @@ module prec_compressor
   // change bits and the mantissas are data registers and need no reset.
   always_ff @(posedge block_clk) begin
     exponent <= next_exponent;
+    round_up <= next_round_up;
+    round_down <= next_round_down;
     read_base <= pass_base;
     block_slot <= s_tag.slot;
     block_prb <= s_tag.prb;
@@ -164,14 +178,14 @@ module prec_compressor
   for (genvar value = 0; value < 4; value++) begin : g_value
     logic signed [15:0] sample;
     logic        [2:0]  shift;
-    logic        [6:0]  half;
+    logic        [6:0]  round;
     logic signed [16:0] biased;
     logic        [9:0]  scaled;
 
     assign sample = read_data[16*value+:16];
     assign shift = exponent[value / 2];
-    assign half = 7'd64 >> (3'd7 - shift);
-    assign biased = {sample[15], sample} + 17'(half) - 17'(sample[15] & (shift != 3'd0));
+    assign round = sample[15] ? round_down[value / 2] : round_up[value / 2];
+    assign biased = {sample[15], sample} + 17'(round);
     assign scaled = 10'(biased >>> shift);
 
     // Only the top can overflow, because the exponent bounds the value

@@ -45,7 +45,9 @@ module prec_weight_buffer #(
   logic [95:0] beat_data;
   logic        beat_gclk;
 
-  assign wgt_tready = ready & enable & ~reset;
+  // The enable is quasi-static and is taken into the ready register, which
+  // keeps the path from its synchronizer off the output port.
+  assign wgt_tready = ready & ~reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -145,7 +147,7 @@ module prec_weight_buffer #(
     if (reset) begin
       ready <= 1'b0;
     end else begin
-      ready <= loading & ~set_done & ~(wgt_tvalid & wgt_tready & wgt_tlast);
+      ready <= loading & enable & ~set_done & ~(wgt_tvalid & wgt_tready & wgt_tlast);
     end
   end
 
