@@ -192,26 +192,19 @@ module prec_compressor
     assign next_mantissa[value] = (scaled[9:8] == 2'b01) ? 9'd255 : scaled[8:0];
   end
 
-  // Load each word's mantissas under a gate of their own
-  for (genvar word = 0; word < WORDS; word++) begin : g_word
-    logic            word_enable;
-    logic            word_clk;
-    logic [3:0][8:0] word_mantissa;
+  // Shift each word's mantissas in at the top, so that the scaling logic
+  // drives one register per bit rather than one in each of the 12 words
+  logic shift_clk;
 
-    assign word_enable = data_valid & ~stall & (data_word == 4'(word));
+  prec_clock_gate u_shift_gate (
+    .clk     (clk),
+    .enable  (data_valid & ~stall),
+    .scan_en (scan_en),
+    .gclk    (shift_clk)
+  );
 
-    prec_clock_gate u_word_gate (
-      .clk     (clk),
-      .enable  (word_enable),
-      .scan_en (scan_en),
-      .gclk    (word_clk)
-    );
-
-    always_ff @(posedge word_clk) begin
-      word_mantissa <= next_mantissa;
-    end
-
-    assign mantissa[word] = word_mantissa;
+  always_ff @(posedge shift_clk) begin
+    mantissa <= {next_mantissa, mantissa[WORDS-1:1]};
   end
 
   // Keep the exponents and tag of the blocks being delivered, since the next
