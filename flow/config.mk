@@ -32,9 +32,9 @@ export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The L outline is derived in the floorplan document from the first synthesis
-export DIE_AREA = 0 0 255.42 0 255.42 100.44 153.36 100.44 153.36 182.52 0 182.52
-export CORE_AREA = 1.08 1.08 254.34 1.08 254.34 99.36 152.28 99.36 152.28 181.44 1.08 181.44
+# The L outline is derived in the floorplan document from the synthesis of the four-row design
+export DIE_AREA = 0 0 275.94 0 275.94 108.54 165.78 108.54 165.78 197.1 0 197.1
+export CORE_AREA = 1.08 1.08 274.86 1.08 274.86 107.46 164.7 107.46 164.7 196.02 1.08 196.02
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
 export REMOVE_ABC_BUFFERS = 0
