@@ -16,8 +16,9 @@ Outline
 The outline is an L in a 1.4:1 bounding box, with a notch of 40% of the width
 by 45% of the height at the top right. It is sized so that the cells and the
 macros fill 54% of the core of the L, from the area of the first synthesis of
-the full RTL at SS. Two additions are counted on top of that area, because the
-synthesis netlist does not yet hold them:
+the four-row RTL at SS (commit c6149dc, run s02_four_rows). Two additions are
+counted on top of that area, because the synthesis netlist does not yet hold
+them:
 
 * Scan flops. Every flop becomes an SDFH cell of the same drive, which is one
   site of 0.27 um by 0.27 um larger.
@@ -25,18 +26,18 @@ synthesis netlist does not yet hold them:
   with five BUFx2 cells, because the macros need about 50 ps of hold at every
   corner.
 
-.. list-table:: Area of the first synthesis
+.. list-table:: Area of the first four-row synthesis
    :header-rows: 1
 
    * - Item
      - Count
      - Area (um2)
    * - Standard cells
-     - 29,876
-     - 4,516.3
+     - 52,499
+     - 7,639.0
    * - Scan growth of the flops
-     - 5,716
-     - 416.7
+     - 8,823
+     - 643.2
    * - Hold buffers at SRAM inputs
      - 8,240
      - 600.7
@@ -45,9 +46,9 @@ synthesis netlist does not yet hold them:
      - 14,574.7
    * - Total
      -
-     - 20,108.4
+     - 23,457.5
 
-At 54% this needs a core of 37,238 um2. The core is the die inset by 1.08 um
+At 54% this needs a core of 43,440 um2. The core is the die inset by 1.08 um
 (four rows) on every edge, the notch edges included. Solving for the box width
 and rounding up to 0.54 um (two rows, ten sites) gives the outline below. You
 can repeat the derivation with ``scripts/size_outline.py`` on the cell report
@@ -59,15 +60,15 @@ of a synthesis.
    * - Dimension
      - Value
    * - Bounding box
-     - 255.42 um by 182.52 um (1.399:1)
+     - 275.94 um by 197.10 um (1.400:1)
    * - Notch
-     - 102.06 um by 82.08 um, corner at (153.36, 100.44)
+     - 110.16 um by 88.56 um, corner at (165.78, 108.54)
    * - Die area of the L
-     - 38,242 um2
+     - 44,632 um2
    * - Core area of the L
-     - 37,300.9 um2
+     - 43,614.9 um2
    * - Starting utilization
-     - 53.9%
+     - 53.8%
 
 The die is a rectilinear polygon of six corners (``DIE_AREA`` and ``CORE_AREA``
 in ``flow/config.mk``). Every step through detailed placement took the polygon,
@@ -84,10 +85,11 @@ M4. A macro in orientation R0 has its pins on the west edge. One that must face
 east is mirrored (MY). Every macro keeps at least 5.2 um to every edge of the
 L, and a channel of at least 10 um on its pin side.
 
-The part of the L below the notch is 100.44 um tall. It holds an 84 um macro
-with 6.48 um below it and 9.96 um above it. The upper part of the left column
-is 82.08 um tall, which is less than a macro, so the output banks reach 7.56 um
-below the level of the notch corner.
+The part of the L below the notch is 108.54 um tall. It holds an 84 um macro
+with 6.48 um below it and 18.06 um above it. The upper part of the left column
+is 88.56 um tall, which is just more than a macro with its edge margin, but the
+output banks are placed 5.2 um below the top edge and so reach 2.70 um below the
+level of the notch corner.
 
 .. list-table:: Macro placement
    :header-rows: 1
@@ -107,45 +109,48 @@ below the level of the notch corner.
    * - Weight bank 0, even antennas
      - ``u_weight_buffer.g_bank[0].g_parity[0]``
      - MY
-     - 149.904, 6.480
+     - 170.640, 6.480
    * - Weight bank 1, even antennas
      - ``u_weight_buffer.g_bank[1].g_parity[0]``
      - R0
-     - 181.008, 6.480
+     - 201.744, 6.480
    * - Weight bank 0, odd antennas
      - ``u_weight_buffer.g_bank[0].g_parity[1]``
      - MY
-     - 202.176, 6.480
+     - 222.912, 6.480
    * - Weight bank 1, odd antennas
      - ``u_weight_buffer.g_bank[1].g_parity[1]``
      - R0
-     - 233.280, 6.480
+     - 254.016, 6.480
    * - Output bank 0
      - ``u_sender.g_bank[0]``
      - MY
-     - 66.960, 92.880
+     - 79.488, 105.840
    * - Output bank 1
      - ``u_sender.g_bank[1]``
      - R0
-     - 114.480, 92.880
-   * - Compressor SRAM, row 0
+     - 127.008, 105.840
+   * - Compressor SRAM 0 (rows 0 and 1)
      - ``g_compressor[0]``
      - MY
-     - 91.584, 47.520
-   * - Compressor SRAM, row 1
+     - 104.112, 60.480
+   * - Compressor SRAM 1 (rows 2 and 3)
      - ``g_compressor[1]``
      - R0
-     - 114.504, 47.520
+     - 127.032, 60.480
 
 ``flow/macros.tcl`` finds each macro by its master and the instance path of its
 wrapper, and computes these places from the outline. The layer banks face one
 shared channel near the left edge, where the grid input register and the bank
-select sit. The array fills the lower middle of the left column, level with the
-read data, which leaves the banks on their lowest 37 um. The weight SRAMs stand
+select sit. The array fills the lower part of the L between the layer banks
+and the weight SRAMs, rows 1 and 3 along the bottom edge and rows 0 and 2 above
+them, so that the layer word crosses the channel once and the next-weight
+registers are between the weight SRAMs and their rows. The weight SRAMs stand
 on the bottom edge at the bottom right in two mirrored pairs. Each pair holds
-the same antenna parity of both banks, so the read multiplexer of one array row
-sits in one channel. The output banks stand left of the notch's left edge and
-face one channel, whose lower end opens towards the notch corner, where the
+the same antenna parity of both banks, so the read multiplexer of one parity
+sits in one channel, and the next-weight registers of rows 0 and 2 (even) or
+1 and 3 (odd) take its output toward the array. The output banks stand left of
+the notch's left edge and face one channel, whose lower end opens towards the notch corner, where the
 sender, the port FIFO and the stall register belong. The compressor SRAMs stand
 under that channel, between the output banks and the array, with their own
 shared channel for the packer.
@@ -180,11 +185,11 @@ and the M5 tracks, and y positions are multiples of 2.16 um, which lie on both
 the rows and the M4 tracks, so every macro pin is on an M4 track. Rows stop
 2 um from every macro.
 
-The compressor SRAM of row 1 is the exception in x. It stands 24 nm (half an
+Compressor SRAM 1 is the exception in x. It stands 24 nm (half an
 M5 pitch) right of that grid, so that its pin column lies between M5 tracks.
 The pins of ``fakeregfile_128x64`` share their rows with the macro's own M4
 supply bars, and a via dropped onto a pin from an M5 track breaks spacing to
-them (run r01_route). The mirrored SRAM of row 0 has its pins between M5
+them (run r01_route). The mirrored compressor SRAM 0 has its pins between M5
 tracks already.
 
 Pins

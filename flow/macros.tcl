@@ -78,7 +78,7 @@ set layer_1_x [snap_up [expr {$layer_0_x + [macro_width $layer_0] + $layer_chann
 put_macro $layer_0 $layer_0_x $layer_y MY
 put_macro $layer_1 $layer_1_x $layer_y R0
 
-# Weight SRAMs on the bottom edge at the bottom right, placed from the right; the even pair feeds row 0 and the odd pair row 1
+# Weight SRAMs on the bottom edge at the bottom right, placed from the right; the even pair feeds rows 0 and 2 and the odd pair rows 1 and 3
 set weight_bank0_even [find_macro fakeram_256x128 {u_weight_buffer.g_bank\[0\].g_parity\[0\].*}]
 set weight_bank1_even [find_macro fakeram_256x128 {u_weight_buffer.g_bank\[1\].g_parity\[0\].*}]
 set weight_bank0_odd [find_macro fakeram_256x128 {u_weight_buffer.g_bank\[0\].g_parity\[1\].*}]

@@ -8,3 +8,7 @@ r02_route,GDS and full sign-off,19.2,0.0,7.1,0,0,5960.8
 r04_reset,GDS and sign-off of the layout checks,30.5,0.0,8.8,0,0,5879.7
 r05_signoff,GDS and full sign-off (SIGNOFF PASS),30.5,0.0,8.8,0,0,5879.7
 r06_signoff,GDS and full sign-off from the final commit (SIGNOFF PASS),30.5,0.0,8.8,0,0,5879.7
+s02_four_rows,synthesis at four rows,,,,,,7374.0
+p4,detailed placement (p02_four_rows),-10.3,-10.3,19.5,0.0997,,8620.8
+p5,detailed placement (p02_four_rows),-11.3,-194.9,19.3,0.0993,,8617.8
+p6,detailed placement (p02_four_rows),-3.2,-3.2,19.3,0.0997,,8620.5
