@@ -71,9 +71,9 @@
       "+test=reload",
       "+test=corners",
       "+test=malformed",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=both_resets",
+      "+test=core_reset +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=fabric_reset +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+6",
       "+test=registers"
     ]
   },

@@ -36,6 +36,7 @@ module prec_tb_ahb #(
   int          errors = 0;
   bit          busy = 0;
   bit          abort_request = 0;
+  int          first_held = 0;
 
   localparam real SKEW_NS = 0.1;
 
@@ -120,6 +121,9 @@ module prec_tb_ahb #(
             $display("[%0t] ahb: transfer to 0x%03h took %0d wait states", $realtime, op_addr[data_index],
                      op_waits[data_index]);
           end
+        end
+        if (data_index < 0) begin
+          first_held = idle_waits;
         end
         data_index = address_index;
         address_index++;

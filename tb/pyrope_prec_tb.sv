@@ -9,6 +9,8 @@ module pyrope_prec_tb;
   localparam int SYMBOL_CYCLES = 37946;
   localparam int STUCK_CYCLES = 20000;
   localparam real WATCHDOG_NS = 200000.0;
+  localparam int FABRIC_HELD_MIN = 3;
+  localparam int FABRIC_HELD_MAX = 4;
 
   // clocks and resets
   real period_ns = 0.941;
@@ -452,13 +454,40 @@ module pyrope_prec_tb;
     expect_read(REG_ERRORS, case_events[12], 32'hFFFF_FFFF, {what, " ERRORS"});
   endtask
 
-  // Start the streams, then enable the core, which must not take them before
-  task automatic start_case();
+  // Start the streams, unless they are already offered, then enable the
+  // core, which must take no beat before the write of CTRL.ENABLE ends
+  task automatic start_case(input bit offered = 0);
+    longint written;
+    longint first;
     expect_stopped = 1;
-    start_streams();
+    if (!offered) begin
+      start_streams();
+    end
     core_cycles(64);
+    check(u_desc.sent == 0 && u_grid.sent == 0 && u_wgt.sent == 0,
+          $sformatf("stream beats taken before the core was enabled: desc %0d grid %0d wgt %0d",
+                    u_desc.sent, u_grid.sent, u_wgt.sent));
     expect_stopped = 0;
-    enable_core();
+    expect_write(REG_CTRL, 32'h1, "enable");
+    written = core_cycle;
+    expect_read(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "enable readback");
+
+    // Beats offered since the reset ended must wait for the enable
+    if (offered) begin
+      while (u_desc.first_cycle < 0) begin
+        core_cycles(1);
+      end
+      first = u_desc.first_cycle;
+      if (u_grid.first_cycle >= 0 && u_grid.first_cycle < first) begin
+        first = u_grid.first_cycle;
+      end
+      if (u_wgt.first_cycle >= 0 && u_wgt.first_cycle < first) begin
+        first = u_wgt.first_cycle;
+      end
+      $display("[%0t] first input beat taken %0d core cycles after the enable write", $realtime, first - written);
+      check(first > written, $sformatf("input beat taken at cycle %0d, before the enable write ended at %0d",
+                                       first, written));
+    end
   endtask
 
   // Run one case from a clean start
@@ -485,13 +514,33 @@ module pyrope_prec_tb;
     return real'(u_sec.window_start_cycle[last] - u_sec.window_start_cycle[1]) / real'(resource_elements);
   endfunction
 
-  // The slave runs from the third fabric edge after the release. Callers
-  // release 20 ns, a whole number of fabric periods, after an assertion
-  // placed away from the fabric edges.
+  // Callers release 20 ns, a whole number of fabric periods, after an
+  // assertion placed away from the fabric edges
   task automatic release_fabric_reset();
     fabric_rst_n = 1'b1;
     $display("[%0t] fabric reset released", $realtime);
-    fabric_cycles(2);
+  endtask
+
+  // Access the slave from the first fabric cycle after the release. The
+  // address phase waits while ahb_hreadyout is low, the counter read then
+  // gets ERROR at once and the fabric registers read their reset values.
+  task automatic access_after_fabric_reset(input string what);
+    fabric_check_off = 1'b0;
+    u_ahb.clear();
+    u_ahb.add(1'b0, REG_COUNT, 32'h0);
+    u_ahb.add(1'b0, REG_ID, 32'h0);
+    u_ahb.add(1'b0, REG_SCRATCH, 32'h0);
+    u_ahb.add(1'b0, REG_CTRL, 32'h0);
+    u_ahb.run();
+    $display("[%0t] first access after %s held for %0d fabric edges", $realtime, what, u_ahb.first_held);
+    check(u_ahb.first_held >= FABRIC_HELD_MIN && u_ahb.first_held <= FABRIC_HELD_MAX,
+          $sformatf("first access after %s held for %0d fabric edges, want %0d to %0d", what, u_ahb.first_held,
+                    FABRIC_HELD_MIN, FABRIC_HELD_MAX));
+    check(u_ahb.op_resp[0] === 1'b1 && u_ahb.op_waits[0] == 1,
+          $sformatf("counter read in the first cycle after %s was not ERROR at once", what));
+    check(u_ahb.op_resp[1] === 1'b0 && u_ahb.op_rdata[1] === ID_VALUE, {"ID just after ", what});
+    check(u_ahb.op_resp[2] === 1'b0 && u_ahb.op_rdata[2] === 32'h0, {"SCRATCH not cleared by ", what});
+    check(u_ahb.op_resp[3] === 1'b0 && u_ahb.op_rdata[3] === 32'h0, {"CTRL not cleared by ", what});
   endtask
 
   // Reset both domains at once from the start state
@@ -499,18 +548,12 @@ module pyrope_prec_tb;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     #(RESET_NS);
+
+    // The reset has acted by now, so the RTL assertions may judge the state
+    $asserton;
     core_rst_n = 1'b1;
     release_fabric_reset();
-
-    // Access in the first fabric cycle in which the slave runs
-    fabric_check_off = 1'b0;
-    u_ahb.clear();
-    u_ahb.add(1'b0, REG_COUNT, 32'h0);
-    u_ahb.add(1'b0, REG_ID, 32'h0);
-    u_ahb.run();
-    check(u_ahb.op_resp[0] === 1'b1 && u_ahb.op_waits[0] == 1,
-          "counter read in the first cycle after reset was not ERROR at once");
-    check(u_ahb.op_resp[1] === 1'b0 && u_ahb.op_rdata[1] === ID_VALUE, "ID read in the first cycle after reset");
+    access_after_fabric_reset("the power-on reset");
     wait_core_running();
     core_cycles(4);
     core_check_off = 1'b0;
@@ -739,7 +782,7 @@ module pyrope_prec_tb;
   endtask
 
   // Core reset in mid-traffic, found by counting beats
-  task automatic core_reset_at(input int moment);
+  task automatic core_reset_at(input int moment, input string next_case);
     realtime asserted_at;
     string what;
     what = moment == 0 ? "descriptor" : moment == 1 ? "grid window" : moment == 2 ? "weight set" : "section";
@@ -793,6 +836,10 @@ module pyrope_prec_tb;
     core_rst_n = 1'b1;
     $display("[%0t] core reset released", $realtime);
 
+    // Offer the next case from the first core cycle after the release
+    load_case(next_case);
+    start_streams();
+
     // Access a core register in the first fabric cycle after the release
     u_ahb.clear();
     u_ahb.add(1'b0, REG_COUNT, 32'h0);
@@ -810,23 +857,22 @@ module pyrope_prec_tb;
 
   task automatic run_core_reset();
     int dropped;
+    load_case("reset_a");
+    start_streams();
     for (int moment = 0; moment < 4; moment++) begin
-      load_case("reset_a");
       case (moment)
         0: u_desc.pause_at = inside_descriptor(3);
         1: u_grid.pause_at = middle_of_grid_packet(2);
         2: u_wgt.pause_at = middle_of_weight_set(1);
-        default: ;
+        default: dropped = u_sec.dropped_sections;
       endcase
-      start_case();
-      core_reset_at(moment);
+      start_case(1);
+      core_reset_at(moment, moment < 3 ? "reset_a" : "reset_b");
     end
 
     // The section that the last reset cut must be dropped
-    dropped = u_sec.dropped_sections;
-    load_case("reset_b");
-    start_case();
     check(u_sec.dropped_sections == dropped + 1, "the section in flight was not cut by the core reset");
+    start_case(1);
     wait_case_done();
     check_counters("core_reset", 1);
   endtask
@@ -864,20 +910,7 @@ module pyrope_prec_tb;
     expect_stopped = 1;
     #(RESET_NS - 15.0);
     release_fabric_reset();
-
-    // Access in the first fabric cycle in which the slave runs
-    fabric_check_off = 1'b0;
-    u_ahb.clear();
-    u_ahb.add(1'b0, REG_COUNT, 32'h0);
-    u_ahb.add(1'b0, REG_ID, 32'h0);
-    u_ahb.add(1'b0, REG_SCRATCH, 32'h0);
-    u_ahb.add(1'b0, REG_CTRL, 32'h0);
-    u_ahb.run();
-    check(u_ahb.op_resp[0] === 1'b1 && u_ahb.op_waits[0] == 1,
-          "counter read in the first cycle after the fabric reset was not ERROR at once");
-    check(u_ahb.op_resp[1] === 1'b0 && u_ahb.op_rdata[1] === ID_VALUE, "ID just after the fabric reset");
-    check(u_ahb.op_resp[2] === 1'b0 && u_ahb.op_rdata[2] === 32'h0, "SCRATCH not cleared by the fabric reset");
-    check(u_ahb.op_resp[3] === 1'b0 && u_ahb.op_rdata[3] === 32'h0, "CTRL not cleared by the fabric reset");
+    access_after_fabric_reset("the fabric reset");
     wait_core_running();
     reg_read(REG_COUNT, admitted, resp);
     check(resp === 1'b0, "counter read after the fabric reset gave ERROR");
@@ -919,24 +952,16 @@ module pyrope_prec_tb;
     core_rst_n = 1'b1;
     release_fabric_reset();
 
-    // Access in the first fabric cycle in which the slave runs
-    fabric_check_off = 1'b0;
-    u_ahb.clear();
-    u_ahb.add(1'b0, REG_COUNT, 32'h0);
-    u_ahb.add(1'b0, REG_ID, 32'h0);
-    u_ahb.add(1'b0, REG_SCRATCH, 32'h0);
-    u_ahb.add(1'b0, REG_CTRL, 32'h0);
-    u_ahb.run();
-    check(u_ahb.op_resp[0] === 1'b1 && u_ahb.op_waits[0] == 1,
-          "counter read in the first cycle after both resets was not ERROR at once");
-    check(u_ahb.op_resp[1] === 1'b0 && u_ahb.op_rdata[1] === ID_VALUE, "ID just after both resets");
-    check(u_ahb.op_resp[2] === 1'b0 && u_ahb.op_rdata[2] === 32'h0, "SCRATCH after both resets");
-    check(u_ahb.op_resp[3] === 1'b0 && u_ahb.op_rdata[3] === 32'h0, "CTRL after both resets");
+    // Offer the next case from the first core cycle after the release
+    load_case("reset_b");
+    start_streams();
+    access_after_fabric_reset("both resets");
     wait_core_running();
     core_check_off = 1'b0;
 
     // Restart from a window boundary and check the next case whole
-    play_case("reset_b");
+    start_case(1);
+    wait_case_done();
     check_counters("both_resets", 1);
   endtask
 
@@ -1275,6 +1300,9 @@ module pyrope_prec_tb;
 
   // Main sequence
   initial begin
+    // Hold the RTL assertions off until the first reset has acted, because
+    // the start state is undefined before it
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_dir));

@@ -15,7 +15,8 @@ case "${1:-}" in
     echo "  --sim           run in the four-state simulator (tools/run_sim.sh) instead of Verilator"
     echo "  RUN             a run name such as test=backpressure,seed=1; default every run of design.json"
     echo "  NO_BUILD=1      reuse the last Verilator build"
-    echo "  RANDOM_START=N  start every Verilator run from a random state with seed N"
+    echo "  RANDOM_START=N  start every Verilator run from a random state with seed N (the reset runs"
+    echo "                  of design.json start from their own random states)"
     exit 0
     ;;
 esac
