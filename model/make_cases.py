@@ -86,6 +86,16 @@ class Traffic:
         self.desc.extend(packet(descriptor.beats()))
         return descriptor
 
+    def varied_indices(self, count, set_size, avoid=()):
+        """Matrix indices that change at every PRB, the first one also
+        differing from the indices in avoid."""
+        indices = []
+        for p in range(count):
+            banned = set(avoid) if p == 0 else {indices[-1]}
+            choices = [i for i in range(set_size) if i not in banned] or list(range(set_size))
+            indices.append(self.random.choice(choices))
+        return indices
+
     def grid_packet(self, words):
         self.grid.extend(packet(words))
 
@@ -107,12 +117,20 @@ def carrier_split(sizes):
 
 @case
 def workload():
+    # A short window first puts the full windows across both output banks. The
+    # testbench holds the last two descriptors until the block has drained.
     traffic = Traffic(1)
-    sizes = [4, 8, 6, 8]
-    for number, (start, count) in enumerate(carrier_split([16] * 8)):
-        if number % 2 == 0:
-            set_size = traffic.random_weight_set(sizes[number // 2])
-        traffic.window(start, count, swap=number % 2 == 0, set_size=set_size)
+    sizes = [1] + [16] * 9 + [16, 5]
+    swaps = (0, 1, 3, 5, 7, 9, 10)
+    set_sizes = iter([6, 4, 8, 6, 8, 5, 7])
+    before = ()
+    for number, (start, count) in enumerate(carrier_split(sizes)):
+        if number in swaps:
+            set_size = traffic.random_weight_set(next(set_sizes))
+        # PRB 0 takes a matrix other than PRB 0 and the last PRB of the window before
+        indices = traffic.varied_indices(count, set_size, avoid=before)
+        traffic.window(start, count, swap=number in swaps, indices=indices, set_size=set_size)
+        before = (indices[0], indices[-1])
     return traffic
 
 
@@ -376,6 +394,25 @@ def malformed():
     size = traffic.random_weight_set(32)
     traffic.window(102, 1, swap=True, indices=[31])
     traffic.window(103, 1, indices=[10])
+
+    # A zero-count window with a swap is dropped while a full window issues,
+    # and the next full window swaps again, so its set can load only after the
+    # first full window has read its last weight.
+    size = traffic.random_weight_set(3)
+    good(16, swap=True)
+    size = traffic.random_weight_set(2)
+    traffic.descriptor(110, 0, swap=True)
+    size = traffic.random_weight_set(4)
+    good(16, swap=True)
+
+    # An out-of-range window with a swap is dropped while that window issues.
+    # Index 4 of the next window exists only in the set that the drop swapped in.
+    size = traffic.random_weight_set(5)
+    traffic.window(260, 16, swap=True)
+    good(3, indices=[4, 0, 4])
+    size = traffic.random_weight_set(2)
+    good(2, swap=True)
+    good(5)
     return traffic
 
 
@@ -425,10 +462,14 @@ def window_table():
 
 @case
 def stall_sweep():
+    # Every window swaps, and every PRB takes another matrix than the one before.
     traffic = Traffic(13)
+    before = ()
     for number, (start, count) in enumerate(carrier_split([8] * 30)):
-        set_size = traffic.random_weight_set(1 + number % 4)
-        traffic.window(start, count, swap=True, set_size=set_size)
+        set_size = traffic.random_weight_set(2 + number % 3)
+        indices = traffic.varied_indices(count, set_size, avoid=before)
+        traffic.window(start, count, swap=True, indices=indices, set_size=set_size)
+        before = (indices[-1],)
     return traffic
 
 
