@@ -21,16 +21,23 @@ module prec_tb_sink
   localparam int READY_LOW = 2;
   localparam int READY_SWEEP = 3;
 
-  // One-cycle stalls 14 cycles apart step one cycle further through the
-  // 12 cycles of an antenna pair each time
-  localparam int SWEEP_GAP = 14;
-  localparam int SWEEP_BURST_GAP = 20;
+  // One-cycle stalls 3 to 10 cycles of valid apart, so that across windows
+  // they meet every cycle of a pass and of a window start
+  localparam int SWEEP_GAP_MIN = 3;
+  localparam int SWEEP_GAP_SPREAD = 8;
 
   logic [91:0] expected [DEPTH];
   logic [31:0] window_lines [MAX_WINDOWS];
   int window_first_beat [MAX_WINDOWS];
   int window_count_n [MAX_WINDOWS];
   longint window_start_cycle [MAX_WINDOWS];
+  longint window_end_cycle [MAX_WINDOWS];
+
+  // Gaps in the stream, by the beat that ends them
+  localparam int MAX_GAPS = 64;
+  int gap_beat [MAX_GAPS];
+  longint gap_cycles [MAX_GAPS];
+  int gaps = 0;
 
   int count = 0;
   int windows = 0;
@@ -54,12 +61,8 @@ module prec_tb_sink
   int phase_low = 1;
   int phase_step = 0;
 
-  longint last_stall_cycle = -1000;
-  longint valid_low_cycles = 0;
-  int sweep_shift = 0;
-  int sweep_bursts = 0;
-  int sweep_steps = 0;
-  int sweep_runs = 0;
+  int sweep_wait = SWEEP_GAP_MIN;
+  int sweep_stalls = 0;
 
   localparam real SKEW_NS = 0.1;
 
@@ -128,14 +131,17 @@ module prec_tb_sink
     windows_started = 0;
     first_beat_cycle = -1;
     last_beat_cycle = -1;
+    gaps = 0;
     held_valid = 1'b0;
-    sweep_bursts = 0;
-    sweep_runs = 0;
-    sweep_steps = 0;
+    sweep_stalls = 0;
   endtask
 
   function automatic bit done();
     return received >= count;
+  endfunction
+
+  function automatic int window_last_beat(input int window);
+    return (window + 1 < windows ? window_first_beat[window + 1] : count) - 1;
   endfunction
 
   // Compare one beat with the expected stream
@@ -194,37 +200,18 @@ module prec_tb_sink
     return ready;
   endfunction
 
-  // Count runs of 12 stalls that each fall one cycle later in the pair
-  function automatic void count_sweep_step();
-    if (cycle - last_stall_cycle == SWEEP_GAP) begin
-      sweep_steps++;
-      if (sweep_steps == 11) begin
-        sweep_runs++;
-        sweep_steps = 0;
-      end
-    end else begin
-      sweep_steps = 0;
-    end
-    last_stall_cycle = cycle;
-  endfunction
-
-  // Drop ready for one cycle, SWEEP_GAP cycles after the last stall. Each
-  // burst of sections after a pause starts one cycle later than the one
-  // before, so that across windows the stalls meet every cycle near the
-  // window boundary.
+  // Drop ready for one cycle of valid after a random gap
   function automatic logic sweep_ready();
     if (tvalid !== 1'b1) begin
-      valid_low_cycles++;
       return 1'b1;
     end
-    if (valid_low_cycles >= SWEEP_BURST_GAP) begin
-      sweep_shift = (sweep_shift + 1) % SWEEP_GAP;
-      sweep_bursts++;
-      last_stall_cycle = cycle + sweep_shift;
-      sweep_steps = -1;
+    sweep_wait--;
+    if (sweep_wait > 0) begin
+      return 1'b1;
     end
-    valid_low_cycles = 0;
-    return !(cycle - last_stall_cycle >= SWEEP_GAP - 1);
+    sweep_wait = SWEEP_GAP_MIN + int'(next_random(seed) % SWEEP_GAP_SPREAD);
+    sweep_stalls++;
+    return 1'b0;
   endfunction
 
   // Sample the stream at the falling edge and drive ready just after the
@@ -247,11 +234,13 @@ module prec_tb_sink
   // Handshake and ready
   always @(posedge clk) begin
     cycle++;
+
+    // The stall register takes this edge's hold into the next cycle
+    framer_stall = valid_seen === 1'b1 && tready !== 1'b1;
     #(SKEW_NS);
 
     if (valid_seen === 1'b1 && tready !== 1'b1) begin
       stall_cycles++;
-      count_sweep_step();
     end
 
     if (valid_seen === 1'b1 && tready === 1'b1) begin
@@ -261,6 +250,10 @@ module prec_tb_sink
       end
       if (first_beat_cycle < 0) begin
         first_beat_cycle = cycle;
+      end else if (cycle - last_beat_cycle > 1 && gaps < MAX_GAPS) begin
+        gap_beat[gaps] = received;
+        gap_cycles[gaps] = cycle - last_beat_cycle - 1;
+        gaps++;
       end
       last_beat_cycle = cycle;
       check_beat();
@@ -269,6 +262,9 @@ module prec_tb_sink
       if (beat_seen[88] === 1'b1) begin
         sections++;
         section_beat = 0;
+      end
+      if (windows_started > 0 && received == window_last_beat(windows_started - 1) + 1) begin
+        window_end_cycle[windows_started - 1] = cycle;
       end
     end
 

@@ -9,6 +9,7 @@ module pyrope_prec_tb;
   localparam int SYMBOL_CYCLES = 37946;
   localparam int STUCK_CYCLES = 20000;
   localparam real WATCHDOG_NS = 200000.0;
+  localparam int DRAIN_CYCLES = 300;
   localparam int FABRIC_HELD_MIN = 3;
   localparam int FABRIC_HELD_MAX = 4;
 
@@ -498,20 +499,28 @@ module pyrope_prec_tb;
     $display("[%0t] case %s done: %0d sections, %0d windows", $realtime, name, u_sec.sections, u_sec.windows_started);
   endtask
 
-  // Steady-state cycles per resource element at the section port
-  function automatic real cycles_per_re();
-    int last;
+  // Cycles per resource element at the section port, from the first beat of
+  // entry first to the first beat of entry last (windows 2 and K+2 when
+  // counted from 1), over the resource elements of the windows between
+  function automatic real cycles_per_re(input int first, input int last);
     longint resource_elements;
-    // Windows are counted from 1, so window 2 is entry 1 and window K+2 the last entry
-    last = u_sec.windows - 1;
     resource_elements = 0;
-    for (int w = 1; w < last; w++) begin
+    for (int w = first; w < last; w++) begin
       resource_elements += 12 * u_sec.window_count_n[w];
     end
-    if (last < 2 || resource_elements == 0) begin
+    if (first < 1 || last <= first || last >= u_sec.windows || resource_elements == 0) begin
       return 1.0e9;
     end
-    return real'(u_sec.window_start_cycle[last] - u_sec.window_start_cycle[1]) / real'(resource_elements);
+    return real'(u_sec.window_start_cycle[last] - u_sec.window_start_cycle[first]) / real'(resource_elements);
+  endfunction
+
+  function automatic int window_of_beat(input int beat);
+    int window;
+    window = 0;
+    while (window + 1 < u_sec.windows && u_sec.window_first_beat[window + 1] <= beat) begin
+      window++;
+    end
+    return window;
   endfunction
 
   // Callers release 20 ns, a whole number of fabric periods, after an
@@ -562,13 +571,72 @@ module pyrope_prec_tb;
   endtask
 
   // Runs
+
+  // The workload opens with a short window, so that the full windows after
+  // it span both output banks. The last two descriptors are held until the
+  // block has drained, and the figure is taken over the full windows before.
   task automatic run_workload();
     real figure;
-    play_case("workload");
+    int held;
+    int last;
+    int waited;
+    int boundaries;
+    int idle_boundaries;
+    longint busy_cycles;
+    longint beats;
+    load_case("workload");
+    held = u_sec.windows - 2;
+    last = held - 1;
+    u_desc.pause_at = 2 * held;
+    start_case();
+
+    // Release the held windows into an empty block
+    waited = 0;
+    while (u_sec.received < u_sec.window_first_beat[held]) begin
+      core_cycles(1);
+      waited++;
+      if (waited > 4 * STUCK_CYCLES) begin
+        abandon("workload: the windows before the gap did not come out");
+      end
+    end
+    core_cycles(DRAIN_CYCLES);
+    check(sec_tvalid === 1'b0 && desc_tready === 1'b1, "workload: the block had not drained before the gap ended");
+    $display("[%0t] block drained, sending the last %0d windows", $realtime, u_sec.windows - held);
+    u_desc.pause_at = -1;
+    wait_case_done();
     check_counters("workload", 1);
-    figure = cycles_per_re();
+
+    // Full windows only in the measured span
+    for (int w = 1; w <= last; w++) begin
+      check(u_sec.window_count_n[w] == 16, $sformatf("workload entry %0d is not a full window", w));
+    end
+
+    // No idle cycle on the section stream between windows of the span
+    boundaries = 0;
+    idle_boundaries = 0;
+    for (int w = 1; w < last; w++) begin
+      boundaries++;
+      if (u_sec.window_start_cycle[w + 1] != u_sec.window_end_cycle[w] + 1) begin
+        idle_boundaries++;
+        report_error($sformatf("sec_tvalid low for %0d cycles between windows %0d and %0d",
+                               u_sec.window_start_cycle[w + 1] - u_sec.window_end_cycle[w] - 1, w + 1, w + 2));
+      end
+    end
+    // Report every gap inside the span, between windows or not
+    for (int i = 0; i < u_sec.gaps; i++) begin
+      if (u_sec.gap_beat[i] > u_sec.window_first_beat[1] && u_sec.gap_beat[i] <= u_sec.window_last_beat(last)) begin
+        $display("[%0t] sec_tvalid low for %0d cycles before beat %0d (window %0d)", $realtime,
+                 u_sec.gap_cycles[i], u_sec.gap_beat[i], u_sec.gap_beat[i] < 0 ? 0 : window_of_beat(u_sec.gap_beat[i]) + 1);
+      end
+    end
+    beats = u_sec.window_last_beat(last) + 1 - u_sec.window_first_beat[1];
+    busy_cycles = u_sec.window_end_cycle[last] - u_sec.window_start_cycle[1] + 1;
+    $display("[%0t] windows 2 to %0d: %0d of %0d boundaries without an idle cycle, %0d beats in %0d cycles",
+             $realtime, last + 1, boundaries - idle_boundaries, boundaries, beats, busy_cycles);
+
+    figure = cycles_per_re(1, last);
     $display("[%0t] window 2 starts at cycle %0d and window %0d at cycle %0d", $realtime,
-             u_sec.window_start_cycle[1], u_sec.windows, u_sec.window_start_cycle[u_sec.windows - 1]);
+             u_sec.window_start_cycle[1], last + 1, u_sec.window_start_cycle[last]);
     $display("FIGURE cycles_per_re %0.4f", figure);
     check(figure <= 8.0, $sformatf("cycles per resource element %0.4f above 8.0", figure));
   endtask
@@ -620,32 +688,57 @@ module pyrope_prec_tb;
     check(u_sec.stall_cycles > 1000, "too little back-pressure was applied");
   endtask
 
-  // One-cycle stalls swept over the antenna pairs and the weight swaps
+  // Print where framer stalls landed in the issue stage, and fail on a bin
+  // that none reached when required
+  task automatic report_stall_coverage(input string what, input bit required);
+    if (!probe_bound) begin
+      $display("[%0t] %s: stall coverage not measured, the sequencer probe is not bound in this build",
+               $realtime, what);
+      return;
+    end
+    for (int i = 0; i < STALL_BINS; i++) begin
+      $display("[%0t] %s: stall coverage %-34s %0d", $realtime, what, stall_bin_name(i), stall_hits[i]);
+      if (required && stall_hits[i] == 0) begin
+        report_error($sformatf("%s: no framer stall on the %s", what, stall_bin_name(i)));
+      end
+    end
+  endtask
+
+  task automatic clear_stall_coverage();
+    for (int i = 0; i < STALL_BINS; i++) begin
+      stall_hits[i] = 0;
+    end
+  endtask
+
+  // Single-cycle stalls at random gaps, across PRBs of different matrices
+  // and thirty swapping windows
   task automatic stall_sweep_pass();
-    int windows;
     u_desc.gap_percent = 0;
     u_grid.gap_percent = 0;
     u_wgt.gap_percent = 0;
     u_desc.long_gap_percent = 0;
     u_grid.long_gap_percent = 0;
     u_wgt.long_gap_percent = 0;
+    u_sec.seed = seed * 19 + 11;
     u_sec.ready_mode = u_sec.READY_SWEEP;
+    clear_stall_coverage();
     play_case("stall_sweep");
     check_counters("stall_sweep", 0);
-    windows = u_sec.windows;
-    $display("[%0t] stall sweep: %0d stalls, %0d runs through all 12 cycles of a pair, %0d section bursts",
-             $realtime, u_sec.stall_cycles, u_sec.sweep_runs, u_sec.sweep_bursts);
-    check(u_sec.sweep_runs >= 2 * windows, "too few stall runs through an antenna pair");
-    check(u_sec.sweep_bursts >= u_sec.SWEEP_GAP, "the stall pattern did not take every offset from a window boundary");
+    $display("[%0t] stall sweep: %0d single-cycle stalls", $realtime, u_sec.sweep_stalls);
+    check(u_sec.sweep_stalls > u_sec.received / (u_sec.SWEEP_GAP_MIN + u_sec.SWEEP_GAP_SPREAD),
+          "too few stalls in the sweep");
+    report_stall_coverage("stall sweep", 1);
   endtask
 
   // Two back-pressure seeds from this run's seed, then the sweep
   task automatic run_backpressure();
     int unsigned first_seed;
     first_seed = seed;
+    clear_stall_coverage();
     backpressure_pass(first_seed);
     power_on();
     backpressure_pass(first_seed + 1);
+    report_stall_coverage("random back-pressure", 0);
     power_on();
     stall_sweep_pass();
   endtask
@@ -654,7 +747,7 @@ module pyrope_prec_tb;
     real figure;
     play_case("short_windows");
     check_counters("short_windows", 1);
-    figure = cycles_per_re();
+    figure = cycles_per_re(1, u_sec.windows - 1);
     $display("[%0t] short windows: %0.4f cycles per resource element", $realtime, figure);
     check(figure <= 8.0, $sformatf("short windows take %0.4f cycles per resource element", figure));
     power_on();
