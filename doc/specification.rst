@@ -6,10 +6,10 @@ the result for one 100 MHz carrier at 30 kHz subcarrier spacing. It is one flat
 ASAP7 block, ``pyrope_prec``, with ten SRAM macros, closed at 1.0625 GHz
 (941 ps) at SS, 0.63 V, 100 C. Descriptors and layer grids enter on the left
 edge and weights on the bottom edge. Each cycle one layer word is broadcast to
-two antenna rows of four complex multipliers, which produce one antenna sample
-each. Two compressors pack the samples into block floating point, and a packer
-and a sender build the U-plane sections for the framer in the notch of the
-L-shaped outline.
+four antenna rows of four complex multipliers, which produce one antenna sample
+each. Two compressors, each taking two rows, pack the samples into block
+floating point, and a packer and a sender build the U-plane sections for the
+framer in the notch of the L-shaped outline.
 
 This document is the contract for the RTL, the reference model and the
 testbench, and it describes the pipeline, memories and clocks as built. You
@@ -24,15 +24,18 @@ A *window* is 1 to 16 consecutive PRBs described by one descriptor. A *block*
 is the compressed form of one PRB for one antenna (12 resource elements). A
 *section* is one antenna's part of a window on the output stream, a 4-byte
 section header followed by one 28-byte block for each PRB of the window. A
-*slot* is one cycle of issue, which covers one resource element of one PRB for
-one antenna pair.
+*pass* is the 12 cycles in which the array reads the layer words of one PRB
+once and produces the samples of four antennas. A *slot* is one cycle of
+issue, which covers one resource element of one PRB in one pass.
 
 Rates
 -----
 
 A 100 MHz carrier at 30 kHz spacing has 273 PRBs of 12 resource elements in
-every symbol. The array takes 8 cycles per resource element, so the block
-keeps up with a full carrier with room to spare.
+every symbol. The array takes 4 cycles per resource element, but the section
+stream needs more, so the stream sets the rate. A full window sends 912 beats
+at one beat a cycle, 4.75 cycles per resource element, against the 8 cycles
+that the requirements allow.
 
 .. list-table::
    :header-rows: 1
@@ -43,40 +46,44 @@ keeps up with a full carrier with room to spare.
    * - Symbol (1/28 ms)
      - 35.71 us at 1.0625 GHz
      - 37,946 cycles
-   * - Full carrier
-     - 273 x 12 x 8
-     - 26,208 cycles, 69% of a symbol
-   * - Full window of 16 PRBs
-     - 16 x 12 x 8
-     - 1,536 cycles
+   * - Array, full window of 16 PRBs
+     - 16 x 12 x 4, and 2 cycles for the first weight prefetch
+     - 770 cycles
    * - Section of a full window
      - 4 + 28 x 16 bytes in 8-byte beats
      - 452 bytes, 57 beats
-   * - Sections of a full window
-     - 16 x 57
-     - 912 beats
+   * - Section stream, full window
+     - 16 x 57 beats
+     - 912 cycles, 4.75 per resource element
+   * - Section stream, 1-PRB window
+     - 16 x 4 beats, against 50 cycles of the array
+     - 64 cycles, 5.33 per resource element
+   * - Full carrier at the port
+     - 17 full windows and one 1-PRB window
+     - 15,568 cycles, 41% of a symbol
 
 The constraints use a period of 941 ps, slightly shorter than 1/1.0625 GHz, so
-a symbol holds a few more cycles than the table shows. With the framer always
-ready, the section stream is busy for 912 of the 1,536 cycles of a full
-window, and the sender can catch up after back-pressure.
+a symbol holds a few more cycles than the table shows. Because the array is
+faster than the port, the output ring fills, admission waits for ring space
+and the array idles between windows. Back-pressure from the framer therefore
+costs throughput directly.
 
 Antenna rows
 ------------
 
 The top level, array, weight buffer and packer take the parameter
-``ANTENNA_ROWS``, which is 2, and one compressor is built for each row. A
-resource element takes 16 / ``ANTENNA_ROWS`` cycles, so a PRB takes
-8 x 12 = 96 cycles. The memories that the requirements fix decide the value.
-The four weight SRAMs give two weight words a cycle (one even and one odd
-antenna of the active bank), and each compressor's 128x64 two-port SRAM takes
-one sample a cycle. Four rows would need four weight words a cycle and two
-samples a cycle into each compressor, which only a per-PRB weight register and
-a transposing compressor input could provide.
+``ANTENNA_ROWS``, which is 4, and each of the two compressors takes two rows.
+A resource element takes 16 / ``ANTENNA_ROWS`` = 4 cycles of the array. The
+requirements plan 2 rows and accept 2 to 4 after a trial synthesis, and the
+value is the one whose cell count comes nearest the estimate of about 47,000
+cells. Only 4 is built.
 
-The trial synthesis of the array at both row counts gave these standard-cell
-counts, without the SRAM macros. The figures at four rows for the whole
-design are estimates, because only the array was built at four rows.
+The trial synthesis (run record t01_antenna_rows) built the whole design at
+two rows and the array alone at both counts. The standard-cell counts below
+leave out the SRAM macros. The figures for the whole design at four rows are
+estimates, the design at two rows with the growth of the array added, and on
+the second line also the logic of two more compressors, to allow for the wider
+compressors of the four-row design.
 
 .. list-table::
    :header-rows: 1
@@ -96,15 +103,14 @@ design are estimates, because only the array was built at four rows.
    * - Whole design, 4 rows, array growth added
      - 47,812
      - 1.02
-   * - Whole design, 4 rows, with 4 compressors
+   * - Whole design, 4 rows, with two more compressors
      - 49,960
      - 1.06
 
-Four rows would come nearer the planned 47,000 cells, but they need other
-memories, and the requirements fix the memories. The count therefore stays at
-2, and the design comes out smaller than planned. The cell figure of the
-requirements is an estimate, and no logic is added to reach it. The run record
-t01_antenna_rows gives the synthesis details and what it left unchecked.
+The fixed memories serve four rows because the weights of a pass are fetched
+once into a next-weight register ahead of the pass (section Weight prefetch),
+and each compressor writes the samples of its two rows as one 64-bit word
+(section Compressors).
 
 Input formats
 -------------
@@ -219,22 +225,62 @@ holds the eAxC ID, eAxC base + a (modulo 2^16), on every beat of antenna a's
 section. Sections leave in window order, and within a window in antenna order
 0 to 15.
 
-Processing order and throughput
--------------------------------
+Processing order
+----------------
 
-Within a window, PRBs are processed in order. Within a PRB the array processes
-one antenna pair at a time. For pair k from 0 to 7 it reads the 12 layer words
-of the PRB in 12 cycles, with the weights of antennas 2k and 2k+1 held. Row 0
-produces antenna 2k and row 1 antenna 2k+1. A PRB therefore takes 96 cycles,
-8 cycles per resource element, and every block of a PRB leaves its compressor
-within 20 cycles of the read of its last layer word.
+Windows are issued in admission order, and within a window PRBs p = 0 to n-1
+in order. Within a PRB the array makes four passes, k = 0 to 3, and within a
+pass it reads the resource elements r = 0 to 11, one slot a cycle. Each layer
+word is broadcast to all four rows, and in pass k row j produces antenna
+4k + j. A pass therefore gives the blocks of four antennas of one PRB, and
+each layer word is read four times per PRB.
 
 Layer words of a window sit at bank addresses ``12p + r`` for PRB p and
 resource element r. Weights of matrix j for antenna a sit at address
-``8j + a/2`` of the even (a even) or odd (a odd) SRAM of a weight bank.
+``8j + a/2`` of the even (a even) or odd (a odd) SRAM of a weight bank, so
+pass k with matrix j needs address ``8j + 2k`` of both SRAMs (antennas 4k and
+4k+1, rows 0 and 1) and address ``8j + 2k + 1`` of both (antennas 4k+2 and
+4k+3, rows 2 and 3).
 
-Windows are issued back to back without a bubble when the next one is admitted
-before the last slot of the current one.
+A window of n PRBs takes 48n slots and two issue cycles more, in which the
+weights of its first pass are fetched. When the next window is admitted before
+the last slot of the current one, it follows with exactly two cycles without a
+slot. In steady operation the ring is full and the next window is admitted
+later, after the array has drained.
+
+Weight prefetch
+---------------
+
+The weight buffer holds a next-weight register of four 96-bit words, one for
+each row. Half 0 holds rows 0 and 1 and half 1 rows 2 and 3, each half under a
+clock gate of its own. Each half is loaded by one prefetch read, which reads
+one address of the even and the odd SRAM of a bank in the same cycle. The
+weight operand registers of the sixteen ``prec_cmac`` load from the
+next-weight register at the first slot (r = 0) of every pass, at the edge
+that ends that slot's R stage.
+
+Within a window, slot r = 0 of a pass carries the prefetch read of half 0 for
+the next pass and slot r = 1 that of half 1. The next pass is pass k+1 of the
+same PRB, with the same matrix, or pass 0 of PRB p+1, with that PRB's matrix.
+The last pass of a window prefetches nothing. The read of half 0 lands at the
+same edge at which the operands load, so the operands take the weights of the
+current pass and the register those of the next one.
+
+At the start of every window the sequencer first issues the two prefetch
+reads of its pass 0 of PRB 0, half 0 and then half 1, in two cycles with no
+slot, and the first slot in the cycle after. This holds whether the array is
+idle or the previous window has just issued its last slot, so no window
+depends on a prefetch that an earlier window carried. The prefetch reads of a
+window always use that window's own weight bank, and a window that swaps reads
+the bank that it swaps in.
+
+While ``stall`` is high, every I and R register holds, the prefetch state
+included. A held prefetch read keeps its SRAM enable and registered address,
+so the macro repeats the read, as for a layer read. Weight writes of a reload
+are never held, and the bank that is being written is never driven with
+``hold``. The reload bank opens for writing only when the I stage no longer
+issues or prefetches from it and no held R-stage prefetch read of it remains,
+that is once the next-weight register has taken its last read of that bank.
 
 Pipeline
 --------
@@ -251,20 +297,23 @@ edge where ``stall`` is low. The table lists the stages as built.
      - Registers and work
    * - I
      - Sequencer
-     - Issue registers: valid, layer bank and address, weight bank and
-       address, weight load flag (set for r = 0) and the slot tag (window
-       slot, PRB, pair, resource element, last slot of the window). The
-       fields of the window in issue sit beside them.
+     - Issue registers: valid, layer bank and address, prefetch valid and
+       half, weight bank and address, and the slot tag (window slot, PRB,
+       pass, resource element, last slot of the window). The fields of the
+       window in issue sit beside them.
    * - R
      - Sequencer
-     - The SRAMs read the I addresses. The R registers hold valid, the
-       banks, the weight load flag and the tag of the words on the SRAM
-       outputs.
+     - The SRAMs read the I addresses. The R registers hold valid, prefetch
+       valid and half, the banks, the weight load flag (set for r = 0) and
+       the tag of the words on the SRAM outputs. A prefetch read lands in its
+       half of the next-weight register at the end of the stage.
    * - M1
      - Array
-     - Operand registers of the eight ``prec_cmac``. The layer operand loads
-       on every valid slot and the weight operand only when the weight load
-       flag is set, each under a clock gate of its own.
+     - Operand registers of the sixteen ``prec_cmac``. The layer operand
+       loads on every valid slot, straight from the layer SRAM output through
+       the bank select, and the weight operands load from the next-weight
+       register when the weight load flag is set, each under a clock gate of
+       its own.
    * - M2
      - Array
      - Four 23-bit partial products in each ``prec_cmac``. Each weight is
@@ -283,40 +332,96 @@ edge where ``stall`` is low. The table lists the stages as built.
        ``s_q``), with ``s_valid`` and ``s_tag``
    * - C
      - Compressor
-     - Sample write into the compressor SRAM while the exponent bits of the
-       block build up. At the block's last sample its exponent, SRAM place
-       and tag are kept, and the six words are read back one a cycle, each
-       scaled, rounded and saturated into a mantissa register.
+     - Word write into the compressor SRAM while the two exponents build up,
+       then readback of the pass's 12 words, each scaled, rounded and
+       saturated into the mantissa register
    * - P
      - Packer
-     - For each row, the 256-bit ring word with the header merged for PRB 0,
-       then its ring address one cycle later. Row 0 is written to the ring in
-       the next cycle and row 1 in the cycle after.
+     - The four 256-bit ring words of a pass with the header merged for
+       PRB 0, their ring addresses one cycle later, then one write a cycle
 
-The compressor holds one block's exponent, place and tag at a time, because
-the next block of its row ends 12 samples later, after the readback. Its SRAM
-holds two PRB slots of 48 words, chosen by bit 0 of the PRB, with six words for
-each antenna and two resource elements a word.
+Compressors
+-----------
+
+Compressor c takes rows 2c and 2c+1, which in pass k carry antennas 4k+2c and
+4k+2c+1. Each cycle of a pass it writes one full 64-bit word into its 128x64
+two-port SRAM, at address ``48 x (PRB bit 0) + 12 x pass + r``, so the SRAM
+holds two PRB slots of 48 words.
+
+.. list-table:: Compressor SRAM word
+   :header-rows: 1
+
+   * - Bits
+     - Value
+   * - 15:0
+     - I of row 2c
+   * - 31:16
+     - Q of row 2c
+   * - 47:32
+     - I of row 2c+1
+   * - 63:48
+     - Q of row 2c+1
+
+Two exponent trackers, one for each antenna, build up while the pass is
+written. At the last sample of the pass (r = 11) both exponents, the SRAM
+place and the tag are kept, and the readback starts in the same cycle. The
+read address of word 0 is presented in the cycle of the last sample, so the
+macro reads word 0 at the edge at which it writes word 11. The 12 words are
+read back to back, one a cycle, and each word's four values are scaled by
+their antenna's exponent, rounded with ties away from zero and saturated to
+9 bits into a mantissa register of 12 words of four values. Both blocks are
+given together with ``blk_valid`` 13 cycles after the cycle of the last
+sample (``BLOCK_LATENCY`` in ``prec_compressor``).
+
+The last sample of the next pass comes 12 cycles later, in the cycle after
+the last read address of this pass, so the read port runs back to back across
+passes and PRBs without a bubble. The block's exponents and tag go to output
+registers of their own with ``blk_valid``, because the next pass's last sample
+replaces the kept values at that edge.
+
+Latency
+-------
+
+The table follows the last slot of a pass (r = 11) with no stall. Cycle 0 is
+the cycle in which it is in the I stage.
 
 .. list-table:: Latency without a stall
    :header-rows: 1
+   :widths: 14 86
 
-   * - Interval
-     - Cycles
-   * - From a slot in I to its sample in S2
-     - 6
-   * - From the block's last sample in S2 to ``blk_valid``
-     - 8
-   * - From the I stage of a block's last layer read to ``blk_valid``
-     - 14
-   * - From ``blk_valid`` to the ring write of row 0 and of row 1
-     - 2 and 3
+   * - Cycle
+     - Work
+   * - 0
+     - I. The layer SRAM takes the address at the edge that ends the cycle.
+   * - 1
+     - R. The layer word is on the SRAM output.
+   * - 2 to 5
+     - M1, M2, M3 and S1
+   * - 6
+     - S2, the pass's last samples. The compressors write word 11 and present
+       the read address of word 0.
+   * - 7 to 17
+     - In cycle c, word c - 7 on the read port and the address of word c - 6
+       presented
+   * - 18
+     - Word 11 on the read port. Its mantissas and ``blk_valid`` are
+       registered at the edge that ends the cycle.
+   * - 19
+     - ``blk_valid`` and the four blocks of the pass. The packer takes them.
+   * - 20
+     - The packer computes the four ring addresses.
+   * - 21 to 24
+     - Ring writes of rows 0, 1, 2 and 3
 
-The block latency of 14 cycles is within the limit of 20. Every stall cycle in
-between adds one. The assertion ``block_latency`` in ``prec_compressor``
-checks the 8 cycles from the last sample to ``blk_valid`` in every testbench
-run on the RTL, and the 6 stages ahead of it are plain registers with no
-condition other than the stall.
+From the I stage of a pass's last layer read to ``blk_valid`` there are 19
+cycles. The requirements limit the latency from the read of a PRB's last
+resource element to its blocks leaving the compressor to 20 cycles. Counted
+from the edge at which the layer SRAM takes the address of the last resource
+element to the edge that registers ``blk_valid``, it is 18 cycles.
+Every stall cycle in between adds one. The assertion ``block_latency`` in
+``prec_compressor`` checks the 13 cycles from the last sample to
+``blk_valid`` in every testbench run on the RTL, and the 6 stages ahead of it
+are plain registers with no condition other than the stall.
 
 Memories
 --------
@@ -378,9 +483,9 @@ admission, grid and weight writes and the sender are never held. The register
 is set from two terms:
 
 1. Framer back-pressure, when ``sec_tvalid`` is high and ``sec_tready`` is low.
-2. Empty, when the sequencer is idle (no window in issue or admitted, I and R
-   stages empty) and the array, both compressors and the packer report no
-   valid data.
+2. Empty, when the sequencer is idle (no window in issue or admitted, and no
+   slot or prefetch read in the I and R stages) and the array, both
+   compressors and the packer report no valid data.
 
 A held read must return the same data after the stall ends, because the SRAM
 model drives unknown data after an edge with its enable low. Each SRAM wrapper
@@ -389,15 +494,14 @@ and address that it registered at the last edge, with the write enable low, so
 a held read repeats and a held write is done once. The write enable of a held
 write port is gated by ``~hold``.
 
-The layer banks and the compressor SRAMs are driven with ``hold``. The weight
-SRAMs need none, because their reads are twelve slots apart. While the R stage
-holds a weight read, the I stage reads no weights, so the macro clock stays
-off and the outputs keep their data. The output banks are not held, because
-the sender never is.
+The layer banks and the compressor SRAMs are driven with ``hold``, and so is
+a weight bank while the R stage holds a prefetch read of it. A weight bank
+that is being written is never held, because weight writes go on during a
+stall. The output banks are not held, because the sender never is.
 
 A layer bank is released for writing only after the M1 stage has loaded the
-last slot of its window, and a weight bank only after the last read of it has
-reached M1.
+last slot of its window, and a weight bank only after the next-weight register
+has taken the last prefetch read of it.
 
 Descriptor intake and checks
 ----------------------------
@@ -439,8 +543,9 @@ packet of the oldest descriptor whose packet has not yet arrived.
    * - ``desc_tready``
      - The queue is full, or the core is not enabled, or the core is in reset
    * - ``wgt_tready``
-     - The reload bank is not free, or the core is not enabled, or the core
-       is in reset
+     - The reload bank is not free (a set waits there for its swap, or a
+       window in issue still reads it), or the core is not enabled, or the
+       core is in reset
 
 When ``CTRL.ENABLE`` falls, the three ready signals fall within four core
 cycles, even inside a packet, and the packet resumes from its next beat once
@@ -455,15 +560,24 @@ Weight sets and swaps
 
 There is an active and a reload weight bank, each an even and an odd SRAM. A
 set is written into the reload bank once the reload bank is released.
-``wgt_tready`` is low from the end of a set until its swap. A set whose length
-is not a whole number of matrices, or is over 32 matrices, is complete but bad
-(WGT_LENGTH), and the beats beyond 512 are discarded. A good set counts
-WGT_LOADED.
+``wgt_tready`` is low from the end of a set until its swap, and after the swap
+until the bank that the swap turned into the reload bank is released. A set
+whose length is not a whole number of matrices, or is over 32 matrices, is
+complete but bad (WGT_LENGTH), and the beats beyond 512 are discarded. A good
+set counts WGT_LOADED.
 
 Each window whose descriptor has the swap flag uses up exactly one set, in
 order, whether the window is admitted or dropped. The swap waits until the
-reload set is complete. After it, the set is active with its size and its
-good or bad state. Until the first swap after a reset there is no valid set.
+reload set is complete and takes place when the window is admitted or
+dropped, in queue order. After it, the set is active with its size and its
+good or bad state, and later windows are checked against it and read it. A
+window that was admitted before the swap keeps reading the bank that it was
+admitted with to its end, so swaps take effect in issue order. The old bank
+is released, as the Weight prefetch section gives, after that window's last
+prefetch read. A window that is dropped while an earlier window issues
+therefore swaps at once, and the reload bank stays closed until the earlier
+window has read its last weights. Until the first swap after a reset there is
+no valid set.
 
 Admission
 ---------
@@ -496,13 +610,24 @@ PRB p is at ``base + a x n + p`` (modulo 512). The word for p = 0 holds the
 section header in bytes 0 to 3 and the block in bytes 4 to 31. Other words hold
 the block in bytes 0 to 27. Byte b of a word is bits 8b+7:8b.
 
-The packer writes both blocks of an antenna pair, one word a cycle, and
-signals ``section_done`` when it writes the word of PRB n-1 of an antenna, so
-finished sections are signalled in ring order. The sender sends each finished
-section in order, frees each ring word once read (``ring_word_freed``) and
-signals ``window_sent`` after the last section of a window. Packer writes have
-priority at the banks. The sender has a port FIFO and is never held by the
-stall.
+The packer takes the four blocks of a pass at one edge, writes their words one
+a cycle, lowest row first, and signals ``section_done`` when it writes the
+word of PRB n-1 of an antenna, so finished sections are signalled in ring
+order. The sender sends each finished section in order, frees each ring word
+once read (``ring_word_freed``) and signals ``window_sent`` after the last
+section of a window. The sender is never held by the stall.
+
+Packer writes have priority at the banks, so a pass whose four words fall in
+the bank that the sender reads costs the sender four reads in a row. The
+sender holds two ring words ahead of its port, about seven beats, which covers
+those four cycles and the read latency, so the write burst leaves no gap on
+the stream.
+
+Because the array is faster than the port, the ring fills and a window waits
+at admission for its 16n words, which the ring frees as older windows are
+sent. On back-to-back full windows the next window's first section is
+finished about 150 cycles before the current window's last beat leaves, so
+the section stream does not idle between windows while the framer is ready.
 
 Clocks and modes
 ----------------
@@ -691,19 +816,21 @@ Units
      - Grid input, fill and release of the layer banks
      - Grid input register, two layer banks
    * - ``prec_weight_buffer``
-     - Weight input, set checks, swap and release
-     - Weight input register, four weight SRAMs, active and reload set state
+     - Weight input, set checks, swap and release, prefetch
+     - Weight input register, four weight SRAMs, active and reload set state,
+       the next-weight register of four rows
    * - ``prec_array``
-     - ``ANTENNA_ROWS`` rows of four ``prec_cmac``, sums, rounding
+     - ``ANTENNA_ROWS`` rows of four ``prec_cmac`` (sixteen), sums, rounding
        (``prec_round_sat``)
      - M1 to S2 registers
    * - ``prec_compressor``
-     - One row's block floating point
-     - Its 128x64 two-port SRAM, one block's exponent, place and tag, six
-       mantissa words
+     - Block floating point of two rows
+     - Its 128x64 two-port SRAM, two exponent trackers, the kept exponents,
+       place and tag of one pass, 12 mantissa words, the output exponents and
+       tag
    * - ``prec_packer``
      - Block and header merge, ring writes, finished sections
-     - One ring word and its address for each row
+     - Four ring words and their addresses, one for each row
    * - ``prec_sender``
      - Section stream
      - Both output banks, two read words, port FIFO of two beats, port
@@ -763,8 +890,8 @@ leaves the R stage (``r_valid`` high, ``stall`` low).
      - Meaning
    * - ``weight_swap``
      - Sequencer
-     - A window takes the reload set. It is sent only while ``reload_ready``
-       is high.
+     - A window that is admitted or dropped takes the reload set. It is sent
+       only while ``reload_ready`` is high.
    * - ``reload_ready``, ``reload_good``, ``reload_size``
      - Weight buffer
      - The reload set is complete and waits for its swap. Its size is in
@@ -781,18 +908,26 @@ leaves the R stage (``r_valid`` high, ``stall`` low).
    * - Signals
      - From
      - Meaning
-   * - ``i_valid``, ``i_layer_bank``, ``i_layer_addr``, ``i_weight_load``,
-       ``i_weight_bank``, ``i_weight_addr``
+   * - ``i_valid``, ``i_layer_bank``, ``i_layer_addr``
      - Sequencer
-     - The slot whose reads the SRAMs register at the next edge. The weights
-       are read only when ``i_weight_load`` is set.
-   * - ``r_valid``, ``r_layer_bank``, ``r_weight_load``, ``r_weight_bank``,
-       ``r_tag``
+     - The slot whose layer read the SRAM registers at the next edge
+   * - ``i_fetch``, ``i_fetch_half``, ``i_weight_bank``, ``i_weight_addr``
      - Sequencer
-     - The slot whose data is on the SRAM outputs
-   * - ``layer_word``, ``weight_word``
-     - Grid and weight buffers
-     - Those SRAM outputs, selected by bank
+     - The prefetch read of half 0 or 1 that the weight SRAMs register at the
+       next edge. It can come with a slot or, at a window start, alone.
+   * - ``r_valid``, ``r_layer_bank``, ``r_weight_load``, ``r_tag``
+     - Sequencer
+     - The slot whose layer word is on the SRAM output. ``r_weight_load`` is
+       set for r = 0.
+   * - ``r_fetch``, ``r_fetch_half``, ``r_weight_bank``
+     - Sequencer
+     - The prefetch read whose data is on the weight SRAM outputs
+   * - ``layer_word``
+     - Grid buffer
+     - The layer SRAM output, selected by bank
+   * - ``weight_word``
+     - Weight buffer
+     - The next-weight register, one 96-bit word for each row
    * - ``s_valid``, ``s_tag``, ``s_i``, ``s_q``
      - Array
      - The rounded samples of each row, from registers
@@ -812,8 +947,8 @@ therefore happens exactly once.
    * - ``blk_valid``, ``blk_data``, ``blk_tag``
      - Compressors
      - A block, with its 28 bytes (byte b in bits 8b+7:8b) and its tag
-       (window slot, PRB, antenna). Both rows give their blocks in the same
-       cycle.
+       (window slot, PRB, antenna). Each compressor gives the blocks of its
+       two rows, and both give them in the same cycle, four blocks a pass.
    * - ``ring_wr_valid``, ``ring_wr_addr``, ``ring_wr_data``
      - Packer
      - A ring write, asserted only while ``stall`` is low. The sender
