@@ -319,8 +319,13 @@ while the core is enabled and out of reset.
        be discarded (DESC_RANGE) is taken without a bank.
    * - ``wgt_tready``
      - The core is in reset or not enabled, or a complete set waits in the
-       reload bank for its swap, or the reload bank is still being read by
-       windows that use the previous set.
+       reload bank for its swap, or the reload bank is still read by a window
+       in issue. A set is swapped in when the window that uses it (the next
+       window with the swap flag, in order) is admitted or dropped. From then
+       on the reload bank is the bank of the previous set, and ``wgt_tready``
+       stays low until the last window in issue that uses that set has made
+       its last weight read, with the second slot of its last pass but one.
+       With no such window the bank opens at once.
 
 A ``tready`` can fall in the middle of a packet. The packet then continues
 from the next beat once ``tready`` rises again, and nothing is lost or
@@ -405,12 +410,23 @@ is made only against a good set.
 Throughput
 ~~~~~~~~~~
 
-With ``sec_tready`` high and each window's inputs complete before the previous
-window has been issued, the block processes one resource element of 16
-antennas every 8 core cycles. The workload run measures ``cycles_per_re`` at
-the ports as the number of cycles from the first section beat of window 2 to
-the first section beat of window K+2, divided by 192K. Fill and drain are not
-counted. The limit is 8.0.
+The section stream sets the rate, at one beat a cycle while ``sec_tready`` is
+high. A full window sends 912 beats, 4.75 cycles per resource element, and a
+window of 1 PRB sends 64 beats, 5.33 cycles per resource element. The array
+needs 4 cycles per resource element and idles while the output ring is full.
+
+Take a run of full windows with ``sec_tready`` held high and each window's
+descriptor, grid packet and weight set complete before the previous window
+has been issued. From the first section beat of the second window to the last
+beat of the run, ``sec_tvalid`` is then high in every cycle, both between the
+windows and within them, so each window takes exactly 912 cycles at the port.
+This also holds when a short window comes before the full ones, so that they
+span both output banks.
+
+The workload run measures ``cycles_per_re`` at the ports as the number of
+cycles from the first section beat of window 2 to the first section beat of
+window K+2, divided by 192K. Fill and drain are not counted. The limit is 8.0,
+and the figure is expected at 4.75.
 
 Registers
 ---------
@@ -606,22 +622,34 @@ the block sends.
      - Outcome
    * - Stall in the cycle of a weight swap
      - The swap takes place when its window is admitted or dropped, in window
-       order, and is not held by the stall. The window before it keeps
-       reading its own bank, which is released for the next set only after
-       its last read reaches M1. Held SRAM reads repeat, and no sample is
-       lost, repeated or reordered.
-   * - Stall in any cycle of a resource element
-     - The issue state and the I and R stages hold, and held reads repeat. The
-       output data does not change.
+       order, and is not held by the stall. The window in issue keeps reading
+       its own bank, which is released for the next set only after its last
+       weight read. Held SRAM reads repeat, and no sample is lost, repeated
+       or reordered.
+   * - Stall in any cycle of a pass, including the two cycles of a window's
+       first weight fetch
+     - The issue state and the I and R stages hold, and held layer and weight
+       reads repeat. The output data does not change.
+   * - PRB whose matrix differs from that of the PRB before it, in the same
+       window or the window before
+     - Every pass of the PRB uses the PRB's own matrix, whether its window
+       follows another without a gap or is admitted after the array has
+       drained. The output data does not depend on earlier matrices.
    * - Packer write and sender read at one output bank in the same cycle
-     - The write goes first and the read waits one cycle. The sender's port
-       FIFO covers the cycle, and at most a gap in ``sec_tvalid`` results.
+     - The write goes first and the read waits. The four writes of a pass can
+       delay four reads in a row, and the two ring words that the sender
+       holds ahead of its port cover them, so ``sec_tvalid`` does not fall
+       for it while the sender has words held.
    * - Grid write and array read of the layer banks
      - Never the same bank, because a bank is released for writing only after
        the M1 stage has loaded the last slot of its window. The order is free.
    * - Weight set arriving while the reload bank is still being read
-     - ``wgt_tready`` stays low until the last read of that bank has reached
-       M1.
+     - ``wgt_tready`` stays low until the last weight read of that bank.
+   * - Window with the swap flag dropped while an earlier window issues
+     - The swap takes place at the drop. The earlier window runs to its end
+       on its own set, later windows use the new set, and the reload bank
+       opens for the next set after the earlier window's last weight read.
+       Nothing hangs.
    * - Window with the swap flag whose set is not yet complete
      - The window waits at the head of the queue, and the windows behind it
        wait too. ``desc_tready`` falls once the queue is full.
@@ -716,7 +744,47 @@ restart must have the swap flag and a weight set, or it is dropped
 (WGT_INVALID). After a fabric reset alone, set ``CTRL.ENABLE`` again and the
 paused packets continue.
 
-A core-register access in the first fabric cycle after the fabric reset ends
-gets ERROR even while the core runs, because STATUS.CORE_IN_RESET starts at 1.
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the outcome of an access offered in the first cycle after a
+reset input rises. The other domain runs unless the row says otherwise. Edges
+are counted in the named clock from the rise of the reset input, and each can
+come one edge later when the rise is close to an edge, as above. For AHB-Lite,
+``ahb_hready`` follows ``ahb_hreadyout``, as it does when the block is the
+only slave of its bus segment, so the master holds its address phase while
+``ahb_hreadyout`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Access
+     - Outcome
+   * - AHB transfer after ``fabric_rst_n`` rises
+     - ``ahb_hreadyout`` rises at the third ``fabric_clk`` edge, and the
+       transfer is taken at the fourth. A transfer to ID, CTRL, STATUS or
+       SCRATCH completes with OKAY and no wait state, with the reset values
+       of the fabric registers, and STATUS reads CORE_IN_RESET as 1. A
+       transfer to ERRORS or COUNT i gets ERROR with no wait state, even
+       though the core runs. A transfer taken at the fifth edge or later sees
+       CORE_IN_RESET at 0 if the core runs.
+   * - AHB transfer after ``core_rst_n`` rises
+     - A transfer to ERRORS or COUNT i taken at the first or second
+       ``fabric_clk`` edge gets ERROR with no wait state, and a read of
+       STATUS taken there returns CORE_IN_RESET as 1. Transfers to the fabric
+       registers complete as usual. From the third edge on, the outcome
+       depends on the phase of the clocks.
+   * - AHB transfer after both resets rise together
+     - As after ``fabric_rst_n`` alone
+   * - Input stream beat after ``core_rst_n`` rises
+     - Not taken. ``desc_tready``, ``grid_tready`` and ``wgt_tready`` stay
+       low after the core leaves reset until software sets ``CTRL.ENABLE``,
+       which the slave accepts only once CORE_IN_RESET has fallen, and the
+       enable has crossed into the core.
+   * - Input stream beat after ``fabric_rst_n`` rises
+     - Not taken until software sets ``CTRL.ENABLE`` again, because the
+       fabric reset clears it.
+
 Poll STATUS until CORE_IN_RESET reads 0 before you access ERRORS or the
 counters or set ``CTRL.ENABLE``.
