@@ -107,6 +107,11 @@ compressors of the four-row design.
      - 49,960
      - 1.06
 
+The first synthesis of the whole four-row design counted 52,499 cells, 1.12 of
+the estimate (run s02_four_rows), because the trial left out the next-weight
+register, the 12-word readback of the compressors and the four packer words.
+Four rows remain the nearer value.
+
 The fixed memories serve four rows because the weights of a pass are fetched
 once into a next-weight register ahead of the pass (section Weight prefetch),
 and each compressor writes the samples of its two rows as one 64-bit word
@@ -911,17 +916,18 @@ leaves the R stage (``r_valid`` high, ``stall`` low).
    * - ``i_valid``, ``i_layer_bank``, ``i_layer_addr``
      - Sequencer
      - The slot whose layer read the SRAM registers at the next edge
-   * - ``i_fetch``, ``i_fetch_half``, ``i_weight_bank``, ``i_weight_addr``
+   * - ``i_fetch``, ``i_weight_bank``, ``i_weight_addr``
      - Sequencer
-     - The prefetch read of half 0 or 1 that the weight SRAMs register at the
-       next edge. It can come with a slot or, at a window start, alone.
+     - The prefetch read that the weight SRAMs register at the next edge. It
+       can come with a slot or, at a window start, alone.
    * - ``r_valid``, ``r_layer_bank``, ``r_weight_load``, ``r_tag``
      - Sequencer
      - The slot whose layer word is on the SRAM output. ``r_weight_load`` is
        set for r = 0.
    * - ``r_fetch``, ``r_fetch_half``, ``r_weight_bank``
      - Sequencer
-     - The prefetch read whose data is on the weight SRAM outputs
+     - The prefetch read whose data is on the weight SRAM outputs, and the
+       half of the next-weight register that takes it
    * - ``layer_word``
      - Grid buffer
      - The layer SRAM output, selected by bank
