@@ -169,7 +169,7 @@ Channels
      - Grid input register, bank select, hold buffers of both banks
    * - Between each weight pair
      - 14.4
-     - Weight read multiplexer of one row, hold buffers
+     - Weight read multiplexer of one antenna parity, hold buffers
    * - Between the output banks
      - 14.3
      - Ring write and read multiplexers, hold buffers
@@ -295,7 +295,7 @@ extraction rules, because the platform leaves them at zero.
 
 The first grid had M5 and M6 at 10.8 um and M7 at 21.6 um, which fed each
 compressor SRAM through one M5 strap per net. Its drop was 3.4% on VDD and
-4.7% on VSS, with the worst point on the compressor SRAM of row 1. Halving
+4.7% on VSS, with the worst point on compressor SRAM 1. Halving
 the pitch of M5, M6 and M7 and adding the M5 straps over the SRAMs brought the
 drop under the limit of 2% (runs r02_route and r04_reset).
 
