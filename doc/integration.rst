@@ -108,10 +108,12 @@ has arrived, and a set waits for its swap before the next set is taken. The
 beam-weight engine must send the sets in the order of the swaps that use them,
 one set for each descriptor with the swap flag.
 
-For full windows the layer grids need one beat every 8 core cycles on average,
-and the section stream sends 912 beats in the 1,536 cycles of each window. The
-framer may deassert ``sec_tready`` at any time without losing data, at the
-cost of throughput. ``sec_tvalid`` can also fall between the beats of a
+The section stream sets the rate. With the framer ready, a full window sends
+912 beats in 912 core cycles, so the layer grids need one beat every 4.75 core
+cycles on average, and with the inputs in time the stream does not idle
+between windows. The
+framer may deassert ``sec_tready`` at any time without losing data, and every
+cycle of back-pressure costs throughput. ``sec_tvalid`` can also fall between the beats of a
 section.
 
 Scan
