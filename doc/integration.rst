@@ -111,10 +111,9 @@ one set for each descriptor with the swap flag.
 The section stream sets the rate. With the framer ready, a full window sends
 912 beats in 912 core cycles, so the layer grids need one beat every 4.75 core
 cycles on average, and with the inputs in time the stream does not idle
-between windows. The
-framer may deassert ``sec_tready`` at any time without losing data, and every
-cycle of back-pressure costs throughput. ``sec_tvalid`` can also fall between the beats of a
-section.
+between windows. The framer may deassert ``sec_tready`` at any time without
+losing data, and every cycle of back-pressure costs throughput.
+``sec_tvalid`` can also fall between the beats of a section.
 
 Scan
 ----
