@@ -624,9 +624,8 @@ section of a window. The sender is never held by the stall.
 
 Packer writes have priority at the banks, so a pass whose four words fall in
 the bank that the sender reads costs the sender four reads in a row. The
-sender holds two ring words ahead of its port, about seven beats, which covers
-those four cycles and the read latency, so the write burst leaves no gap on
-the stream.
+sender holds two ring words ahead of its port, about seven beats, which is
+sized to cover those four cycles and the read latency.
 
 Because the array is faster than the port, the ring fills and a window waits
 at admission for its 16n words, which the ring frees as older windows are
