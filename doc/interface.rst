@@ -417,16 +417,16 @@ needs 4 cycles per resource element and idles while the output ring is full.
 
 Take a run of full windows with ``sec_tready`` held high and each window's
 descriptor, grid packet and weight set complete before the previous window
-has been issued. From the first section beat of the second window to the last
-beat of the run, ``sec_tvalid`` is then high in every cycle, both between the
-windows and within them, so each window takes exactly 912 cycles at the port.
-This also holds when a short window comes before the full ones, so that they
-span both output banks.
+has been issued. From the second window of the run on, ``sec_tvalid`` then
+never falls between the last beat of one window and the first beat of the
+next. This also holds when a short window comes before the full ones, so that
+they span both output banks. Gaps within a window are allowed, as for any
+section stream.
 
 The workload run measures ``cycles_per_re`` at the ports as the number of
 cycles from the first section beat of window 2 to the first section beat of
 window K+2, divided by 192K. Fill and drain are not counted. The limit is 8.0,
-and the figure is expected at 4.75.
+and the figure is expected near 4.75.
 
 Registers
 ---------
@@ -637,9 +637,9 @@ the block sends.
        drained. The output data does not depend on earlier matrices.
    * - Packer write and sender read at one output bank in the same cycle
      - The write goes first and the read waits. The four writes of a pass can
-       delay four reads in a row, and the two ring words that the sender
-       holds ahead of its port cover them, so ``sec_tvalid`` does not fall
-       for it while the sender has words held.
+       delay four reads in a row. The sender holds two ring words ahead of
+       its port for this, and at most the timing of ``sec_tvalid`` within a
+       window changes.
    * - Grid write and array read of the layer banks
      - Never the same bank, because a bank is released for writing only after
        the M1 stage has loaded the last slot of its window. The order is free.
