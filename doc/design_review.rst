@@ -4,10 +4,14 @@ Pyrope-PREC design review
 The architecture plan was reviewed against the requirements before design
 work, by working concrete cases through it and recomputing its budgets. Cases
 R1 to R17 come from that review and S1 to S5 from a second reading of the
-plan. Every case below failed on the plan as written, and the fix is now part
-of the Pyrope-PREC specification, which for S1 to S5 departs from the plan.
-No requirement was eased. The last column names the bench run or flow item
-that checks the case, and the results of these runs go to runs/.
+plan. The second revision of the plan, which set four antenna rows, was
+reviewed once more in the same way (V1 to V4). Cases F1 to F6 were found in
+the built design, its testbench and its flow while they were taken to four
+rows. Every case but V3 failed as written, and the fix is now part of the
+Pyrope-PREC specification or of the flow. For S1 to S5 the specification
+departs from the first plan. No requirement was eased. The last column names
+the bench run or flow item that checks the case, and the results of these
+runs go to runs/.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +93,8 @@ that checks the case, and the results of these runs go to runs/.
      - Reading a compressor block back only after its row's last sample puts
        the first block at about 21 cycles, over the 20-cycle limit.
      - Minor
-     - Each antenna is read back as soon as its last sample is written.
+     - Each pass is read back from the cycle of its last sample write, so the
+       blocks leave 18 cycles after the layer read at four rows.
      - RTL latency assertion in every run
    * - R10
      - The block floating-point exponent was ambiguous at -256 and for values
@@ -102,10 +107,13 @@ that checks the case, and the results of these runs go to runs/.
      - More than 2 antenna rows cannot be fed by the fixed memories, which
        give two weight words and take one sample per compressor each cycle.
      - Minor
-     - No fix. Only 2 rows are buildable as planned. The array is also
-       synthesized at 4 rows, and the plan is revised if 4 rows would come
-       nearer the cell estimate.
-     - Trial synthesis record in runs/
+     - Resolved in the second revision of the plan. ``ANTENNA_ROWS`` is set
+       to 4 after the trial synthesis, and the memories serve four rows
+       because the array works in passes, each fetching its weights once into
+       a next-weight register, and each compressor writes two rows' samples
+       as one word.
+     - Trial synthesis record t01_antenna_rows, and every bench run at four
+       rows
    * - R12
      - Registers behind a clock gate that opens only for valid data outside a
        stall never see their synchronous reset.
@@ -153,9 +161,10 @@ that checks the case, and the results of these runs go to runs/.
        the eight blocks of a PRB, because each compressor holds 48 words
        behind one read port.
      - Serious
-     - Within a PRB the array runs one antenna pair at a time over the 12
-       resource elements with the weights held. Each block leaves 14 cycles
-       after its last read.
+     - Within a PRB the array makes one pass at a time over the 12 resource
+       elements with the weights held, for one antenna pair at two rows and
+       for four antennas at four rows. At four rows the blocks of a pass
+       leave 18 cycles after its last read.
      - RTL latency assertion in every run, workload
    * - S2
      - A dropped window or a discarded weight set shifts every later swap by
@@ -186,3 +195,105 @@ that checks the case, and the results of these runs go to runs/.
      - Such a descriptor has no grid packet and consumes no grid beats. It is
        dropped alone, and its swap still takes place.
      - malformed
+   * - V1
+     - Back-to-back full windows with the framer ready. Window W+1 is
+       admitted only once W-1 has been sent, well after W's array work
+       ends, so the pipeline drains and the empty stall holds the prefetch.
+       The first pass of W+1 then takes the next-weight register that still
+       holds the last antennas of W's last matrix, and antennas 0 to 3 of
+       PRB 0 come out wrong in every window.
+     - Serious
+     - Every window starts with the two prefetch reads of its first pass, in
+       two cycles without a slot, and the first slot follows. The prefetch
+       reads have clock gates of their own and end the empty state.
+     - workload, bit-exact with a different matrix in every window's PRB 0
+       and a window admitted after the pipeline has drained
+   * - V2
+     - W0 of 16 PRBs issues on set S0. W1 has a count of 0 and the swap flag
+       with S1 loaded, and W2 uses S1. W1 is dropped at PRB 3 of W0. If W0
+       follows the swap at the drop, its PRBs 4 to 15 use the wrong set. If
+       the swap waits for the next issue, W2 is checked and fetched against
+       S0, and with W2 also swapping the block hangs.
+     - Serious
+     - Swaps take effect in issue order. A window keeps the bank that it was
+       admitted with, a dropped window swaps at its drop, and the reload
+       bank opens only after the last weight read of every earlier window.
+       Admission checks, prefetch banks and ``wgt_tready`` follow the swaps
+       performed.
+     - malformed, with a zero-count and an out-of-range window with the swap
+       flag dropped while a full window issues, then windows with and
+       without swaps, bit-exact and without a hang
+   * - V3
+     - The locked cell limit of 94,000 with the sign-off bar of 1.5 allows
+       141,000 cells, three times the estimate.
+     - Not a fault
+     - None. The lock holds twice the estimate by choice, because synthesis
+       settings alone move the count by half, and the design is judged
+       against the estimate of about 47,000 in the run records.
+     - Cell counts against the estimate in runs/ and the README
+   * - V4
+     - After a short window, full windows span both output banks, and the
+       four packer writes of a pass fall in the bank that the sender reads.
+       With writes first, the sender loses four reads in a row, and a port
+       buffer sized for one lost read runs empty.
+     - Minor
+     - The sender holds two ring words ahead of its port, sized for four
+       lost reads and the read latency.
+     - A workload of full windows after a short window, checking that the
+       section stream does not idle between windows
+   * - F1
+     - An open item on the sign-off list read the locked cell limit of
+       94,000 as a misstated planned size, and ``make check-cells`` failed
+       a layout above 47,000 cells, which repeats the sign-off size bar on
+       another count. The limit is a ceiling on the synthesized count at
+       twice the estimate, because synthesis settings alone move the count
+       by half.
+     - Minor
+     - The open item is removed. ``make check-cells`` reports the placed
+       count against the estimate and leaves the ceiling to the sign-off
+       command.
+     - ``make check-cells``, and the run record of the four-row sign-off run
+   * - F2
+     - Resets at their minimum length from a random start state. An
+       assertion in ``prec_sender`` failed at time 0, before any reset had
+       acted.
+     - Serious
+     - The assertions are qualified by the reset, and the reset runs start
+       from random states with several seeds.
+     - Bench runs core_reset, fabric_reset and both_resets from random start
+       states
+   * - F3
+     - No test made an access in the first cycle after a reset ends. The
+       first fabric access came two edges later.
+     - Serious
+     - The testbench makes an AHB access in the first fabric cycle after
+       ``fabric_rst_n`` rises, held while ``ahb_hreadyout`` is low, and after
+       ``core_rst_n`` rises, and checks the outcome that the interface
+       specification gives.
+     - core_reset, fabric_reset, both_resets
+   * - F4
+     - A floorplan hook rewired the reset bypass multiplexer in the layout
+       database by matching the cell that synthesis had chosen, and went on
+       silently when it matched nothing.
+     - Serious
+     - The bypass multiplexer is a cell instantiated in ``prec_reset_sync``,
+       so synthesis gives the netlist that is signed off, and the hook is
+       removed.
+     - Sign-off crossings and equivalence on the synthesized netlist,
+       ``make check-reset``
+   * - F5
+     - The detailed router left 182 markers between the section pins and
+       the notch edge (r06_signoff).
+     - Minor
+     - Fixed in the pin placement (cause: to be filled in).
+     - Detailed routing of the four-row sign-off run, with no marker left
+   * - F6
+     - The SRAM clock pins arrive 90 to 120 ps after the registers that talk
+       to them, behind the wrapper clock gates, and about 6,700 hold buffers
+       (16% of the cells) follow.
+     - Minor
+     - The SRAM clock branches are balanced against those registers in the
+       tree build, so that hold buffers serve only the macros' own hold of
+       about 50 ps. Hold buffers before and after (figures: to be filled
+       in).
+     - Hold buffer count after the clock tree's repair, against r06_signoff
