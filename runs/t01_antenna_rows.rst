@@ -74,3 +74,12 @@ timed with its neighbours. Its inputs and outputs were left without delays, so
 its count lacks the port buffering that the full synthesis gives. The design
 at four rows was not built, because the sequencer, weight buffer and packer
 have no four-row form, and their growth is not in the estimate.
+
+Later decision
+--------------
+
+The decision above was reversed in revision 2 of the architecture plan, which
+serves four rows from the same memories by processing each PRB in passes with
+a next-weight register and by writing two rows into each compressor as one
+word. ``ANTENNA_ROWS`` is now 4, the value whose count comes nearest the
+estimate. The design at four rows was synthesized in s02_four_rows.
