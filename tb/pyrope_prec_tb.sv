@@ -531,12 +531,23 @@ module pyrope_prec_tb;
   endtask
 
   // Access the slave from the first fabric cycle after the release. The
-  // address phase waits while ahb_hreadyout is low, the counter read then
-  // gets ERROR at once and the fabric registers read their reset values.
-  task automatic access_after_fabric_reset(input string what);
+  // address phase waits while ahb_hreadyout is low and is taken at the
+  // fourth fabric edge. A counter read there gets ERROR at once, even with
+  // the core running, and the fabric registers read their reset values with
+  // no wait state. With status_first, STATUS goes first and reads
+  // CORE_IN_RESET as 1, and the counter read at the fifth edge finds a
+  // running core.
+  task automatic access_after_fabric_reset(input string what, input bit status_first = 0);
+    int count;
+    int id;
     fabric_check_off = 1'b0;
     u_ahb.clear();
+    if (status_first) begin
+      u_ahb.add(1'b0, REG_STATUS, 32'h0);
+    end
+    count = u_ahb.op_count;
     u_ahb.add(1'b0, REG_COUNT, 32'h0);
+    id = u_ahb.op_count;
     u_ahb.add(1'b0, REG_ID, 32'h0);
     u_ahb.add(1'b0, REG_SCRATCH, 32'h0);
     u_ahb.add(1'b0, REG_CTRL, 32'h0);
@@ -545,11 +556,22 @@ module pyrope_prec_tb;
     check(u_ahb.first_held >= FABRIC_HELD_MIN && u_ahb.first_held <= FABRIC_HELD_MAX,
           $sformatf("first access after %s held for %0d fabric edges, want %0d to %0d", what, u_ahb.first_held,
                     FABRIC_HELD_MIN, FABRIC_HELD_MAX));
-    check(u_ahb.op_resp[0] === 1'b1 && u_ahb.op_waits[0] == 1,
-          $sformatf("counter read in the first cycle after %s was not ERROR at once", what));
-    check(u_ahb.op_resp[1] === 1'b0 && u_ahb.op_rdata[1] === ID_VALUE, {"ID just after ", what});
-    check(u_ahb.op_resp[2] === 1'b0 && u_ahb.op_rdata[2] === 32'h0, {"SCRATCH not cleared by ", what});
-    check(u_ahb.op_resp[3] === 1'b0 && u_ahb.op_rdata[3] === 32'h0, {"CTRL not cleared by ", what});
+    if (status_first) begin
+      check(u_ahb.op_resp[0] === 1'b0 && u_ahb.op_waits[0] == 0 && u_ahb.op_rdata[0] === 32'h1,
+            $sformatf("STATUS in the first cycle after %s gave %b %h after %0d wait states", what,
+                      u_ahb.op_resp[0], u_ahb.op_rdata[0], u_ahb.op_waits[0]));
+      check(u_ahb.op_resp[count] === 1'b0,
+            $sformatf("counter read at the fifth fabric edge after %s gave ERROR with the core running", what));
+    end else begin
+      check(u_ahb.op_resp[count] === 1'b1 && u_ahb.op_waits[count] == 1,
+            $sformatf("counter read in the first cycle after %s was not ERROR at once", what));
+    end
+    check(u_ahb.op_resp[id] === 1'b0 && u_ahb.op_waits[id] == 0 && u_ahb.op_rdata[id] === ID_VALUE,
+          {"ID just after ", what});
+    check(u_ahb.op_resp[id + 1] === 1'b0 && u_ahb.op_waits[id + 1] == 0 && u_ahb.op_rdata[id + 1] === 32'h0,
+          {"SCRATCH not cleared by ", what});
+    check(u_ahb.op_resp[id + 2] === 1'b0 && u_ahb.op_waits[id + 2] == 0 && u_ahb.op_rdata[id + 2] === 32'h0,
+          {"CTRL not cleared by ", what});
   endtask
 
   // Reset both domains at once from the start state
@@ -1021,6 +1043,18 @@ module pyrope_prec_tb;
     enable_core();
     wait_case_done();
     check_counters("fabric_reset", 1);
+
+    // Reset the fabric alone once more, with the core running and idle
+    expect_write(REG_SCRATCH, 32'hC0DE_0002, "scratch before the second fabric reset");
+    @(posedge fabric_clk);
+    #(0.3 + random_offset(1.8));
+    fabric_rst_n = 1'b0;
+    fabric_check_off = 1'b1;
+    #(RESET_NS);
+    release_fabric_reset();
+    access_after_fabric_reset("the second fabric reset", 1);
+    wait_core_running();
+    expect_read(REG_COUNT, case_events[0], 32'hFFFF_FFFF, "WINDOW_ADMITTED kept through the fabric reset");
   endtask
 
   // Both resets together in mid-traffic
