@@ -325,11 +325,11 @@ group.
 Both trees are built of LVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f
 at the root), aiming at 60 ps of slew at the registers at SS and at most
 30 ps of skew. The clock gates are sinks of the register tree, so the gated
-branches are balanced with the free ones. Before the tree is built,
-``flow/cts_pre.tcl`` takes the twelve SRAM clock pins off their clock gates,
-and ``flow/cts_post.tcl`` connects them again afterwards. Each SRAM is then
-clocked behind its clock gate on the register tree, 90 to 120 ps after the
-registers at SS, instead of early on a macro tree of its own. The post-tree hook reads the functional constraints again, so
+branches are balanced with the free ones. The SRAM clock pins stay on their
+clock gates while the tree is built. The tree builder then counts the delay of
+each gate and its macro load, drives each macro clock pin through a buffer
+behind its gate, and balances the pin with the registers that talk to the
+macro. The post-tree hook reads the functional constraints again, so
 that the port delays count from the mean clock arrival of the built tree, and
 then repairs setup and hold at SS and FF.
 
@@ -363,9 +363,12 @@ for slew and is not timed.
      - 287 (278 on ``core_clk``)
      -
 
-Hold at the SRAM inputs needs about 50 ps at every corner. The repairs after
-the tree and at global route add about 6,700 hold buffers, most of them in the
-pin channels of the SRAMs.
+Hold at the SRAM inputs needs about 50 ps at every corner. In run f6_trial
+the twelve SRAM clock pins arrived 15 ps before to 6 ps after the mean of the
+``core_clk`` registers at SS, and the repair after the tree added 2,318 hold
+buffers, 542 of them at SRAM inputs. With the pins taken off their gates
+during the tree, they had arrived 96 to 132 ps after the registers, and the
+same repair had added 5,244 (run r06_signoff).
 
 Scan
 ----

@@ -1,17 +1,5 @@
 # Clock tree completion
 
-# Connect the SRAM clock pins to their clock gates again
-set block [ord::get_db_block]
-foreach entry $::sram_clock_pins {
-  lassign $entry macro pin gate
-  set net [[[$block findInst $gate] findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    error "cts: clock gate $gate lost its output net"
-  }
-  [[$block findInst $macro] findITerm $pin] connect $net
-}
-puts "cts: [llength $::sram_clock_pins] SRAM clock pins connected again"
-
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
