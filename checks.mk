@@ -43,9 +43,11 @@ check-reset: check-models
 	  status=$$?; grep -v "warning" $(CHECKS_DIR)/reset/sim.log; \
 	  [ $$status = 0 ] && grep -qx "RESET PASS" $(CHECKS_DIR)/reset/sim.log
 
-# Cell count and SLVT share of a layout or netlist
+# Cell counts against the estimate, and the SLVT share of a layout or netlist
+CHECK_SYNTH ?= $(WORK)/synth/synth.v
+
 check-cells:
-	python3 scripts/check_cells.py $(CHECK_LAYOUT)
+	python3 scripts/check_cells.py $(CHECK_LAYOUT) $(if $(wildcard $(CHECK_SYNTH)),--synth $(CHECK_SYNTH))
 
 # Trial synthesis of the array at two and four antenna rows
 TRIAL_DIR = $(CHECKS_DIR)/trial

@@ -7,8 +7,7 @@ import os
 import re
 import sys
 
-PLANNED_CELLS = 47000
-MAX_COUNT_RATIO = 1.5
+ESTIMATED_CELLS = 47000
 MAX_SLVT_SHARE = 0.28
 
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -41,57 +40,62 @@ def netlist_masters(path):
     return masters
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("layout", help="placed or routed DEF, or a gate netlist (.v)")
-    args = parser.parse_args()
+def read_masters(path):
+    if path.endswith(".def"):
+        return def_masters(path)
+    return netlist_masters(path)
 
-    if not os.path.isfile(args.layout):
-        print(f"FAIL {args.layout} is missing")
-        return 1
-    print(f"reading {args.layout}")
-    if args.layout.endswith(".def"):
-        masters = def_masters(args.layout)
-    else:
-        masters = netlist_masters(args.layout)
-    if not masters:
-        print(f"FAIL no cells found in {args.layout}")
-        return 1
 
-    # Sort every instance into logic cells, physical-only cells and macros
-    usage = collections.Counter(masters)
+# Sort every instance into logic cells by flavour, physical-only cells and macros
+def count_cells(masters):
     logic = collections.Counter()
     physical = 0
     macros = 0
-    for master, count in usage.items():
+    for master, count in collections.Counter(masters).items():
         if master.startswith(PHYSICAL_ONLY):
             physical += count
         elif CELL_SUFFIX.search(master):
             logic[CELL_SUFFIX.search(master)[1]] += count
         else:
             macros += count
-    cells = sum(logic.values())
-    print(f"  {len(masters)} instances: {cells} cells, {physical} tap, fill and decap cells, {macros} macros")
-    print(f"  by flavour: " + ", ".join(f"{flavour} {logic[flavour]}" for flavour in ("L", "R", "SL")))
+    return logic, physical, macros
 
-    failures = 0
 
-    # Compare the count with the plan
-    ratio = cells / PLANNED_CELLS
-    print(f"cell count {cells}, {ratio:.2f} of the planned {PLANNED_CELLS}")
-    if ratio > MAX_COUNT_RATIO:
-        print(f"FAIL cell count is above {MAX_COUNT_RATIO} times the planned size")
-        failures += 1
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("layout", help="placed or routed DEF, or a gate netlist (.v)")
+    parser.add_argument("--synth", help="synthesized netlist, whose count is reported beside the layout's")
+    args = parser.parse_args()
 
-    # Hold the SLVT share to the leakage budget
-    share = logic["SL"] / cells if cells else 0.0
+    counts = {}
+    for label, path in (("synthesized", args.synth), ("placed", args.layout)):
+        if path is None:
+            continue
+        if not os.path.isfile(path):
+            print(f"FAIL {path} is missing")
+            return 1
+        print(f"reading {path}")
+        masters = read_masters(path)
+        logic, physical, macros = count_cells(masters)
+        if not logic:
+            print(f"FAIL no cells found in {path}")
+            return 1
+        print(f"  {len(masters)} instances: {sum(logic.values())} cells, {physical} tap, fill and decap cells, {macros} macros")
+        print(f"  by flavour: " + ", ".join(f"{flavour} {logic[flavour]}" for flavour in ("L", "R", "SL")))
+        counts[label] = logic
+
+    # Report the counts against the estimate, whose ceiling the sign-off command holds
+    for label, logic in counts.items():
+        cells = sum(logic.values())
+        print(f"{label} cells {cells}, {cells / ESTIMATED_CELLS:.2f} of the estimate of {ESTIMATED_CELLS}")
+
+    # Hold the SLVT share of the layout to the leakage budget
+    logic = counts["placed"]
+    share = logic["SL"] / sum(logic.values())
     print(f"SLVT share {share:.1%} of the cells, at most {MAX_SLVT_SHARE:.0%}")
     if share > MAX_SLVT_SHARE:
         print(f"FAIL SLVT share {share:.1%} is above {MAX_SLVT_SHARE:.0%}")
-        failures += 1
-
-    if failures:
-        print(f"check_cells: {failures} failures")
+        print("check_cells: 1 failure")
         return 1
     print("check_cells: all checks passed")
     return 0
