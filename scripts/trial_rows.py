@@ -7,7 +7,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_cells import CELL_SUFFIX, PLANNED_CELLS, netlist_masters  # noqa: E402
+from check_cells import CELL_SUFFIX, ESTIMATED_CELLS, netlist_masters  # noqa: E402
 
 
 def count(path):
@@ -44,9 +44,9 @@ def main():
     for label, cells in (("whole design, 2 rows", design),
                          ("whole design, 4 rows, array growth", with_array),
                          ("whole design, 4 rows, with 4 compressors", with_compressors)):
-        print(f"{label:44} {cells:7} {cells / PLANNED_CELLS:8.2f} {abs(cells - PLANNED_CELLS):9}")
-    nearer = "4 rows" if abs(with_array - PLANNED_CELLS) < abs(design - PLANNED_CELLS) else "2 rows"
-    print(f"trial_rows: {nearer} comes nearer the planned {PLANNED_CELLS} cells")
+        print(f"{label:44} {cells:7} {cells / ESTIMATED_CELLS:8.2f} {abs(cells - ESTIMATED_CELLS):9}")
+    nearer = "4 rows" if abs(with_array - ESTIMATED_CELLS) < abs(design - ESTIMATED_CELLS) else "2 rows"
+    print(f"trial_rows: {nearer} comes nearer the estimate of {ESTIMATED_CELLS} cells")
     return 0
 
 
