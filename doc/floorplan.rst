@@ -232,7 +232,11 @@ Pins
      - x 154.86 to 175.98
 
 ``flow/pins.tcl`` places every port on the track grid, ten tracks apart or
-more, and fixes it.
+more, and fixes it. The pins on the left and bottom edges end on the die edge.
+The section pins end 72 nm short of the notch edges, because the router counts
+the notch as an obstruction wider than any wire and keeps the wide-metal
+spacing of M4 and M5 to it. Section pins that ended on the notch edge left two
+router markers each (run f5_pins).
 
 Power grid
 ----------

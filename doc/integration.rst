@@ -157,7 +157,9 @@ the die edge. Its exact sizes are given in the floorplan document.
      - Sections, facing the framer
 
 The order of the pins along each edge is set by the flow's pin script and is
-handed over with the layout. The block uses the signal layers up to M7 and
+handed over with the layout. The section pins stand 72 nm inside the notch
+edges (M4 on the left notch edge, M5 on the bottom one), so your wires to them
+must run that far into the outline. The block uses the signal layers up to M7 and
 its power grid takes M8 and M9, so plan no chip routing over it.
 
 Power

@@ -31,13 +31,13 @@ proc bus_bits {name width} {
 
 # Place ports along one edge from a start point, one track grid step apart
 # The location is the centre of the pin, so each pin is moved half its length inwards, towards the side
-# that inward gives (1 or -1), to keep its shape inside the die.
-proc place_row {ports layer edge fixed start pitch inward} {
+# that inward gives (1 or -1), to keep its shape inside the die, and clearance further.
+proc place_row {ports layer edge fixed start pitch inward {clearance 0.0}} {
   set track 0.048
   set offset 0.012
   set width 0.024
   set length 0.084
-  set across [expr {$fixed + $inward * $length / 2}]
+  set across [expr {$fixed + $inward * ($length / 2 + $clearance)}]
   set position $start
   foreach port $ports {
     set along [expr {$offset + round(($position - $offset) / $track) * $track}]
@@ -83,7 +83,10 @@ set section_ports [concat sec_tready sec_tvalid sec_tlast [bus_bits sec_tkeep 8]
   [bus_bits sec_tuser 16] [bus_bits sec_tdata 64]]
 set corner_ports [lrange $section_ports 0 45]
 set floor_ports [lrange $section_ports 46 end]
-place_row $corner_ports M4 vertical $notch_x [expr {$notch_y + 1.5}] 0.48 -1
-place_row $floor_ports M5 horizontal $notch_y [expr {$notch_x + 1.5}] 0.48 -1
+# End these pins 72 nm short of the notch edges, the wide-metal spacing of M4 and M5. The router counts the notch
+# as an obstruction wider than any wire, so a pin that reaches the edge shorts to it and breaks end-of-line spacing.
+set notch_clearance 0.072
+place_row $corner_ports M4 vertical $notch_x [expr {$notch_y + 1.5}] 0.48 -1 $notch_clearance
+place_row $floor_ports M5 horizontal $notch_y [expr {$notch_x + 1.5}] 0.48 -1 $notch_clearance
 
 puts "pins: [llength [$block getBTerms]] ports placed"
