@@ -88,12 +88,37 @@ Hold buffers are sorted by the pin at the end of their chain.
 The arrival figures come from ``make check-clocks`` on ``grt.def`` of each
 run, with wires estimated from placement.
 
+Four rows
+---------
+
+The same comparison was made on the four-row placement of run f5_pins
+(``build/f6_four``), with the clock tree step run once with each pair of hooks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pins taken off
+     - Pins on their gates
+   * - Hold buffers after the tree
+     - 6,124
+     - 3,242
+   * - of which at SRAM inputs
+     - 2,235
+     - 221
+   * - ``core_clk`` tree skew (tree builder's report)
+     - 25.0 ps
+     - 19.8 ps
+   * - Setup WNS after the repair at the tree
+     - 16.5 ps
+     - 16.3 ps
+
 What was not checked
 --------------------
 
 The run stopped after global routing. The register span grew from 22 to
-37 ps, because the tree now holds the SRAM branches as well. The port
-registers stay within the bar, but detailed routing, extraction and the
-sign-off timing and clocks checks were not run on this tree. The trial rests
-on the two-row placement. The SRAM timing uses typical views, so the SRAM
-hold figures are estimates.
+37 ps at two rows, because the tree now holds the SRAM branches as well. The
+port registers stay within the bar. Runs f5_pins and f4_flow routed the
+four-row design with this tree, but the sign-off timing and clocks checks have
+not been run on it. The SRAM timing uses typical views, so the SRAM hold
+figures are estimates.
