@@ -113,12 +113,17 @@ The same comparison was made on the four-row placement of run f5_pins
      - 16.5 ps
      - 16.3 ps
 
+On the routed four-row layout of run f4_flow, with its extracted parasitics,
+``make check-clocks`` put the twelve SRAM clock pins 6.4 ps before to 5.9 ps
+after the mean of the ``core_clk`` registers at SS, and the sign-off clocks
+check passed (16 of 16 items, register skew 34.4 ps, port skew 15.5 ps). Its
+slack check passed with 3.7 ps of hold at FF, on a weight SRAM data input.
+
 What was not checked
 --------------------
 
-The run stopped after global routing. The register span grew from 22 to
-37 ps at two rows, because the tree now holds the SRAM branches as well. The
-port registers stay within the bar. Runs f5_pins and f4_flow routed the
-four-row design with this tree, but the sign-off timing and clocks checks have
-not been run on it. The SRAM timing uses typical views, so the SRAM hold
-figures are estimates.
+The two-row run stopped after global routing. The register span grew from 22
+to 37 ps there, because the tree now holds the SRAM branches as well. The
+hold buffer count of a full four-row run from the same start, with and without
+the change, was not compared after routing. The SRAM timing uses typical
+views, so the SRAM hold figures are estimates.
