@@ -285,8 +285,12 @@ runs go to runs/.
      - The detailed router left 182 markers between the section pins and
        the notch edge (r06_signoff).
      - Minor
-     - Fixed in the pin placement (cause: to be filled in).
-     - Detailed routing of the four-row sign-off run, with no marker left
+     - The router treats the notch as an obstruction on every layer, wider
+       than any wire, and every section pin ended exactly on the notch edge,
+       so each pin touched it and faced it with no end-of-line spacing. The
+       section pins now end 72 nm short of the notch edges (run f5_pins).
+     - Detailed routing of f5_pins and of the four-row f4_flow, with no
+       marker left
    * - F6
      - The SRAM clock pins arrive 90 to 120 ps after the registers that talk
        to them, behind the wrapper clock gates, and about 6,700 hold buffers
@@ -294,6 +298,10 @@ runs go to runs/.
      - Minor
      - The SRAM clock branches are balanced against those registers in the
        tree build, so that hold buffers serve only the macros' own hold of
-       about 50 ps. Hold buffers before and after (figures: to be filled
-       in).
+       about 50 ps. The SRAM clock pins now stay on their gates while the
+       tree is built, so that the tree builder balances each gate with its
+       macro load. After the tree, two rows: 5,244 hold buffers before and
+       2,318 after; four rows: 6,124 before and 3,242 after (run f6_trial).
      - Hold buffer count after the clock tree's repair, against r06_signoff
+       (f6_trial), and the clock check of f4_flow (SRAM clock pins within
+       6.4 ps of the register mean)
