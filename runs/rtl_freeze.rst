@@ -1,32 +1,47 @@
 RTL freeze
 ==========
 
-The RTL of Pyrope-PREC is frozen at commit 1ae4747. From here on an RTL change
-needs a reason from a report, a review or a failing test, and the run record
-that shows it.
+The RTL of Pyrope-PREC is frozen at commit dcd52fa, at four antenna rows. From
+here on an RTL change needs a reason from a report, a review or a failing test,
+and the run record that shows it.
 
-The freeze follows the first full pass: the testbench passes bit-exact in all
-twelve runs, coverage of lines and branches is 100%, the mutants check passes,
-and the routed layout of r05_signoff passed one whole sign-off run (SIGNOFF
-PASS), after the failing items of r02_route were fixed in the layout and the
-sign-off configuration. The last RTL changes before the freeze each came
-from a check:
+The first freeze, at commit 1ae4747 with two antenna rows and a box of
+255.42 um by 182.52 um, was lifted for one change: revision 2 of the
+architecture plan sets ``ANTENNA_ROWS`` to 4 after the trial synthesis
+(t01_antenna_rows), because four rows come nearest the cell estimate and the
+fixed memories serve them once each PRB is processed in passes with a
+next-weight register. The changes made under the lifted freeze each came from
+the plan or from a check:
 
 .. list-table::
    :header-rows: 1
 
-   * - Change
+   * - Commit
+     - Change
      - Reason
-   * - The AHB slave holds ``ahb_hreadyout`` low through the fabric reset
-     - No port may accept a transfer while the logic behind it is in reset
-   * - The sender loads zeros into ``sec_tlast``, ``sec_tkeep`` and
-       ``sec_tuser`` from an empty port FIFO
-     - The four-state reset check found them unknown after reset
+   * - c6149dc
+     - Four rows: passes, weight prefetch, two-row compressors, four packer
+       words
+     - Revision 2 of the architecture plan
+   * - 988d9b3
+     - Rounding constants kept with the exponent, enable taken into the
+       ``wgt_tready`` register
+     - Placed timing of p4 (p02_four_rows)
+   * - 2551bb3
+     - Readback mantissas shifted through the block register
+     - Placed timing of p5 (p02_four_rows)
+   * - dcd52fa
+     - Reset bypass multiplexer instantiated as a cell
+     - Finding F4 of the design review (f4_flow)
+
+At the freeze the testbench passes bit-exact in all twelve runs at four rows,
+coverage of lines and branches is 100%, and the mutants check passes
+(27 of 30 and 20 of 20).
 
 Outline
 -------
 
-The outline was sized at the first synthesis (s01_first_synthesis) and is
+The outline was sized at the first four-row synthesis (s02_four_rows) and is
 fixed with the RTL.
 
 .. list-table::
@@ -35,12 +50,13 @@ fixed with the RTL.
    * - Dimension
      - Value
    * - Die bounding box
-     - 255.42 um by 182.52 um (1.399:1)
+     - 275.94 um by 197.10 um (1.400:1)
    * - Notch at the top right
-     - 102.06 um by 82.08 um (40% of the width, 45% of the height)
+     - 110.16 um by 88.56 um (40% of the width, 45% of the height), corner
+       at (165.78, 108.54)
    * - Die area of the L
-     - 38,242 um2
+     - 44,632 um2
    * - Core area of the L
-     - 37,300.9 um2
+     - 43,614.9 um2
    * - Starting utilization
-     - 53.9%
+     - 53.8%
