@@ -191,7 +191,7 @@ clean-flow:
 # Tests that continuous integration runs: model, lock, testbench, coverage and mutants, then the layout through placement
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-model test-function
+.PHONY: test test-model test-function test-stall-coverage
 
 test-model:
 	python3 tests/test_model.py
@@ -200,5 +200,9 @@ test-function:
 	signoff lock
 	signoff run signoff/pyrope_prec.toml --only $(FUNCTION_CHECKS) -j 8 --out build/signoff/function
 
-test: test-model test-function ci-flow
+# Stall sweep with the coverage probe that the sign-off bench leaves out
+test-stall-coverage:
+	tests/run_bench.sh test=backpressure,seed=1
+
+test: test-model test-function test-stall-coverage ci-flow
 include checks.mk

@@ -54,7 +54,6 @@
       "tb/prec_tb_source.sv",
       "tb/prec_tb_sink.sv",
       "tb/prec_tb_ahb.sv",
-      "tb/prec_tb_probe.sv",
       "tb/pyrope_prec_tb.sv"
     ],
     "inc": [],

@@ -35,7 +35,8 @@ if config.exists():
     for macro in tomllib.load(open(config, "rb")).get("macro", []):
         models += macro.get("model", [])
 cells = sorted(str(p) for p in pathlib.Path("tb/cells").glob("*.sv"))
-files = design["files"] + models + cells + design["bench"]["files"]
+# The stall coverage probe reaches inside the sequencer, so it is bound only in these runs, not in the sign-off bench
+files = design["files"] + models + cells + design["bench"]["files"] + ["tb/prec_tb_probe.sv"]
 missing = [f for f in files if not pathlib.Path(f).exists()]
 if missing:
     print("missing sources: " + " ".join(missing))
