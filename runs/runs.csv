@@ -15,3 +15,4 @@ p6,detailed placement (p02_four_rows),-3.2,-3.2,19.3,0.0997,,8620.5
 f6_trial,global routing (clock tree trial on the r06_signoff placement),10.9,0.0,10.2,,,5565.8
 f5_pins,detailed routing and filler cells (four rows on the current outline),11.2,0.0,10.4,,0,9166.8
 f4_flow,GDS and the crossings equiv and slack checks (four rows),26.9,0.0,3.7,,0,9006.5
+p6_signoff,GDS and full sign-off (layout checks pass; bench checks of the two-row sweep fail),21.2,0.0,3.2,,0,9434.7
