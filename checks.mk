@@ -49,18 +49,14 @@ CHECK_SYNTH ?= $(WORK)/synth/synth.v
 check-cells:
 	python3 scripts/check_cells.py $(CHECK_LAYOUT) $(if $(wildcard $(CHECK_SYNTH)),--synth $(CHECK_SYNTH))
 
-# Trial synthesis of the array at two and four antenna rows
+# Trial synthesis of the array alone at two and four antenna rows, and of one compressor
 TRIAL_DIR = $(CHECKS_DIR)/trial
 TRIAL_SDC = tests/cases/trial/unit.sdc
 
 trial-synthesis:
-	$(call run_synthesis,$(RTL_FILES),$(FUNC_SDC),$(TRIAL_DIR)/design)
 	$(call run_unit_synthesis,$(RTL_FILES),prec_array,ANTENNA_ROWS=2,$(TRIAL_SDC),$(TRIAL_DIR)/array_2)
 	$(call run_unit_synthesis,$(RTL_FILES),prec_array,ANTENNA_ROWS=4,$(TRIAL_SDC),$(TRIAL_DIR)/array_4)
-	$(call run_unit_synthesis,$(RTL_FILES),prec_compressor,ROW=0,$(TRIAL_SDC),$(TRIAL_DIR)/compressor)
-	python3 scripts/trial_rows.py --design $(TRIAL_DIR)/design/synth.v \
-	  --array2 $(TRIAL_DIR)/array_2/synth.v --array4 $(TRIAL_DIR)/array_4/synth.v \
-	  --compressor $(TRIAL_DIR)/compressor/synth.v | tee $(TRIAL_DIR)/estimate.txt
+	$(call run_unit_synthesis,$(RTL_FILES),prec_compressor,INDEX=0,$(TRIAL_SDC),$(TRIAL_DIR)/compressor)
 
 # Clock arrival and skew at the port registers of a layout after the tree, at SS
 CLOCK_RUN ?= $(RUN)

@@ -83,3 +83,8 @@ serves four rows from the same memories by processing each PRB in passes with
 a next-weight register and by writing two rows into each compressor as one
 word. ``ANTENNA_ROWS`` is now 4, the value whose count comes nearest the
 estimate. The design at four rows was synthesized in s02_four_rows.
+
+Since the change to four rows the top level builds only at four rows, so
+``make trial-synthesis`` now synthesizes only the array at both row counts and
+one compressor, and the estimate of the whole design at two rows above is
+rebuilt from commit 46d0831.
