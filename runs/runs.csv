@@ -16,3 +16,4 @@ f6_trial,global routing (clock tree trial on the r06_signoff placement),10.9,0.0
 f5_pins,detailed routing and filler cells (four rows on the current outline),11.2,0.0,10.4,,0,9166.8
 f4_flow,GDS and the crossings equiv and slack checks (four rows),26.9,0.0,3.7,,0,9006.5
 p6_signoff,GDS and full sign-off (layout checks pass; bench checks of the two-row sweep fail),21.2,0.0,3.2,,0,9434.7
+r07_signoff,GDS and full sign-off from a clean clone (SIGNOFF PASS),26.9,0.0,3.7,0,0,9006.5
