@@ -191,7 +191,7 @@ clean-flow:
 # Tests that continuous integration runs: model, lock, testbench, coverage and mutants, then the layout through placement
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-model test-function test-stall-coverage
+.PHONY: test test-model test-function test-stall-coverage test-random-start
 
 test-model:
 	python3 tests/test_model.py
@@ -204,5 +204,12 @@ test-function:
 test-stall-coverage:
 	tests/run_bench.sh test=backpressure,seed=1
 
-test: test-model test-function test-stall-coverage ci-flow
+# Reset runs in the four-state simulator, each from several random start states
+START_SEEDS ?= 1 2 3 4 5 6 7 8
+test-random-start:
+	for seed in $(START_SEEDS); do \
+	  RANDOM_START=$$seed tests/run_bench.sh --sim test=core_reset test=fabric_reset test=both_resets || exit 1; \
+	done
+
+test: test-model test-function test-stall-coverage test-random-start ci-flow
 include checks.mk

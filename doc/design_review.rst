@@ -261,7 +261,8 @@ runs go to runs/.
      - The assertions are qualified by the reset, and the reset runs start
        from random states with several seeds.
      - Bench runs core_reset, fabric_reset and both_resets from random start
-       states
+       states, in Verilator with one seed each and in the four-state
+       simulator with eight seeds each (``make test-random-start``)
    * - F3
      - No test made an access in the first cycle after a reset ends. The
        first fabric access came two edges later.

@@ -13,10 +13,11 @@ case "${1:-}" in
   -h|--help)
     echo "usage: tests/run_bench.sh [--sim] [RUN ...]"
     echo "  --sim           run in the four-state simulator (tools/run_sim.sh) instead of Verilator"
-    echo "  RUN             a run name such as test=backpressure,seed=1; default every run of design.json"
+    echo "  RUN             a run name such as test=backpressure,seed=1, or its first part (test=backpressure);"
+    echo "                  default every run of design.json"
     echo "  NO_BUILD=1      reuse the last Verilator build"
-    echo "  RANDOM_START=N  start every Verilator run from a random state with seed N (the reset runs"
-    echo "                  of design.json start from their own random states)"
+    echo "  RANDOM_START=N  start every run from a random state with seed N (the reset runs of"
+    echo "                  design.json start from the random states of their own seeds)"
     exit 0
     ;;
 esac
@@ -43,9 +44,11 @@ if missing:
     sys.exit(1)
 (build / "files.f").write_text("\n".join(files) + "\n")
 (build / "top").write_text(design["bench"]["top"] + "\n")
+(build / "design_top").write_text(design["top"] + "\n")
 (build / "runs").write_text("\n".join(design["bench"]["plusargs"]) + "\n")
 PY
 top=$(cat "$build/top")
+design_top=$(cat "$build/design_top")
 
 # Build once for Verilator
 if [ "$mode" = verilator ] && [ "${NO_BUILD:-0}" != 1 ]; then
@@ -71,7 +74,7 @@ while IFS= read -r plusargs; do
   if [ $# -gt 0 ]; then
     wanted=0
     for run in "$@"; do
-      [ "$run" = "$name" ] && wanted=1
+      [ "$run" = "$name" ] || [ "$run" = "${name%%,*}" ] && wanted=1
     done
     [ $wanted = 1 ] || continue
   fi
@@ -85,7 +88,13 @@ while IFS= read -r plusargs; do
     fi
     timeout 300 "$build/obj/V$top" $plusargs $start_state +period_ns=$period_ns > "$log" 2>&1
   else
-    timeout 600 tools/run_sim.sh "$build/files.f" "$top" $plusargs +period_ns=$period_ns > "$log" 2>&1
+    # Take the random start state's seed from the run's Verilator options, which the simulator ignores
+    start_seed=${RANDOM_START:-}
+    if [ -z "$start_seed" ] && [[ "$plusargs" == *+verilator+rand+reset+2* ]]; then
+      start_seed=$(echo "$plusargs" | sed -n 's/.*+verilator+seed+\([0-9][0-9]*\).*/\1/p')
+    fi
+    START_SEED=$start_seed START_MODULE=$design_top \
+      timeout 600 tools/run_sim.sh "$build/files.f" "$top" $plusargs +period_ns=$period_ns > "$log" 2>&1
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
@@ -99,6 +108,9 @@ while IFS= read -r plusargs; do
     grep -m 5 "ERROR\|MISMATCH\|PROTOCOL\|BENCH FAIL\|%Error" "$log"
   fi
   figure=$(grep "^FIGURE" "$log" | tr '\n' ' ')
+  if [ "$mode" = sim ] && [ -n "$start_seed" ]; then
+    figure="random start, seed $start_seed $figure"
+  fi
   summary="$summary$(printf '%-28s %-5s %7.2f s  %s' "$name" "$result" "$seconds" "$figure")\n"
 done < "$build/runs"
 
