@@ -14,4 +14,6 @@ export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # The stock repair would time the ports against ideal clocks, so the post-tree hook repairs after it has read the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# Sign-off read up to 6 ps less hold at FF than this repair on the global routes, and a chip's flat timing takes
+# a few more from a block, so the repair aims 20 ps above the hold requirement.
+export HOLD_SLACK_MARGIN = 20
