@@ -428,6 +428,44 @@ cycles from the first section beat of window 2 to the first section beat of
 window K+2, divided by 192K. Fill and drain are not counted. The limit is 8.0,
 and the figure is expected near 4.75.
 
+Latency of an idle block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window enters an idle block when every earlier window has been sent in full
+or dropped before the window's last input beat is taken. That beat is the
+``grid_tlast`` beat of its grid packet, or the last beat of its weight set
+when the window has the swap flag and the set ends later. The descriptor
+never ends later, because a grid packet is taken only after its descriptor.
+Count the ``core_clk`` edges from the edge that takes the last input beat to
+the edge after which ``sec_tvalid`` is high with the window's first section
+beat. The framer can take that beat at the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Window
+     - Edges
+   * - n PRBs
+     - 48n - 1 - c
+   * - 1 PRB, c = 0
+     - 47
+   * - 16 PRBs, c = 0
+     - 767
+
+The term c is 0 unless the window's first four sections cross from one output
+bank into the other. The output ring holds 512 words, 0 to 255 in one bank and
+256 to 511 in the other, and each admitted window takes the next 16n words,
+starting from word 0 after a core reset. With b the window's first word modulo
+256, c is the number of antennas a from 1 to 3 for which b + (a + 1)n - 1 is
+above 255, so c is 0 whenever b + 4n is at most 256.
+
+No framer stall can fall in this time, because ``sec_tvalid`` stays low
+until the first beat, so the figure does not depend on ``sec_tready``. The
+latency of a window that enters a busy block depends on the windows ahead of
+it and is not specified. The workload run checks the figure for its first
+window and for the first window after the block has drained.
+
 Registers
 ---------
 

@@ -431,6 +431,56 @@ Every stall cycle in between adds one. The assertion ``block_latency`` in
 ``blk_valid`` in every testbench run on the RTL, and the 6 stages ahead of it
 are plain registers with no condition other than the stall.
 
+A window that enters an idle block first has to clear the empty term of the
+stall. The table follows a window of n PRBs with no stall. Cycle 0 starts at
+the edge that takes the window's last input beat, and the port latency that
+the interface specification states is the cycle in which ``sec_tvalid`` is
+first high.
+
+.. list-table:: Window entering an idle block
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycle
+     - Work
+   * - 0
+     - The last beat is in the grid or weight input register.
+   * - 1
+     - The packet is marked complete in the queue, or the reload set ready.
+       The window is admitted at the edge that ends the cycle.
+   * - 2
+     - The next-window register and the window table hold the window.
+   * - 3
+     - The sequencer's ``idle`` is low, but ``stall`` is still high.
+   * - 4
+     - ``stall`` is low, and the window opens.
+   * - 5 and 6
+     - The two prefetch reads of pass 0 in the I stage
+   * - 7
+     - Slot 0 in the I stage
+   * - 48n - 30
+     - The last slot of pass 0 of PRB n-1 in the I stage, which is cycle 0
+       of the table above
+   * - 48n - 9
+     - Row 0 writes antenna 0's word of PRB n-1 and signals
+       ``section_done``.
+   * - 48n - 8 to 48n - 6
+     - Rows 1 to 3 write. The sender's read of the window's first word waits
+       behind each of these writes that falls in its output bank.
+   * - 48n - 5
+     - The sender reads the first word.
+   * - 48n - 4 to 48n - 2
+     - The word is on the bank output, is captured in the word buffer and
+       gives the first beat to the port FIFO, and the beat moves to the port
+       registers.
+   * - 48n - 1
+     - ``sec_tvalid`` is high with the first beat.
+
+Each write of rows 1 to 3 that falls in the other bank lets the read, and
+``sec_tvalid``, come one cycle earlier. Cycles 3 and 4 are the cost of the
+empty term. A block that kept ``stall`` low while empty would open the window
+in cycle 2 and show the first beat two cycles earlier.
+
 Memories
 --------
 
