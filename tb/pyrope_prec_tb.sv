@@ -387,6 +387,7 @@ module pyrope_prec_tb;
   endtask
 
   task automatic start_streams();
+    clear_port_marks();
     u_sec.restart();
     u_desc.start();
     u_grid.start();
@@ -523,6 +524,104 @@ module pyrope_prec_tb;
     return window;
   endfunction
 
+  // Mark packet ends and first section beats
+  // The ports are sampled between edges, so a handshake seen here happens at
+  // the next edge and a beat seen here was loaded at the last one.
+  localparam int MAX_MARKS = 512;
+  longint grid_end_edge [MAX_MARKS];
+  longint wgt_end_edge [MAX_MARKS];
+  longint window_shown_edge [MAX_MARKS];
+  int grid_ends = 0;
+  int wgt_ends = 0;
+  int windows_shown = 0;
+
+  function automatic void clear_port_marks();
+    grid_ends = 0;
+    wgt_ends = 0;
+    windows_shown = 0;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (grid_tvalid === 1'b1 && grid_tready === 1'b1 && grid_tlast === 1'b1 && grid_ends < MAX_MARKS) begin
+      grid_end_edge[grid_ends] = core_cycle + 1;
+      grid_ends++;
+    end
+    if (wgt_tvalid === 1'b1 && wgt_tready === 1'b1 && wgt_tlast === 1'b1 && wgt_ends < MAX_MARKS) begin
+      wgt_end_edge[wgt_ends] = core_cycle + 1;
+      wgt_ends++;
+    end
+    if (sec_tvalid === 1'b1 && windows_shown < u_sec.windows && windows_shown < MAX_MARKS &&
+        u_sec.received == u_sec.window_first_beat[windows_shown]) begin
+      window_shown_edge[windows_shown] = core_cycle;
+      windows_shown++;
+    end
+  end
+
+  // Expected latency of a window entering an idle block
+  // A ring write of antennas 1 to 3 that falls in the other output bank from
+  // the window's first word does not hold up the sender's first read, so
+  // each such write takes one cycle off.
+  function automatic int idle_latency(input int window);
+    int n;
+    int offset;
+    int early;
+    n = u_sec.window_count_n[window];
+    offset = 0;
+    for (int w = 0; w < window; w++) begin
+      offset += 16 * u_sec.window_count_n[w];
+    end
+    offset = offset % 256;
+    early = 0;
+    for (int antenna = 1; antenna < 4; antenna++) begin
+      if (offset + antenna * n + n - 1 > 255) begin
+        early++;
+      end
+    end
+    return 48 * n - 1 - early;
+  endfunction
+
+  // Measure a window's latency from its last input beat
+  // Packets pair up with windows only when every descriptor of the case is a
+  // two-beat window that is admitted, so any other case fails here.
+  task automatic check_idle_latency(input int window, input string what);
+    longint start;
+    int set;
+    int measured;
+    int want;
+    bit swap;
+    string last_input;
+    if (u_desc.count != 2 * u_sec.windows || window >= grid_ends || window >= windows_shown) begin
+      report_error($sformatf("%s: window %0d has no latency to measure (%0d descriptor beats, %0d windows, %0d grid packets, %0d shown)",
+                             what, window, u_desc.count, u_sec.windows, grid_ends, windows_shown));
+      return;
+    end
+    start = grid_end_edge[window];
+    last_input = "grid beat";
+    set = -1;
+    for (int w = 0; w <= window; w++) begin
+      swap = u_desc.beats[2 * w][42];
+      if (swap) begin
+        set++;
+      end
+    end
+    if (swap) begin
+      if (set >= wgt_ends) begin
+        report_error($sformatf("%s: the weight set of window %0d never ended", what, window));
+        return;
+      end
+      if (wgt_end_edge[set] > start) begin
+        start = wgt_end_edge[set];
+        last_input = "weight beat";
+      end
+    end
+    measured = int'(window_shown_edge[window] - start);
+    want = idle_latency(window);
+    $display("[%0t] %s: window %0d of %0d PRBs shows its first section beat %0d cycles after its last %s",
+             $realtime, what, window + 1, u_sec.window_count_n[window], measured, last_input);
+    check(measured == want, $sformatf("%s: window %0d of %0d PRBs shows its first section beat after %0d cycles, want %0d",
+                                      what, window + 1, u_sec.window_count_n[window], measured, want));
+  endtask
+
   // Callers release 20 ns, a whole number of fabric periods, after an
   // assertion placed away from the fabric edges
   task automatic release_fabric_reset();
@@ -627,6 +726,10 @@ module pyrope_prec_tb;
     u_desc.pause_at = -1;
     wait_case_done();
     check_counters("workload", 1);
+
+    // Both the first window and the first held one enter an idle block
+    check_idle_latency(0, "workload after reset");
+    check_idle_latency(held, "workload after the drain");
 
     // Full windows only in the measured span
     for (int w = 1; w <= last; w++) begin
