@@ -303,6 +303,8 @@ runs go to runs/.
        tree is built, so that the tree builder balances each gate with its
        macro load. After the tree, two rows: 5,244 hold buffers before and
        2,318 after; four rows: 6,124 before and 3,242 after (run f6_trial).
+       The hold margin of the repairs was later raised from 10 to 20 ps
+       (h08_hold_margin), which added 2,277 buffers for 14 ps of hold at FF.
      - Hold buffer count after the clock tree's repair, against r06_signoff
        (f6_trial), and the clock check of f4_flow (SRAM clock pins within
        6.4 ps of the register mean)

@@ -43,6 +43,11 @@ of the clocks at the block's pins must stay within those margins. The
 insertion delay and skew of the block's clock trees come from the sign-off run
 and are recorded in runs/.
 
+Hold inside the block is repaired to 20 ps above the requirement on the global
+routes, which leaves about 14 ps at FF after extraction. Flat timing of the
+chip usually reads a few picoseconds less hold inside a block than the block's
+own sign-off, and that margin covers it.
+
 Port timing
 -----------
 
