@@ -112,7 +112,7 @@ the estimate (run s02_four_rows), because the trial left out the next-weight
 register, the 12-word readback of the compressors and the four packer words.
 Four rows remain the nearer value (two rows are 0.67 of it). The design's size
 estimate is therefore corrected to about 51,000 synthesized standard cells and
-about 61,000 placed after routing (run r07_signoff), against the requirements' first
+about 63,000 placed after routing (run r08_signoff), against the requirements' first
 estimate of about 47,000. Nothing was added or removed to move the count.
 
 The fixed memories serve four rows because the weights of a pass are fetched

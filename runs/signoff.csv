@@ -1,15 +1,15 @@
 name,figure,value
 pyrope_prec,bench_cycles_per_re,4.752
-pyrope_prec,cell_area_um2,9006.52
+pyrope_prec,cell_area_um2,9179.22
 pyrope_prec,core_area_um2,53370.7
 pyrope_prec,die_area_um2,54387.8
 pyrope_prec,excepted_endpoints,180
 pyrope_prec,exceptions,15
-pyrope_prec,hold_slack_ns,0.003651
+pyrope_prec,hold_slack_ns,0.01417
 pyrope_prec,max_delays_ns,0.941
 pyrope_prec,period_ns,0.941
-pyrope_prec,power_mw,73.0263
-pyrope_prec,setup_slack_ns,0.026944
+pyrope_prec,power_mw,73.1464
+pyrope_prec,setup_slack_ns,0.030283
 pyrope_prec,synth_cells,50753
 pyrope_prec,timed_endpoints,38739
-pyrope_prec,wire_length_um,435788
+pyrope_prec,wire_length_um,439122
