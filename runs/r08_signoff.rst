@@ -74,4 +74,20 @@ and 765 cycles against 47 and 767. The two mutants that still survive stand in
 ``signoff/pending``.
 
 What was not checked: the typical-only SRAM views stand in at every corner,
-and IR is fed over all M9 straps rather than bump positions.
+and the IR check feeds each supply at its 13 pin shapes on M9 rather than at
+bump positions.
+
+Repeat
+------
+
+Run r09_signoff repeated the same command with the same thread counts in a
+fresh clone of commit 1f2302c, which differs from 66623fe only in documents
+and run records, on a newly started machine. It gave SIGNOFF PASS with the
+same figures to the last digit, and its record check matched the figures
+that r08_signoff recorded:
+
+.. code-block:: text
+
+   SIGNOFF PASS pyrope_prec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_cycles_per_re=4.752 synth_cells=50753 cell_area_um2=9179.2 power_mw=73.146 setup_slack_ns=0.030283 hold_slack_ns=0.01417
+

@@ -19,3 +19,4 @@ p6_signoff,GDS and full sign-off (layout checks pass; bench checks of the two-ro
 r07_signoff,GDS and full sign-off from a clean clone (SIGNOFF PASS),26.9,0.0,3.7,0,0,9006.5
 h08_hold_margin,GDS and the sign-off slack check (hold margin 20 ps),30.3,0.0,14.2,3,0,9179.2
 r08_signoff,GDS and full sign-off from a clean clone (SIGNOFF PASS),30.3,0.0,14.2,3,0,9179.2
+r09_signoff,GDS and full sign-off from a clean clone at 1f2302c (SIGNOFF PASS; repeat of r08_signoff with equal figures),30.3,0.0,14.2,3,0,9179.2
