@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include flow/dont_use.mk
 
 RUN ?= flow
 WORK := build/$(RUN)
@@ -16,9 +17,9 @@ REPORTS := $(WORK)/reports/asap7/pyrope_prec/base
 RTL_FILES := rtl/prec_pkg.sv $(filter-out rtl/prec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
 FLOW_CONFIG := flow/config.mk
-FLOOR_SCRIPTS := flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/floorplan_post.tcl flow/scan_swap.tcl
+FLOOR_SCRIPTS := flow/dont_use.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/floorplan_post.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+CTS_SCRIPTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_margin.tcl
 ROUTE_SCRIPTS := flow/route.mk
 FINAL_SCRIPTS := flow/final_pre.tcl
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
@@ -106,11 +107,11 @@ $(WORK)/routed.def: $(WORK)/grt.def
 route: $(WORK)/routed.def
 
 # ECO on the routed design: each mode timed on extracted parasitics at both corners, what fails repaired and routed again
-ECO_SCRIPTS := flow/eco.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/hold_margin.tcl flow/dont_use.mk
 ECO_DIR := $(WORK)/eco
 ECO_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/cts.mk)
 ECO_INPUT ?= $(RESULTS)/5_3_fillcell.odb
-ECO_ENV = ECO_SLOW_LIBS="$(SYNTH_LIBS)" ECO_FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+ECO_ENV = ECO_DONT_USE="$(DONT_USE)" ECO_SLOW_LIBS="$(SYNTH_LIBS)" ECO_FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
           ECO_REPORTS=$(abspath $(ECO_DIR)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
           RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 

@@ -17,8 +17,8 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Flops with Q have no scan twin, and scan flops and clock gates come only from the RTL or the scan script
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+include $(FLOW_DIR)/dont_use.mk
+override export DONT_USE_CELLS := $(DONT_USE)
 
 # Macros
 MACRO_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef

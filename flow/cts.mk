@@ -14,6 +14,6 @@ export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # The stock repair would time the ports against ideal clocks, so the post-tree hook repairs after it has read the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
-# Sign-off read up to 6 ps less hold at FF than this repair on the global routes, and a chip's flat timing takes
-# a few more from a block, so the repair aims 20 ps above the hold requirement.
-export HOLD_SLACK_MARGIN = 20
+# Every path gets 6 ps above the hold requirement, which covers the step from the global-route estimate to extracted
+# parasitics. Paths from and to the ports and into the SRAMs get 14 ps more from flow/hold_margin.tcl.
+export HOLD_SLACK_MARGIN = 6

@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 # and leave it untimed, because sign-off holds it constant in both modes and times no path from it
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+source $::env(FLOW_DIR)/hold_margin.tcl
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners

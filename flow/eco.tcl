@@ -18,6 +18,13 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(ECO_DONT_USE)
+
+# Hold the port and SRAM paths to the margin of the flow's repair, so that a hold figure of the functional mode
+# below zero there means less than the 14 ps that the integration notes promise
+if {$mode eq "func"} {
+  source [file join [file dirname [info script]] hold_margin.tcl]
+}
 
 set block [ord::get_db_block]
 
