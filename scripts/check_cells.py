@@ -10,6 +10,11 @@ import sys
 ESTIMATED_CELLS = 47000
 MAX_SLVT_SHARE = 0.28
 
+# Targets of release 1.1, against 7,503 hold buffers and 11.9% SLVT in release 1.0
+MAX_HOLD_BUFFERS = 3750
+RELEASE_SLVT_SHARE = 0.119
+HOLD_BUFFER = re.compile(r"^hold[0-9]+$")
+
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
@@ -26,7 +31,8 @@ def def_masters(path):
         if stripped.startswith("END COMPONENTS"):
             break
         if inside and stripped.startswith("- "):
-            masters.append(stripped.split()[2])
+            fields = stripped.split()
+            masters.append((fields[1], fields[2]))
     return masters
 
 
@@ -36,7 +42,7 @@ def netlist_masters(path):
     for line in open(path):
         match = instance.match(line)
         if match and match[1] not in KEYWORDS:
-            masters.append(match[1])
+            masters.append((match[2].lstrip("\\"), match[1]))
     return masters
 
 
@@ -51,7 +57,7 @@ def count_cells(masters):
     logic = collections.Counter()
     physical = 0
     macros = 0
-    for master, count in collections.Counter(masters).items():
+    for master, count in collections.Counter(master for name, master in masters).items():
         if master.startswith(PHYSICAL_ONLY):
             physical += count
         elif CELL_SUFFIX.search(master):
@@ -76,6 +82,8 @@ def main():
             return 1
         print(f"reading {path}")
         masters = read_masters(path)
+        if label == "placed":
+            layout_instances = masters
         logic, physical, macros = count_cells(masters)
         if not logic:
             print(f"FAIL no cells found in {path}")
@@ -89,13 +97,26 @@ def main():
         cells = sum(logic.values())
         print(f"{label} cells {cells}, {cells / ESTIMATED_CELLS:.2f} of the estimate of {ESTIMATED_CELLS}")
 
-    # Hold the SLVT share of the layout to the leakage budget
+    # Hold the SLVT share of the layout to the leakage budget, and to the share of release 1.0
+    failures = []
     logic = counts["placed"]
     share = logic["SL"] / sum(logic.values())
-    print(f"SLVT share {share:.1%} of the cells, at most {MAX_SLVT_SHARE:.0%}")
+    print(f"SLVT share {share:.1%} of the cells, at most {MAX_SLVT_SHARE:.0%}, and at most {RELEASE_SLVT_SHARE:.1%} for release 1.1")
     if share > MAX_SLVT_SHARE:
-        print(f"FAIL SLVT share {share:.1%} is above {MAX_SLVT_SHARE:.0%}")
-        print("check_cells: 1 failure")
+        failures.append(f"SLVT share {share:.1%} is above {MAX_SLVT_SHARE:.0%}")
+    elif round(share, 3) > RELEASE_SLVT_SHARE:
+        failures.append(f"SLVT share {share:.1%} is above {RELEASE_SLVT_SHARE:.1%}")
+
+    # Count the hold buffers by the name that the repair gives them
+    holds = sum(1 for name, master in layout_instances if HOLD_BUFFER.match(name))
+    print(f"hold buffers {holds}, at most {MAX_HOLD_BUFFERS} for release 1.1")
+    if holds > MAX_HOLD_BUFFERS:
+        failures.append(f"{holds} hold buffers, more than {MAX_HOLD_BUFFERS}")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        print(f"check_cells: {len(failures)} failure{'s' if len(failures) > 1 else ''}")
         return 1
     print("check_cells: all checks passed")
     return 0

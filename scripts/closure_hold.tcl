@@ -207,6 +207,40 @@ set worst_path [lindex $found 0]
 say ""
 say "Worst hold slack [ps [$worst_path slack]] ps, [get_full_name [[lindex [$worst_path points] 0] pin]] -> [get_full_name [$worst_path pin]]"
 
+# Give the worst hold of the paths that the integration notes promise a margin on: from the input ports, to the
+# output ports and into the SRAMs' data, mask, address and enable pins
+set integration_floor [expr {[info exists ::env(CLOSURE_HOLD_FLOOR)] ? $::env(CLOSURE_HOLD_FLOOR) : 14.0}]
+set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
+  {^(core_clk|fabric_clk|core_rst_n|fabric_rst_n|scan_en|scan_mode)$}]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [load_class $iterm] ne "SRAM, other pins"} {
+      lappend sram_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+say ""
+say "Worst hold of the paths with the integration margin, at least $integration_floor ps"
+set integration_worst ""
+foreach {label option objects} [list "from input ports" -from [get_ports $inputs] "to output ports" -to [all_outputs] \
+                                   "into SRAM inputs" -to [get_pins $sram_pins]] {
+  set found [find_timing_paths -path_delay min $option $objects -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $found]} {
+    closure_stop "no timed hold path $label"
+  }
+  set path [lindex [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : [$a slack] > [$b slack]}}}} $found] 0]
+  set slack [ps [$path slack]]
+  say [format "  %-18s %8.1f ps  %s -> %s" $label $slack [get_full_name [[lindex [$path points] 0] pin]] [get_full_name [$path pin]]]
+  if {$integration_worst eq "" || $slack < $integration_worst} {
+    set integration_worst $slack
+  }
+}
+puts "$closure_name: integration hold [format %.1f $integration_worst] ps, at least $integration_floor ps"
+
 # List the buffer cells
 say ""
 say "Hold buffer cells"
@@ -224,3 +258,7 @@ foreach class $unclassified {
 
 write_report
 puts "$closure_name: wrote $::env(CLOSURE_REPORT)"
+if {$integration_worst < $integration_floor} {
+  puts "$closure_name: FAIL integration hold [format %.1f $integration_worst] ps is under $integration_floor ps"
+  exit 1
+}
