@@ -5,6 +5,23 @@ patience = 3
 [vars]
 run = "flow"
 
+# Targets of release 1.1, each against the figure of release 1.0 (r11_release)
+
+# Standard cell area, 9,179.2 um2 in release 1.0
+[[goal]]
+figure = "cell_area_um2"
+max = 8800
+
+# Power of the workload run, 73.146 mW in release 1.0 (an estimate, on the typical-only SRAM views)
+[[goal]]
+figure = "power_mw"
+max = 72.2
+
+# Worst setup slack (functional mode at SS), +0.0303 ns in release 1.0, so that area and power take none of the margin
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
 [files]
 synth = "build/$run/synth/synth.v"
 def = "build/$run/final/pyrope_prec.def"
