@@ -18,7 +18,7 @@ FUNC_SDC := constraints/func.sdc
 FLOW_CONFIG := flow/config.mk
 FLOOR_SCRIPTS := flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/floorplan_post.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+CTS_SCRIPTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl
 ROUTE_SCRIPTS := flow/route.mk
 FINAL_SCRIPTS := flow/final_pre.tcl
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \

@@ -11,6 +11,10 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# Order the scan chains along the built tree before the hold repair, and estimate the changed scan wires
+source $::env(FLOW_DIR)/scan_order.tcl
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
