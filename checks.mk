@@ -5,7 +5,9 @@ include tools/check_tools.mk
 CHECKS_DIR = build/checks
 CHECK_NETLIST ?= $(WORK)/placed.v
 CHECK_LAYOUT ?= $(WORK)/placed.def
-CHECK_STITCH_LOG ?= $(LOGS)/3_1_place_gp_skip_io.log
+# The chains are stitched after the first global placement and ordered again after the clock tree, so a netlist
+# from the tree on is checked against the order in the tree's log.
+CHECK_STITCH_LOG ?= $(LOGS)/3_1_place_gp_skip_io.log $(if $(filter $(WORK)/placed.v,$(CHECK_NETLIST)),,$(LOGS)/4_1_cts.log)
 CHECK_RTL ?= $(RTL_FILES)
 CHECK_SECONDS ?= 120
 KIT_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))

@@ -24,22 +24,24 @@ def read_stitching(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="placed or routed netlist")
-    parser.add_argument("--stitch-log", required=True, help="log of the placement step that stitched the chains")
+    parser.add_argument("--stitch-log", required=True, nargs="+",
+                        help="logs of the steps that stitched or ordered the chains, the last one giving the final order")
     parser.add_argument("--out", required=True, help="folder for the simulation netlist and the chain table")
     args = parser.parse_args()
 
-    for path in (args.netlist, args.stitch_log):
+    for path in [args.netlist] + args.stitch_log:
         if not os.path.isfile(path):
             print(f"FAIL {path} is missing")
             return 1
     os.makedirs(args.out, exist_ok=True)
 
-    # Take the chain lengths from the stitching step
-    print(f"reading {args.stitch_log}")
-    chains = read_stitching(args.stitch_log)
-    if sorted(chains) != list(range(CHAINS)):
-        print(f"FAIL the stitching log lists chains {sorted(chains)}, not 0 to {CHAINS - 1}")
-        return 1
+    # Take the chain lengths from the last step that stitched or ordered the chains
+    for path in args.stitch_log:
+        print(f"reading {path}")
+        chains = read_stitching(path)
+        if sorted(chains) != list(range(CHAINS)):
+            print(f"FAIL {path} lists chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+            return 1
 
     # Map every cell onto its RVT twin, because the kit has simulation models for RVT alone
     print(f"reading {args.netlist}")
