@@ -12,6 +12,10 @@ set_false_path -from [get_ports scan_en]
 source $::env(FLOW_DIR)/hold_margin.tcl
 estimate_parasitics -placement
 
+# Order the scan chains along the built tree before the hold repair, and estimate the changed scan wires
+source $::env(FLOW_DIR)/scan_order.tcl
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
