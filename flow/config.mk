@@ -50,6 +50,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_pre.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_pre.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
