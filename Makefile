@@ -172,19 +172,30 @@ $(WORK)/final/pyrope_prec.gds: $(STAMPS)/final.hash
 final gds: $(WORK)/final/pyrope_prec.gds
 
 # Hand-off views: GDS, LEF, netlist, SPEF, SS and FF Liberty, constraints and pin order
+# The constraints views carry the port delays that sign-off resolves against the tree, as numbers for each corner.
 VIEWS := $(WORK)/views
+VIEW_MODES := func shift
+SDC_VIEWS := $(foreach mode,$(VIEW_MODES),pyrope_prec.$(mode).slow.sdc pyrope_prec.$(mode).fast.sdc)
 VIEW_LIBS_slow := $(SYNTH_LIBS)
 VIEW_LIBS_fast := $(subst _SS_,_FF_,$(SYNTH_LIBS))
 
 $(VIEWS)/pyrope_prec.pins.csv: $(WORK)/final/pyrope_prec.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for view in gds v spef; do cp $(WORK)/final/pyrope_prec.$$view $(VIEWS)/; done
-	for mode in func shift; do cp constraints/$$mode.sdc $(VIEWS)/pyrope_prec.$$mode.sdc; done
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS)/views.sdc
 	$(foreach corner,slow fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_SDC=$(abspath $(VIEWS)/views.sdc) \
 	  RESULTS_DIR=$(abspath $(RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) \
-	  $(PNR_SCRIPT) flow/views.tcl > $(VIEWS)/$(corner).log 2>&1 || (tail -20 $(VIEWS)/$(corner).log; false);)
+	  $(PNR_SCRIPT) flow/views.tcl > $(VIEWS)/$(corner).log 2>&1 || { tail -20 $(VIEWS)/$(corner).log; exit 1; };)
 	rm $(VIEWS)/views.sdc
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
+	  VIEW_SDC=$(abspath constraints/$(mode).sdc) VIEW_ARRIVALS=$(abspath $(VIEWS)/$(mode)_$(corner).arrivals) \
+	  RESULTS_DIR=$(abspath $(RESULTS)) $(PNR_SCRIPT) flow/views_sdc.tcl > $(VIEWS)/$(mode)_$(corner).log 2>&1 \
+	  || { tail -20 $(VIEWS)/$(mode)_$(corner).log; exit 1; };))
+	grep -h "^views: " $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode)_slow.log $(VIEWS)/$(mode)_fast.log)
+	$(foreach mode,$(VIEW_MODES),python3 scripts/sdc_view.py --sdc constraints/$(mode).sdc \
+	  --arrivals slow=$(VIEWS)/$(mode)_slow.arrivals --arrivals fast=$(VIEWS)/$(mode)_fast.arrivals \
+	  --out $(VIEWS)/pyrope_prec.$(mode) || exit 1;)
+	rm $(VIEWS)/*.arrivals
 	RESULTS_DIR=$(abspath $(RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) \
 	  $(PNR_SCRIPT) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 || (tail -20 $(VIEWS)/abstract.log; false)
 	sed -i '/generated-by: /d' $(VIEWS)/pyrope_prec.lef $(VIEWS)/pyrope_prec_slow.lib $(VIEWS)/pyrope_prec_fast.lib
@@ -195,10 +206,11 @@ $(VIEWS)/pyrope_prec.pins.csv: $(WORK)/final/pyrope_prec.gds
 views: $(VIEWS)/pyrope_prec.pins.csv
 
 # Copy the hand-off views of a signed-off run into views/, where the sign-off command compares them with each rebuild
-HANDOFF_VIEWS = pyrope_prec.lef pyrope_prec_slow.lib pyrope_prec_fast.lib pyrope_prec.pins.csv pyrope_prec.func.sdc pyrope_prec.shift.sdc
+HANDOFF_VIEWS = pyrope_prec.lef pyrope_prec_slow.lib pyrope_prec_fast.lib pyrope_prec.pins.csv $(SDC_VIEWS)
 BUILT_VIEWS = pyrope_prec.v pyrope_prec.gds pyrope_prec.spef
 
 release-views: $(VIEWS)/pyrope_prec.pins.csv
+	rm -f views/pyrope_prec.*.sdc
 	cp $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) views/
 	@ls -l $(addprefix views/,$(HANDOFF_VIEWS))
 
