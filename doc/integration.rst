@@ -39,8 +39,10 @@ every view from that one run.
      - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
    * - ``pyrope_prec.pins.csv``
      - Pin order, one row per signal pin
-   * - ``pyrope_prec.func.sdc``, ``pyrope_prec.shift.sdc``
-     - Constraints of the functional and the scan shift mode
+   * - ``pyrope_prec.func.slow.sdc``, ``pyrope_prec.func.fast.sdc``,
+       ``pyrope_prec.shift.slow.sdc``, ``pyrope_prec.shift.fast.sdc``
+     - Constraints of the functional and the scan shift mode, one file for
+       each corner
    * - ``pyrope_prec.v``, ``pyrope_prec.gds``, ``pyrope_prec.spef``
      - Gate-level netlist with the scan chains stitched, layout with the SRAM
        macros merged, and extracted parasitics. These three are built by
@@ -51,11 +53,9 @@ To simulate the netlist you also need the SRAM models in ``models/``. The
 project's model of the 128x64 register file replaces the kit's, whose ports
 are wrong.
 
-Both SDC files source the SDC procedures of the sign-off command
-(``/opt/signoff/sdc.tcl``), which make the port delays count from the mean
-clock arrival at the block's registers. Where the sign-off command is not
-installed, give the port delays with ``-clock`` and add the block's insertion
-delay to them.
+Each SDC view needs no other file. Its port delays already hold the clock
+arrival of its corner, as described in Port timing, so read the SS view in
+your SS corner and the FF view in your FF corner.
 
 Outline and pins
 ----------------
@@ -254,7 +254,57 @@ which is the delay that the chip may spend outside the block. The budgets
 count from the mean clock arrival at the block's registers, not from the
 clock pin. When the registers of the layer mapper, the beam-weight engine and
 the framer are clocked at that same arrival, a budget is simply the delay of
-your path. The block was timed with a BUFx4_ASAP7_75t_L driving every input
+your path.
+
+The SDC views give the budgets as port delays against the clock pin. For each
+clock and corner they take the register whose clock arrival is nearest the
+mean, and add its late arrival to every ``-max`` input delay and its early
+arrival to every ``-min`` input delay. Output delays subtract the same
+arrivals. This is how the sign-off command counts the budgets, so with
+propagated clocks, which the views set, you get its port slacks. The register
+is found again on every layout and may differ between the corners. Each
+view's comment headed ``Port delays`` gives the arrivals it holds.
+
+.. list-table:: Clock arrivals in the SDC views (v01_sdc_views, on the layout of r11_release)
+   :header-rows: 1
+   :widths: 16 10 18 20 18 18
+
+   * - Clock
+     - Corner
+     - Mean insertion delay
+     - Register
+     - Early arrival
+     - Late arrival
+   * - ``core_clk``
+     - SS
+     - 231.80 ps
+     - ``g_compressor[0].u_compressor.mantissa[376]``
+     - 213.266 ps
+     - 250.337 ps
+   * - ``core_clk``
+     - FF
+     - 135.84 ps
+     - ``g_compressor[1].u_compressor.read_base[0]``
+     - 125.750 ps
+     - 145.922 ps
+   * - ``fabric_clk``
+     - SS
+     - 111.41 ps
+     - ``u_ahb_regs.ahb_hrdata[15]``
+     - 102.380 ps
+     - 121.777 ps
+   * - ``fabric_clk``
+     - FF
+     - 64.36 ps
+     - ``u_ahb_regs.ahb_hrdata[16]``
+     - 59.303 ps
+     - 69.538 ps
+
+With the release SPEF, these views gave the port slacks of the sign-off run
+of r11_release within 13.7 ps, and within 3.0 ps when they were timed on the
+sign-off command's own extraction. The remaining gap comes from that
+extraction, which differs from the release SPEF (the run record
+v01_sdc_views gives the figures). The block was timed with a BUFx4_ASAP7_75t_L driving every input
 and 5 fF on every output, so place a buffer on the chip side where a net is
 weaker or heavier than that. The budgets assume that the layer mapper is next
 to the left edge, the beam-weight engine is across the die from the bottom
@@ -462,7 +512,7 @@ The models leave out or approximate the following:
    * - Scan shift
      - Not modelled. ``scan_en`` and ``scan_mode`` are held at 0 and have no
        arcs. Time the shift mode with the netlist, its parasitics and
-       ``pyrope_prec.shift.sdc``.
+       ``pyrope_prec.shift.slow.sdc`` or ``pyrope_prec.shift.fast.sdc``.
    * - Paths inside the block
      - Not modelled, apart from the minimum period. Flat timing of the chip
        needs the netlist and its parasitics.
