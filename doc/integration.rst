@@ -54,7 +54,7 @@ project's model of the 128x64 register file replaces the kit's, whose ports
 are wrong.
 
 Each SDC view needs no other file. Its port delays already hold the clock
-arrival of its corner, as described in Port timing, so read the SS view in
+arrival of its corner (section Port timing), so read the SS view in
 your SS corner and the FF view in your FF corner.
 
 Outline and pins
@@ -300,11 +300,12 @@ view's comment headed ``Port delays`` gives the arrivals it holds.
      - 59.303 ps
      - 69.538 ps
 
-With the release SPEF, these views gave the port slacks of the sign-off run
-of r11_release within 13.7 ps, and within 3.0 ps when they were timed on the
-sign-off command's own extraction. The remaining gap comes from that
-extraction, which differs from the release SPEF (the run record
-v01_sdc_views gives the figures). The block was timed with a BUFx4_ASAP7_75t_L driving every input
+Timed with the release SPEF, these views gave the port slacks of the
+sign-off run of r11_release within 13.7 ps. Nearly all of that comes from the
+parasitics, because the sign-off command extracts the layout again, and on
+its extraction the views came within 3.0 ps (run v01_sdc_views).
+
+The block was timed with a BUFx4_ASAP7_75t_L driving every input
 and 5 fF on every output, so place a buffer on the chip side where a net is
 weaker or heavier than that. The budgets assume that the layer mapper is next
 to the left edge, the beam-weight engine is across the die from the bottom
