@@ -408,6 +408,58 @@ No chain ends on the first stage of a synchronizer, and no chain crosses
 between the clocks, so no lockup latch is needed. Chain 7 is much shorter
 than the others because the fabric domain holds only the AHB-Lite slave.
 
+Chain order along the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scan path runs from one flop's output straight to the next flop's scan
+input, with no logic to absorb clock skew. The snake of the first placement
+hops between gated branches of the tree, and the hold repair after the tree
+padded 3,116 scan inputs at FF. The post-tree hook therefore orders the
+chains again once the tree exists and before the repair
+(``flow/scan_order.tcl``).
+
+The order walks each clock tree depth first from its port, so a chain takes
+every flop of a leaf clock net, then of the same clock gate's subtree, before
+it moves on. At each net the next flop or branch is the nearest one. Each
+step is also priced by its clock margin at FF, which is the launch flop's
+early arrival less the capture flop's late arrival plus the spread of
+arrivals at the last net that both share. Every picosecond below zero counts
+as 1 um of wire, and where a chain has to leave a branch it prefers a near
+branch that is clocked no later. Each clock's order is then cut into the
+chains of the table above, with the same lengths as before. A chain ends on
+the flop with the most setup slack at its output among its last 20 flops,
+because that flop also drives the wire to ``scan_out[i]``, and never on a
+synchronizer's first stage.
+
+Each flop's new successor is connected to the net that fed its old one. The
+functional net of the flop thus keeps the buffering that placement gave it
+for a scan load, and no cell is added or removed. Connecting the scan inputs
+to the flops' output pins directly instead cost up to 137 ps of setup on
+the weight bank select and the array operands. The script checks every chain
+from port to port and stops on a scan input that it cannot trace, a scan
+path through an odd number of inverters or a net left without a load. It prints
+one ``scan:`` line for each chain to the tree stage's log, which
+``make check-scan`` reads for any netlist after the tree.
+
+.. list-table:: Scan order of the four-row layout (run h15_scan_order)
+   :header-rows: 1
+
+   * - Figure
+     - Snake after placement
+     - Order along the tree
+   * - Chain wire, port to port
+     - 49,307 um
+     - 27,965 um
+   * - Scan inputs under 20 ps of hold at FF, before repair
+     - 3,131
+     - 157
+   * - Hold buffers added after the tree
+     - 5,782
+     - 2,375
+   * - Of these, buffers that feed scan inputs alone
+     - 3,457
+     - 150
+
 Building and checking
 ---------------------
 
@@ -432,7 +484,8 @@ Building and checking
    * - ``make ci-flow``
      - All of the above, as continuous integration runs it
    * - ``make cts``
-     - Clock trees and repair at SS and FF, ``build/flow/cts.def``
+     - Clock trees, scan chain order along the trees and repair at SS and FF,
+       ``build/flow/cts.def``
    * - ``make grt``
      - Global routing with repair at SS and FF, ``build/flow/grt.def``
    * - ``make route``
