@@ -373,6 +373,41 @@ for slew and is not timed.
      - 6.6 ps at most
      - Within the register range
 
+Hold margin by path class
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repairs after the tree and on the global routes fix hold at SS and FF
+with a margin above the requirement that depends on the path. Every path gets
+6 ps (``HOLD_SLACK_MARGIN`` in ``flow/cts.mk``), which covers the step from
+the global-route estimate to extracted parasitics. Paths that cross the ports
+and paths into the SRAMs get 14 ps more, 20 ps in all. ``flow/hold_margin.tcl``
+adds these 14 ps for the repair alone, by moving the minimum port delays
+14 ps earlier and by raising the hold uncertainty at the twelve SRAM clock
+pins from 8 ps to 22 ps. The sign-off constraints in ``constraints/`` stay as
+they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Margin
+     - Reason
+   * - From input ports, to output ports
+     - 20 ps
+     - The chip's flat timing takes hold from these paths, and the integration
+       notes promise 14 ps at FF.
+   * - Into SRAM data, mask, address and enable pins
+     - 20 ps
+     - The SRAM hold rests on a typical-only view.
+   * - Register to register, scan inputs, clock gate enables
+     - 6 ps
+     - Nothing outside the block adds to them. What extraction takes beyond
+       the margin is repaired by the ECO stage.
+
+The repair may use the delay cells HB1xp67 to HB4xp67, which the platform
+bars with every cell that has xp in its name (``flow/dont_use.mk``). One of
+them gives the hold delay of two or three buffers in less area.
+
 Hold at the SRAM inputs needs about 50 ps at every corner. In run f6_trial
 the twelve SRAM clock pins arrived 15 ps before to 6 ps after the mean of the
 ``core_clk`` registers at SS, and the repair after the tree added 2,318 hold
@@ -441,7 +476,7 @@ path through an odd number of inverters or a net left without a load. It prints
 one ``scan:`` line for each chain to the tree stage's log, which
 ``make check-scan`` reads for any netlist after the tree.
 
-.. list-table:: Scan order of the four-row layout (run h15_scan_order)
+.. list-table:: Scan order of the four-row layout (run h09_scan_order)
    :header-rows: 1
 
    * - Figure

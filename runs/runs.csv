@@ -27,4 +27,4 @@ h_grt,GDS (global routing with a 20% M6 reserve; not adopted),18.7,0.0,13.4,0,0,
 r10_signoff,GDS and full sign-off from a clean clone at 9d34fd6 with the ECO stage (SIGNOFF PASS; nothing for the ECO to repair),30.3,0.0,14.2,3,0,9179.2
 r11_release,GDS and full sign-off from a clean clone at d2e31ac, release 1.0 (SIGNOFF PASS with faults and rebuilt applicable; nothing for the ECO to repair),30.3,0.0,14.2,3,0,9179.2
 v01_sdc_views,SDC views on the layout of r11_release (port slacks within 13.7 ps of its sign-off on the release SPEF),,,,,,
-h15_scan_order,GDS and the sign-off slack check (scan chains ordered along the clock tree; weight SRAM data hold at FF down to 8.1 ps),34.4,0.0,8.1,0,0,8872.8
+h09_scan_order,GDS and the sign-off slack check (scan chains ordered along the clock tree; weight SRAM data hold at FF down to 8.1 ps),34.4,0.0,8.1,0,0,8872.8

@@ -1,4 +1,4 @@
-h15_scan_order
+h09_scan_order
 ==============
 
 This run orders the scan chains along the clock tree after the tree is built,
@@ -44,7 +44,7 @@ with the most setup slack at its output among its last 20 flops.
    scan order: chain wire 49307 um before, 27965 um after, 1.3 s
 
 The tool's own lines that the tables rest on are in
-``tools/excerpts/h15_scan_order.txt``.
+``tools/excerpts/h09_scan_order.txt``.
 
 Results
 -------
@@ -88,7 +88,7 @@ of ``repair_timing -hold`` at the given margin.
 
    * - Figure
      - base
-     - h15_scan_order
+     - h09_scan_order
    * - Hold buffers after the tree, scan inputs alone
      - 5,782, 3,457
      - 2,375, 150
@@ -115,7 +115,7 @@ of ``repair_timing -hold`` at the given margin.
      - +18.9 ps
 
 Sign-off's slack check alone (``--only slack``) on the final layout of
-h15_scan_order passed:
+h09_scan_order passed:
 
 .. code-block:: text
 
