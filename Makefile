@@ -20,7 +20,7 @@ FLOW_CONFIG := flow/config.mk
 FLOOR_SCRIPTS := flow/dont_use.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/floorplan_post.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_pre.tcl
 CTS_SCRIPTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_margin.tcl flow/scan_order.tcl
-ROUTE_SCRIPTS := flow/route.mk
+ROUTE_SCRIPTS := flow/route.mk flow/vt_recover.tcl
 FINAL_SCRIPTS := flow/final_pre.tcl
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
         WORK_HOME=$(abspath $(WORK)) $(ORFS_TOOLS)

@@ -408,6 +408,69 @@ The repair may use the delay cells HB1xp67 to HB4xp67, which the platform
 bars with every cell that has xp in its name (``flow/dont_use.mk``). One of
 them gives the hold delay of two or three buffers in less area.
 
+Setup margin and SLVT recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup repairs after the tree and on the global routes aim 10 ps above
+the requirement (``SETUP_SLACK_MARGIN`` in ``flow/cts.mk``). With no margin
+the repairs left the worst path at +10.3 ps on the flow's extraction (run
+h2c), because many paths end just at the repair's aim and extraction moves
+each by several picoseconds either way.
+
+The repairs reach for SLVT wherever it costs no area, so a margin alone
+raised the SLVT share from 10.8% to 12.9% (run h2g). Barring SLVT from the
+repairs kept the share at 5.2% but cost 231 um2 of setup buffers and rebuilt
+logic (run h2f). Instead, a hook after the global-route repair
+(``flow/vt_recover.tcl``) moves cells to the next slower flavour, SLVT to LVT
+and then LVT to RVT, those with the most slack first. It keeps a swap only
+while every path through the cell keeps 40 ps of setup slack on the
+global-route estimate. That floor leaves room for extraction, which read up to
+7 ps less than the estimate on swapped paths in run h2h, where a floor of
+25 ps brought the worst path down to +18.2 ps. The second pass serves power,
+because an LVT cell switches at more internal power than its RVT twin (an LVT
+scan flop takes about 20% more in the workload). Clock buffers and clock gates
+keep their flavour, so the tree stays balanced. A swap keeps the footprint and
+pins, so the routes stay as they are.
+
+.. list-table:: Setup margin and SLVT recovery (flow's own extraction at SS)
+   :header-rows: 1
+
+   * - Run
+     - Setting
+     - Worst setup
+     - SLVT share
+     - Cell area
+   * - h2c
+     - No setup margin
+     - +10.3 ps
+     - 10.8%
+     - 8,763.0 um2
+   * - h2g
+     - 10 ps margin
+     - +31.3 ps
+     - 12.9%
+     - 8,769.7 um2
+   * - h2f
+     - 20 ps margin, no SLVT in the repairs
+     - +41.1 ps
+     - 5.2%
+     - 9,000.9 um2
+   * - h2h
+     - 10 ps margin, SLVT recovery to a 25 ps floor
+     - +18.2 ps
+     - 3.6%
+     - 8,769.7 um2
+   * - h2i
+     - 10 ps margin, SLVT recovery to a 40 ps floor
+     - +33.2 ps
+     - 5.3%
+     - 8,769.7 um2
+   * - h2j
+     - As h2i, then LVT to RVT to the same floor
+     - +30.3 ps
+     - 5.3%
+     - 8,769.7 um2
+
 Hold at the SRAM inputs needs about 50 ps at every corner. In run f6_trial
 the twelve SRAM clock pins arrived 15 ps before to 6 ps after the mean of the
 ``core_clk`` registers at SS, and the repair after the tree added 2,318 hold
@@ -549,7 +612,11 @@ the routed and filled database (``5_3_fillcell.odb``), extracts it with the
 kit's RC rules and times it at SS and FF, first in the functional mode and then
 in scan shift. Where anything fails it repairs slew, capacitance and fanout,
 then setup by sizing and buffering, then hold with buffers up to the hold
-margin of the flow (20 ps, ``HOLD_SLACK_MARGIN`` in ``flow/cts.mk``). It routes
+margin of the flow (6 ps, ``HOLD_SLACK_MARGIN`` in ``flow/cts.mk``). In the
+functional mode it reads ``flow/hold_margin.tcl`` too, so a port or SRAM path
+under 14 ps of hold counts as failing and is repaired to 20 ps. Its hold
+figures in that mode are therefore 14 ps below the true slack on those paths.
+It uses the cells of ``flow/dont_use.mk``, the HB delay cells included. It routes
 the changed nets incrementally, places the fill again, checks the placement and
 the router's markers, extracts and times again and writes ``5_route.odb``, from
 which ``make final`` continues. When nothing fails it copies the database
@@ -559,7 +626,8 @@ functional mode is timed once more without repair.
 To close a change by ECO, you change the constraint or the design database in
 ``build/RUN/``, then run ``make eco RUN=RUN`` followed by ``make signoff``.
 Each pass prints one line of worst slacks and violation counts before and
-after, and what it changed::
+after, and what it changed. This example comes from the trial e01_eco_trial,
+which ran with the single 20 ps margin of release 1.0::
 
    eco func before setup_slow 14.8 hold_slow -5.0 setup_fast 267.2 hold_fast -12.2 ...
    eco func: repairing hold with a margin of 20.0 ps

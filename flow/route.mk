@@ -1,6 +1,7 @@
 # Pyrope-PREC routing and final settings
 
 # Global routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vt_recover.tcl
 # Setup and hold are repaired again on the global routes, at both corners, with the margins of the clock tree stage.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
