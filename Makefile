@@ -270,8 +270,10 @@ CLOSURE_REPORTS = $(CLOSURE_WORK)/reports/asap7/pyrope_prec/base
 CLOSURE_MACROS = fakeram_256x128 fakeram7_256x256 fakeregfile_128x64
 CLOSURE_LEFS = $(foreach name,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
                $(CLOSURE_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
-CLOSURE_LAYOUT = CLOSURE_LAYOUT=$(CLOSURE_WORK)/final/pyrope_prec.def CLOSURE_SPEF=$(CLOSURE_WORK)/final/pyrope_prec.spef \
-                 CLOSURE_SDC=$(FUNC_SDC)
+# The flow's SPEF by default, or the sign-off command's extraction of each corner (CLOSURE_SPEF at SS, CLOSURE_HOLD_SPEF at FF)
+CLOSURE_SPEF ?= $(CLOSURE_WORK)/final/pyrope_prec.spef
+CLOSURE_HOLD_SPEF ?= $(CLOSURE_SPEF)
+CLOSURE_LAYOUT = CLOSURE_LAYOUT=$(CLOSURE_WORK)/final/pyrope_prec.def CLOSURE_SDC=$(FUNC_SDC)
 
 # Run closure script $(1) with libraries $(2) into report $(3), and more settings $(4)
 define closure_timing
@@ -292,9 +294,9 @@ closure-report:
 	  --stage final=$(CLOSURE_WORK)/final/pyrope_prec.def $(addprefix --lef ,$(CLOSURE_LEFS)) \
 	  --report $(CLOSURE_DIR)/cells.txt > $(CLOSURE_DIR)/cells.log || { tail -5 $(CLOSURE_DIR)/cells.log; false; }
 	@grep "^closure-\|^Reconciliation" $(CLOSURE_DIR)/cells.log
-	$(call closure_timing,closure_setup,$(VIEW_LIBS_slow),setup)
-	$(call closure_timing,closure_setup,$(VIEW_LIBS_slow),setup_$(CLOSURE_PERIOD),CLOSURE_PERIOD=$(CLOSURE_PERIOD))
-	$(call closure_timing,closure_hold,$(VIEW_LIBS_fast),hold)
+	$(call closure_timing,closure_setup,$(VIEW_LIBS_slow),setup,CLOSURE_SPEF=$(CLOSURE_SPEF))
+	$(call closure_timing,closure_setup,$(VIEW_LIBS_slow),setup_$(CLOSURE_PERIOD),CLOSURE_SPEF=$(CLOSURE_SPEF) CLOSURE_PERIOD=$(CLOSURE_PERIOD))
+	$(call closure_timing,closure_hold,$(VIEW_LIBS_fast),hold,CLOSURE_SPEF=$(CLOSURE_HOLD_SPEF))
 	@echo "closure_overflow: overflow"
 	@python3 scripts/closure_overflow.py --log $(CLOSURE_WORK)/logs/asap7/pyrope_prec/base/5_1_grt.log \
 	  $(addprefix --congestion ,$(wildcard $(addprefix $(CLOSURE_REPORTS)/,congestion.rpt congestion_post_repair_timing.rpt))) \
