@@ -406,3 +406,40 @@ runs go to runs/.
        given in the release record. The LEF now obstructs only the L, so the
        notch is open to the chip's routing.
      - Sign-off rebuilt check of r11_release, 6 of 6 views equal
+   * - H1
+     - The hold repair gives every path the 20 ps margin that only the port
+       paths and the SRAM inputs need. Of 7,503 hold buffers (617.1 um2, 12%
+       of the placed cells), 3,970 sit on scan inputs and 340 on register to
+       register paths, where nothing outside the block adds to the hold
+       requirement.
+     - Serious
+     - Every path gets 6 ps, which covers the step from the global-route
+       estimate to extracted parasitics, and ``flow/hold_margin.tcl`` adds
+       14 ps for the repair alone on paths from and to the ports and into
+       the SRAMs. The ECO stage holds these paths to 14 ps after routing. The
+       repair may use the HB delay cells.
+     - Trials h1a and h1b, and the closure report of r13_release (hold
+       buffers by class, integration hold at FF on the sign-off extraction)
+   * - H2
+     - The scan chains are stitched in a location snake before the clock
+       tree exists, so a chain hops between gated branches with up to 31.5 ps
+       of skew, and 3,330 scan inputs need hold buffers.
+     - Serious
+     - ``flow/scan_order.tcl`` orders each chain along the built tree before
+       the repair: the flops of one leaf net, then of one clock gate's
+       subtree, crossing between branches toward earlier clocks. Chain count,
+       lengths, ports and shift timing stay, and ``make check-scan`` reads the
+       new order.
+     - h09_scan_order, ``make check-scan`` and SCAN PASS of r13_release
+   * - H3
+     - The SDC views source the sign-off command's installation, so a chip
+       team's own timer cannot read them, and the integration notes asked for
+       the port delays to be rewritten by hand.
+     - Minor
+     - ``make views`` writes one SDC view for each mode and corner with the
+       port delays as numbers, counted from the clock arrival of a named
+       register of the built tree, with the mean insertion delay in a
+       comment. The views load in OpenSTA alone.
+     - v01_sdc_views (port slacks within 13.7 ps of sign-off on the release
+       SPEF, within 3.0 ps on the sign-off extraction), and the rebuilt check
+       of r13_release

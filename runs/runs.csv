@@ -29,11 +29,11 @@ r11_release,GDS and full sign-off from a clean clone at d2e31ac, release 1.0 (SI
 v01_sdc_views,SDC views on the layout of r11_release (port slacks within 13.7 ps of its sign-off on the release SPEF),,,,,,
 h09_scan_order,GDS and the sign-off slack check (scan chains ordered along the clock tree; weight SRAM data hold at FF down to 8.1 ps),34.4,0.0,8.1,0,0,8872.8
 h1a_hold_classes,GDS (hold margin 6 ps with 14 ps more on port and SRAM paths; flow SPEF),19.3,0.0,6.0,3,0,9084.8
-h1b_delay_cells,GDS (and the HB delay cells free everywhere; flow SPEF),20.8,0.0,4.8,3,0,8865.8
-h1c_place_no_delay_cells,GDS (HB delay cells barred in placement; flow SPEF),1.4,0.0,6.6,3,0,8882.8
-h1d_no_placement_buffers,GDS (placement buffering not kept; not adopted; flow SPEF),20.2,0.0,1.0,3,0,8895.8
-h2c_scan_order,GDS (scan order along the tree with the settings of h1c; flow SPEF),10.3,0.0,6.2,3,0,8763.0
-h2f_no_slvt,GDS (setup margin 20 ps with SLVT barred from the repairs; not adopted; flow SPEF),41.1,0.0,8.4,3,0,9000.9
-h2g_setup_margin,GDS (setup margin 10 ps; flow SPEF),31.3,0.0,8.2,3,0,8769.7
+h1b_delay_cells,GDS (and the HB delay cells free everywhere; flow SPEF),20.8,0.0,4.8,2,0,8865.8
+h1c_place_no_delay_cells,GDS (HB delay cells barred in placement; flow SPEF),1.4,0.0,6.6,8,0,8882.8
+h1d_no_placement_buffers,GDS (placement buffering not kept; not adopted; flow SPEF),20.2,0.0,1.0,8,0,8895.8
+h2c_scan_order,GDS (scan order along the tree with the settings of h1c; flow SPEF),10.3,0.0,6.2,1,0,8763.0
+h2f_no_slvt,GDS (setup margin 20 ps with SLVT barred from the repairs; not adopted; flow SPEF),41.1,0.0,8.4,1,0,9000.9
+h2g_setup_margin,GDS (setup margin 10 ps; flow SPEF),31.3,0.0,8.2,2,0,8769.7
 h2i_slvt_recovery,GDS and the sign-off slack check (SLVT to LVT recovery to a 40 ps floor),38.8,0.0,10.9,2,0,8769.7
 h2j_vt_recovery,GDS and the sign-off power check (and LVT to RVT recovery; flow SPEF),30.3,0.0,8.7,2,0,8769.7
