@@ -34,16 +34,19 @@ if {[catch {read_def $::env(CLOSURE_LAYOUT)} message]} {
 }
 puts "$::closure_name: read [file tail $::env(CLOSURE_LAYOUT)]"
 
+# Read the parasitics ahead of the constraints, because the port delays count from a clock arrival that the
+# constraints find when they are read, as sign-off does
+if {[catch {read_spef $::env(CLOSURE_SPEF)} message]} {
+  closure_stop "cannot read $::env(CLOSURE_SPEF): $message"
+}
+puts "$::closure_name: parasitics [file tail $::env(CLOSURE_SPEF)]"
+
 # Read the constraints as after the tree
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(CLOSURE_SDC)} message]} {
   closure_stop "cannot read $::env(CLOSURE_SDC): $message"
 }
 set_propagated_clock [all_clocks]
-if {[catch {read_spef $::env(CLOSURE_SPEF)} message]} {
-  closure_stop "cannot read $::env(CLOSURE_SPEF): $message"
-}
-puts "$::closure_name: parasitics [file tail $::env(CLOSURE_SPEF)]"
 
 # Write the report lines to the screen and to the report file
 set closure_lines {}
