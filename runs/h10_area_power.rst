@@ -31,12 +31,8 @@ and 299.6 um2, but port buffering and the placer's buffering took HB1xp67 as
 their smallest buffer. ``flow/place_pre.tcl`` bars them again in global
 placement and its resizing (h1c). h1c came out at +1.4 ps of setup on a
 compressor readback path, a worse draw of the same flow, which the setup
-margin below then took up.
-
-.. code-block:: text
-
-   [INFO RSZ-0027] Inserted 355 HB1xp67_ASAP7_75t_SL input buffers.     (h1b, placement)
-   [INFO RSZ-0028] Inserted 135 HB1xp67_ASAP7_75t_SL output buffers.
+margin below then took up. In h1b the port buffering put in 355 input and 135
+output buffers, all HB1xp67 (``tools/excerpts/h10_area_power.txt``).
 
 Placement buffering left to the repairs (h1d, not adopted)
 ----------------------------------------------------------
