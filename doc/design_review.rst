@@ -418,7 +418,7 @@ runs go to runs/.
        14 ps for the repair alone on paths from and to the ports and into
        the SRAMs. The ECO stage holds these paths to 14 ps after routing. The
        repair may use the HB delay cells.
-     - Trials h1a and h1b, and the closure report of r13_release (hold
+     - Trials h1a and h1b, and the closure report of r14_release (hold
        buffers by class, integration hold at FF on the sign-off extraction)
    * - H2
      - The scan chains are stitched in a location snake before the clock
@@ -430,7 +430,7 @@ runs go to runs/.
        subtree, crossing between branches toward earlier clocks. Chain count,
        lengths, ports and shift timing stay, and ``make check-scan`` reads the
        new order.
-     - h09_scan_order, ``make check-scan`` and SCAN PASS of r13_release
+     - h09_scan_order, ``make check-scan`` and SCAN PASS of r14_release
    * - H3
      - The SDC views source the sign-off command's installation, so a chip
        team's own timer cannot read them, and the integration notes asked for
@@ -442,4 +442,4 @@ runs go to runs/.
        comment. The views load in OpenSTA alone.
      - v01_sdc_views (port slacks within 13.7 ps of sign-off on the release
        SPEF, within 3.0 ps on the sign-off extraction), and the rebuilt check
-       of r13_release
+       of r14_release

@@ -348,29 +348,29 @@ buffer tree from the repairs. After the tree the flow lifts that case
 analysis and sets a false path from ``scan_en``, so that its tree is sized
 for slew and is not timed.
 
-.. list-table:: Clock figures of the four-row layout at SS (``make check-clocks``, run r10_signoff)
+.. list-table:: Clock figures of the four-row layout at SS (``make check-clocks``, run r14_release)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - ``core_clk`` registers, mean latency
-     - 231.8 ps
+     - 232.7 ps
      -
    * - ``core_clk`` span of arrivals (8,789 registers)
-     - 30.7 ps
+     - 31.1 ps
      -
    * - ``fabric_clk`` mean latency
-     - 111.4 ps
+     - 112.7 ps
      -
    * - ``core_clk`` port registers, farthest from the mean arrival
-     - 15.6 ps
+     - 16.6 ps
      - 47.1 ps (5% of the period)
    * - ``fabric_clk`` port registers, farthest from the mean arrival
-     - 5.4 ps
+     - 5.3 ps
      - 125.0 ps
    * - SRAM clock pins, distance from the register mean
-     - 6.6 ps at most
+     - 7.1 ps at most
      - Within the register range
 
 Hold margin by path class

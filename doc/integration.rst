@@ -10,9 +10,8 @@ fabric over AHB-Lite, and sends U-plane sections to the fronthaul framer. The
 block has ten SRAM macros and an L-shaped outline, and the framer sits in the
 notch at its top right.
 
-The figures in these notes come from the release run r11_release of
-release 1.0 (commit d2e31ac) unless a sentence names another source. The
-earlier sign-off runs r08_signoff to r10_signoff gave the same figures.
+The figures in these notes come from the release run r14_release of
+release 1.1 (commit 2fda4d7) unless a sentence names another source.
 Figures that rest on the typical-only views of the SRAM macros are marked as
 estimates. Port behaviour, registers and reset outcomes
 are specified in the Pyrope-PREC interface specification, and these notes
@@ -202,7 +201,7 @@ block. The block was closed with 30 ps of setup and 8 ps of hold uncertainty
 on both clocks in both modes, and the jitter of each clock at its pin must
 fit in these margins.
 
-.. list-table:: Clock trees at sign-off (r11_release)
+.. list-table:: Clock trees at sign-off (r14_release)
    :header-rows: 1
    :widths: 52 20 28
 
@@ -210,20 +209,20 @@ fit in these margins.
      - Value
      - Limit
    * - Clock skew over the registers
-     - 31.5 ps
+     - 30.8 ps
      -
    * - Port registers, farthest from the mean arrival of their clock
-     - 15.3 ps
+     - 15.5 ps
      - 47.05 ps (``core_clk``), 125 ps (``fabric_clk``)
    * - Worst clock slew at the registers, TT
-     - 39.3 ps
+     - 39.1 ps
      - 60 ps
 
 The limit on the port registers is the larger of 5% of the period and 30 ps,
 so every register on a port path is clocked close to the mean arrival from
 which the port budgets count.
 
-.. list-table:: Insertion delay at SS, from the clock pin to the registers (``make check-clocks``, r11_release)
+.. list-table:: Insertion delay at SS, from the clock pin to the registers (``make check-clocks``, r14_release)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -234,14 +233,14 @@ which the port budgets count.
      - Latest
    * - ``core_clk``
      - 8,789
-     - 215.4 ps
-     - 231.8 ps
-     - 246.1 ps
+     - 215.9 ps
+     - 232.7 ps
+     - 247.0 ps
    * - ``fabric_clk``
      - 90
-     - 105.9 ps
-     - 111.4 ps
-     - 114.7 ps
+     - 107.3 ps
+     - 112.7 ps
+     - 116.1 ps
 
 The Liberty models carry the insertion delay of each corner as the minimum
 and maximum clock tree path of each clock pin.
@@ -265,7 +264,7 @@ propagated clocks, which the views set, you get its port slacks. The register
 is found again on every layout and may differ between the corners. Each
 view's comment headed ``Port delays`` gives the arrivals it holds.
 
-.. list-table:: Clock arrivals in the SDC views (v01_sdc_views, on the layout of r11_release)
+.. list-table:: Clock arrivals in the SDC views (r14_release)
    :header-rows: 1
    :widths: 16 10 18 20 18 18
 
@@ -277,33 +276,34 @@ view's comment headed ``Port delays`` gives the arrivals it holds.
      - Late arrival
    * - ``core_clk``
      - SS
-     - 231.80 ps
-     - ``g_compressor[0].u_compressor.mantissa[376]``
-     - 213.266 ps
-     - 250.337 ps
+     - 232.69 ps
+     - ``u_array.g_row[1].g_layer[0].u_cmac.weight_q[5]``
+     - 212.276 ps
+     - 253.102 ps
    * - ``core_clk``
      - FF
-     - 135.84 ps
-     - ``g_compressor[1].u_compressor.read_base[0]``
-     - 125.750 ps
-     - 145.922 ps
+     - 136.34 ps
+     - ``u_weight_buffer.g_next[0].g_parity[0].next_word[5]``
+     - 125.784 ps
+     - 146.895 ps
    * - ``fabric_clk``
      - SS
-     - 111.41 ps
+     - 112.74 ps
      - ``u_ahb_regs.ahb_hrdata[15]``
-     - 102.380 ps
-     - 121.777 ps
+     - 103.693 ps
+     - 123.222 ps
    * - ``fabric_clk``
      - FF
-     - 64.36 ps
+     - 64.95 ps
      - ``u_ahb_regs.ahb_hrdata[16]``
-     - 59.303 ps
-     - 69.538 ps
+     - 59.880 ps
+     - 70.169 ps
 
-Timed with the release SPEF, these views gave the port slacks of the
-sign-off run of r11_release within 13.7 ps. Nearly all of that comes from the
-parasitics, because the sign-off command extracts the layout again, and on
-its extraction the views came within 3.0 ps (run v01_sdc_views).
+On the layout of release 1.0, timed with its SPEF, the views of the same form
+gave the port slacks of its sign-off run within 13.7 ps. Nearly all of that
+comes from the parasitics, because the sign-off command extracts the layout
+again, and on its extraction the views came within 3.0 ps (run
+v01_sdc_views).
 
 The block was timed with a BUFx4_ASAP7_75t_L driving every input
 and 5 fF on every output, so place a buffer on the chip side where a net is
@@ -314,7 +314,7 @@ edge, and the framer sits in the notch.
 Every port meets hold with a minimum external delay of 0, so a path whose
 delay outside the block is positive needs no hold buffer of yours.
 
-.. list-table:: Hold slack in the functional mode (r11_release)
+.. list-table:: Hold slack in the functional mode (r14_release)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -322,20 +322,38 @@ delay outside the block is positive needs no hold buffer of yours.
      - SS
      - TT
      - FF
-   * - Worst of all paths, ports included
-     - +35.6 ps
-     - +23.8 ps
-     - +14.2 ps (estimate)
+   * - Worst of all paths
+     - +31.4 ps
+     - +18.5 ps
+     - +10.9 ps
+   * - From input ports
+     -
+     -
+     - +20.3 ps
+   * - To output ports
+     -
+     -
+     - +50.8 ps
+   * - Into SRAM data, mask, address and enable pins
+     -
+     -
+     - +28.0 ps (estimate)
 
-The worst path at FF runs from the weight input register
-(``u_weight_buffer.beat_data[84]``) to the write data of a weight SRAM, whose
-hold time comes from the typical-only view, so that figure is an estimate.
-Every port path has at least this margin. It is the margin that is left for
-flat timing of the chip, which can read a few picoseconds less hold inside a
+The first row comes from the sign-off run. The other rows come from
+``make closure-report`` on the sign-off command's extraction of the same
+layout. The worst path of the block at FF runs between two registers of the
+sequencer on a scan input, and stays inside the block. Every port path and
+every SRAM input keeps at least 14 ps, which is the margin left for flat
+timing of the chip, which can read a few picoseconds less hold inside a
 block than the block's own sign-off, and for a launch clock of yours that
 arrives early, or a capture clock that arrives late, against the block's
-registers. The flow repairs hold to 20 ps above the requirement on the global
-routes, and sign-off on the extracted routes reads less, as the table shows.
+registers. The SRAM figure rests on the typical-only view, so it is an
+estimate.
+
+The flow repairs hold to 20 ps above the requirement on paths from and to the
+ports and into the SRAMs, and to 6 ps on all other paths, on the global
+routes. The ECO stage then holds the port and SRAM paths to 14 ps on the
+extracted routes.
 
 Resets
 ------
@@ -427,7 +445,7 @@ strap of a pair. The first VSS strap is centred 5.4 um from the core edge,
 which lies 1.08 um inside the outline. The grid below M8 is described in the
 floorplan document, section Power grid.
 
-Connect your grid to every one of the 26 straps. The IR check of r11_release
+Connect your grid to every one of the 26 straps. The IR check of r14_release
 fed each supply at all 13 of its M9 pin shapes, rather than at bump
 positions, and found a worst static drop of 1.35% within the block
 (estimate). The requirements limit the static drop to 2% of the
@@ -481,7 +499,7 @@ The framer must:
 The framer may hold ``sec_tready`` low until it sees ``sec_tvalid``, and it
 may lower ``sec_tready`` at any time without losing data. Every cycle with
 ``sec_tvalid`` high and ``sec_tready`` low stalls the block for one cycle.
-With the framer always ready, the workload run of r11_release measured 4.752
+With the framer always ready, the workload run of r14_release measured 4.752
 core cycles per resource element, against the requirement of 8.
 
 Timing models

@@ -37,3 +37,6 @@ h2f_no_slvt,GDS (setup margin 20 ps with SLVT barred from the repairs; not adopt
 h2g_setup_margin,GDS (setup margin 10 ps; flow SPEF),31.3,0.0,8.2,2,0,8769.7
 h2i_slvt_recovery,GDS and the sign-off slack check (SLVT to LVT recovery to a 40 ps floor),38.8,0.0,10.9,2,0,8769.7
 h2j_vt_recovery,GDS and the sign-off power check (and LVT to RVT recovery; flow SPEF),30.3,0.0,8.7,2,0,8769.7
+r12_views,GDS and the hand-off views from a clean clone at e8e0bd1 (release candidate; flow SPEF),30.3,0.0,8.7,2,0,8769.7
+r13_release,GDS and full sign-off from a clean clone at 988c5db (SIGNOFF FAIL on rebuilt alone; both Liberty views not copied),36.6,0.0,10.9,2,0,8769.7
+r14_release,GDS and full sign-off from a clean clone at 2fda4d7 - release 1.1 (SIGNOFF PASS with the release 1.1 goals; nothing for the ECO to repair),36.6,0.0,10.9,2,0,8769.7
