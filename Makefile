@@ -21,11 +21,11 @@ FLOOR_SCRIPTS := flow/dont_use.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_pre.tcl
 CTS_SCRIPTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_margin.tcl flow/scan_order.tcl
 ROUTE_SCRIPTS := flow/route.mk flow/vt_recover.tcl
-FINAL_SCRIPTS := flow/final_pre.tcl
+FINAL_SCRIPTS := flow/final_pre.tcl flow/extract.tcl
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
         WORK_HOME=$(abspath $(WORK)) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place cts grt route eco eco-plant eco-pass final release-views gds views signoff equivalence early check-floorplan picture picture-final closure-report ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-plant eco-pass final release-views gds views signoff equivalence early check-floorplan picture picture-final closure-report closure-step ci-flow clean-flow FORCE
 
 all: place equivalence check-floorplan
 
@@ -107,13 +107,14 @@ $(WORK)/routed.def: $(WORK)/grt.def
 route: $(WORK)/routed.def
 
 # ECO on the routed design: each mode timed on extracted parasitics at both corners, what fails repaired and routed again
-ECO_SCRIPTS := flow/eco.tcl flow/hold_margin.tcl flow/dont_use.mk
+ECO_SCRIPTS := flow/eco.tcl flow/hold_margin.tcl flow/dont_use.mk flow/extract.tcl
 ECO_DIR := $(WORK)/eco
 ECO_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/cts.mk)
 ECO_INPUT ?= $(RESULTS)/5_3_fillcell.odb
 ECO_ENV = ECO_DONT_USE="$(DONT_USE)" ECO_SLOW_LIBS="$(SYNTH_LIBS)" ECO_FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
           ECO_REPORTS=$(abspath $(ECO_DIR)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-          RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+          RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+          ECO_EXTRACT="$(EXTRACT_ENV) $(OPENROAD_SCRIPT) -threads 1 $(abspath flow/extract.tcl)"
 
 # Run the ECO pass of mode $(1) from database $(2) into $(3), with repair $(4) (1) or timing alone (0)
 define eco_pass
@@ -159,6 +160,18 @@ ECO_PASS_REPAIR ?= 1
 eco-pass:
 	$(call eco_pass,$(ECO_MODE_PASS),$(ECO_PASS_INPUT),$(ECO_PASS_OUTPUT),$(ECO_PASS_REPAIR))
 
+# Extract routed DEF $(1) into SPEF $(2) with the platform's rules and via resistances, as sign-off does
+# The layout tool's own extraction read 10% more wire capacitance than sign-off's on the same DEF (run j01_extraction),
+# so the hand-off SPEF and the ECO stage take this one. The date line is cleared, so that a rebuild gives the same file.
+EXTRACT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_UNITS_LIB=$(KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+define extract_layout
+	$(EXTRACT_ENV) EXTRACT_DEF=$(abspath $(1)) EXTRACT_SPEF=$(abspath $(2)) \
+	  $(OPENROAD_SCRIPT) -threads 1 flow/extract.tcl > $(2).log 2>&1 || (tail -20 $(2).log; false)
+	sed -i 's/^\*DATE .*/*DATE ""/' $(2)
+	@grep "^extract: " $(2).log
+endef
+
 # Final database, extraction and the merged GDS, copied under the design's name for the sign-off command
 $(STAMPS)/final.hash: $(ECO_DIR)/done FORCE
 	$(call stamp,$(STAMPS)/eco.hash $(RESULTS)/5_route.odb $(FINAL_SCRIPTS),$(ORFS_TOOLS))
@@ -167,7 +180,8 @@ $(WORK)/final/pyrope_prec.gds: $(STAMPS)/final.hash
 	$(FLOW) do-finish
 	$(FLOW) do-gds
 	mkdir -p $(WORK)/final
-	for view in def v spef sdc; do cp $(RESULTS)/6_final.$$view $(WORK)/final/pyrope_prec.$$view; done
+	for view in def v sdc; do cp $(RESULTS)/6_final.$$view $(WORK)/final/pyrope_prec.$$view; done
+	$(call extract_layout,$(WORK)/final/pyrope_prec.def,$(WORK)/final/pyrope_prec.spef)
 	cp $(RESULTS)/6_final.gds $@
 
 final gds: $(WORK)/final/pyrope_prec.gds
@@ -185,12 +199,13 @@ $(VIEWS)/pyrope_prec.pins.csv: $(WORK)/final/pyrope_prec.gds
 	for view in gds v spef; do cp $(WORK)/final/pyrope_prec.$$view $(VIEWS)/; done
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS)/views.sdc
 	$(foreach corner,slow fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_SDC=$(abspath $(VIEWS)/views.sdc) \
-	  RESULTS_DIR=$(abspath $(RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) \
+	  RESULTS_DIR=$(abspath $(RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_SPEF=$(abspath $(WORK)/final/pyrope_prec.spef) \
 	  $(PNR_SCRIPT) flow/views.tcl > $(VIEWS)/$(corner).log 2>&1 || { tail -20 $(VIEWS)/$(corner).log; exit 1; };)
 	rm $(VIEWS)/views.sdc
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
 	  VIEW_SDC=$(abspath constraints/$(mode).sdc) VIEW_ARRIVALS=$(abspath $(VIEWS)/$(mode)_$(corner).arrivals) \
-	  RESULTS_DIR=$(abspath $(RESULTS)) $(PNR_SCRIPT) flow/views_sdc.tcl > $(VIEWS)/$(mode)_$(corner).log 2>&1 \
+	  RESULTS_DIR=$(abspath $(RESULTS)) VIEW_SPEF=$(abspath $(WORK)/final/pyrope_prec.spef) \
+	  $(PNR_SCRIPT) flow/views_sdc.tcl > $(VIEWS)/$(mode)_$(corner).log 2>&1 \
 	  || { tail -20 $(VIEWS)/$(mode)_$(corner).log; exit 1; };))
 	grep -h "^views: " $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode)_slow.log $(VIEWS)/$(mode)_fast.log)
 	$(foreach mode,$(VIEW_MODES),python3 scripts/sdc_view.py --sdc constraints/$(mode).sdc \
@@ -304,7 +319,34 @@ closure-report:
 	  $(foreach name,$(CLOSURE_MACROS),--lef $(FLOW_HOME)/platforms/asap7/lef/$(name).lef) \
 	  --report $(CLOSURE_DIR)/overflow.txt > $(CLOSURE_DIR)/overflow.log || { tail -5 $(CLOSURE_DIR)/overflow.log; false; }
 	@grep "^closure-" $(CLOSURE_DIR)/overflow.log
+	@$(MAKE) --no-print-directory closure-step
 	@echo "closure-report: $$(ls $(CLOSURE_DIR)/*.txt | tr '\n' ' ')"
+
+# Loss of slack from the global-route estimates, on which the last repairs aim, to the extraction of the final layout,
+# over the 1,000 worst setup and hold endpoints of the estimate at SS and FF. The hold margin of the flow must cover it.
+CLOSURE_GRT_DB = $(CLOSURE_WORK)/results/asap7/pyrope_prec/base/5_1_grt.odb
+
+# Write the slacks of corner $(1) with libraries $(2) from the estimates (estimate) or the extraction (extracted)
+define closure_slacks
+	CLOSURE_SDC=$(abspath $(FUNC_SDC)) CLOSURE_LIBS="$(2)" CLOSURE_REPORT=$(abspath $(CLOSURE_DIR)/$(3)_$(1).csv) \
+	  $(if $(filter estimate,$(3)),SLACKS_ESTIMATE_DB=$(abspath $(CLOSURE_GRT_DB)),CLOSURE_LAYOUT=$(abspath $(CLOSURE_WORK)/final/pyrope_prec.def) \
+	  CLOSURE_SPEF=$(abspath $(CLOSURE_SPEF))) $(PNR_SCRIPT) -threads 1 scripts/endpoint_slacks.tcl > $(CLOSURE_DIR)/$(3)_$(1).log 2>&1 &
+endef
+
+closure-step:
+	@mkdir -p $(CLOSURE_DIR)
+	@echo "closure_step: $(notdir $(CLOSURE_GRT_DB)) against $(CLOSURE_SPEF)"
+	@$(call closure_slacks,SS,$(VIEW_LIBS_slow),estimate) \
+	$(call closure_slacks,FF,$(VIEW_LIBS_fast),estimate) \
+	$(call closure_slacks,SS,$(VIEW_LIBS_slow),extracted) \
+	$(call closure_slacks,FF,$(VIEW_LIBS_fast),extracted) \
+	wait
+	@for log in $(foreach kind,estimate extracted,$(foreach corner,SS FF,$(CLOSURE_DIR)/$(kind)_$(corner).log)); do \
+	  grep -q "^endpoint-slacks: wrote" $$log || { tail -5 $$log; exit 1; }; done
+	@python3 scripts/compare_slacks.py --step --count 1000 \
+	  --corner SS=$(CLOSURE_DIR)/estimate_SS.csv,$(CLOSURE_DIR)/extracted_SS.csv \
+	  --corner FF=$(CLOSURE_DIR)/estimate_FF.csv,$(CLOSURE_DIR)/extracted_FF.csv | tee $(CLOSURE_DIR)/step.txt
+	@rm -f $(CLOSURE_DIR)/*.csv
 
 # Everything that continuous integration runs on the layout
 ci-flow:

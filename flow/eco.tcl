@@ -28,11 +28,14 @@ if {$mode eq "func"} {
 
 set block [ord::get_db_block]
 
+# Extract as sign-off does, from a DEF of the design as it stands
 proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(ECO_REPORTS)/eco.spef
+  set def $::env(ECO_REPORTS)/eco.def
+  set spef $::env(ECO_REPORTS)/eco.spef
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef {*}$::env(ECO_EXTRACT) > $::env(ECO_REPORTS)/extract.log 2>@1
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_REPORTS)/eco.spef
+    read_spef -corner $corner $spef
   }
 }
 

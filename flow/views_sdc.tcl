@@ -5,7 +5,7 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(VIEW_SPEF)
 
 # Read the constraints against the built tree, so that each port reference names a register clock pin
 set ::clock_tree_built 1
