@@ -14,7 +14,7 @@ KIT_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = $(sort $(wildcard models/*.v))
 
 # Checks that sign-off runs beside the sign-off command
-PROJECT_CHECKS = check-scan check-reset check-cells check-clocks
+PROJECT_CHECKS = check-scan check-reset check-cells check-clocks check-spef
 
 .PHONY: checks $(PROJECT_CHECKS) check-models trial-synthesis
 
@@ -79,3 +79,30 @@ check-clocks:
 	  if ! tail -1 $(CLOCK_DIR)/clocks.log | grep -q "^check-clocks: \(pass\|FAIL\)"; then \
 	    tail -5 $(CLOCK_DIR)/clocks.log; echo "check-clocks: FAIL no result (exit $$status)"; status=1; fi; \
 	  [ $$status = 0 ] && tail -1 $(CLOCK_DIR)/clocks.log | grep -qx "check-clocks: pass"
+
+# Hand-off SPEF against the sign-off command's extraction of the same layout, on the slack of every port and of the
+# 1,000 worst setup and hold endpoints at SS and FF in the functional mode
+SPEF_HANDOFF ?= $(WORK)/final/pyrope_prec.spef
+SPEF_SIGNOFF ?= $(SIGNOFF_OUT)/parasitics
+SPEF_LAYOUT ?= $(WORK)/final/pyrope_prec.def
+SPEF_DIR = $(CHECKS_DIR)/spef
+
+# Write the slacks of one parasitic source $(1) at corner $(2) with libraries $(3)
+define spef_slacks
+	CLOSURE_LAYOUT=$(abspath $(SPEF_LAYOUT)) CLOSURE_SPEF=$(abspath $(1)) CLOSURE_SDC=$(abspath $(FUNC_SDC)) \
+	  CLOSURE_LIBS="$(3)" CLOSURE_REPORT=$(abspath $(SPEF_DIR)/$(4)_$(2).csv) \
+	  $(PNR_SCRIPT) -threads 1 scripts/endpoint_slacks.tcl > $(SPEF_DIR)/$(4)_$(2).log 2>&1 &
+endef
+
+check-spef:
+	@echo "check-spef: $(SPEF_HANDOFF) against $(SPEF_SIGNOFF)"
+	@rm -rf $(SPEF_DIR) && mkdir -p $(SPEF_DIR)
+	@$(call spef_slacks,$(SPEF_HANDOFF),SS,$(VIEW_LIBS_slow),handoff) \
+	$(call spef_slacks,$(SPEF_SIGNOFF)/SS.spef,SS,$(VIEW_LIBS_slow),signoff) \
+	$(call spef_slacks,$(SPEF_HANDOFF),FF,$(VIEW_LIBS_fast),handoff) \
+	$(call spef_slacks,$(SPEF_SIGNOFF)/FF.spef,FF,$(VIEW_LIBS_fast),signoff) \
+	wait
+	@for log in $(SPEF_DIR)/*.log; do grep -q "^endpoint-slacks: wrote" $$log || { tail -5 $$log; exit 1; }; done
+	python3 scripts/compare_slacks.py --count 1000 --limit 5 \
+	  --corner SS=$(SPEF_DIR)/signoff_SS.csv,$(SPEF_DIR)/handoff_SS.csv \
+	  --corner FF=$(SPEF_DIR)/signoff_FF.csv,$(SPEF_DIR)/handoff_FF.csv
