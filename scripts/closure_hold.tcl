@@ -176,18 +176,78 @@ proc worst_hold {keys} {
   return $worst
 }
 
+# Find the worst hold of each class over all of its endpoints, buffered or not
+set data_pins [all_registers -data_pins]
+set register_pins [lsearch -all -inline -glob [lmap pin $data_pins {get_full_name $pin}] */D]
+set scan_pins [lsearch -all -inline -glob [lmap pin $data_pins {get_full_name $pin}] */SI]
+set class_pins [dict create "scan inputs (SI)" $scan_pins]
+set launch_pins [all_registers -clock_pins]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$master isBlock] && [$iterm isClocked]} {
+      lappend launch_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![$iterm isClocked]} {
+      dict lappend class_pins [load_class $iterm] "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+proc worst_path_slack {args} {
+  set found [find_timing_paths -path_delay min {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  set worst ""
+  foreach path $found {
+    if {$worst eq "" || [$path slack] < $worst} {
+      set worst [$path slack]
+    }
+  }
+  return [expr {$worst eq "" ? "" : $worst * 1e12}]
+}
+proc class_worst {class} {
+  global class_pins register_pins launch_pins
+  switch -- $class {
+    "output ports" {
+      return [worst_path_slack -to [all_outputs]]
+    }
+    "registers from input ports" {
+      return [worst_path_slack -from [get_ports [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(core_clk|fabric_clk)$}]] -to [get_pins $register_pins]]
+    }
+    "register to register" {
+      return [worst_path_slack -from $launch_pins -to [get_pins $register_pins]]
+    }
+  }
+  if {![dict exists $class_pins $class]} {
+    return ""
+  }
+  return [worst_hold [dict get $class_pins $class]]
+}
+
 say "Layout $::env(CLOSURE_LAYOUT), parasitics [file tail $::env(CLOSURE_SPEF)], libraries [file tail [lindex $::env(CLOSURE_LIBS) 0]] and others"
 say ""
 say "Hold buffers by the class of the pins that their chain feeds"
-say [format "%-60s %8s %10s %9s %10s" Class Buffers "Area um2" Endpoints "Worst hold"]
+say "Worst hold is over the endpoints that the class's buffers feed (buffered) and over every endpoint of the class (all), in ps"
+say [format "%-60s %8s %10s %9s %10s %10s" Class Buffers "Area um2" Endpoints "Buffered" "All"]
 set total_buffers 0
 set total_area 0.0
+
+# List the classes that have no hold buffer too, for their worst hold
+foreach class {"output ports" "clock gate enables" "SRAM data inputs" "SRAM address and enable inputs" \
+               "registers from input ports" "register to register" "scan inputs (SI)"} {
+  if {![dict exists $tally $class]} {
+    dict set tally $class [dict create buffers 0 area 0.0]
+  }
+}
 foreach class [lsort [dict keys $tally]] {
   set entry [dict get $tally $class]
   set keys [expr {[dict exists $pins_of $class] ? [dict keys [dict get $pins_of $class]] : {}}]
   set worst [worst_hold $keys]
-  say [format "%-60s %8d %10.1f %9s %10s" $class [dict get $entry buffers] [dict get $entry area] \
-    [expr {[llength $keys] ? [llength $keys] : "-"}] [expr {$worst eq "" ? "-" : [format %.1f $worst]}]]
+  set worst_all [class_worst $class]
+  say [format "%-60s %8d %10.1f %9s %10s %10s" $class [dict get $entry buffers] [dict get $entry area] \
+    [expr {[llength $keys] ? [llength $keys] : "-"}] [expr {$worst eq "" ? "-" : [format %.1f $worst]}] \
+    [expr {$worst_all eq "" ? "-" : [format %.1f $worst_all]}]]
   incr total_buffers [dict get $entry buffers]
   set total_area [expr {$total_area + [dict get $entry area]}]
 }
