@@ -14,8 +14,35 @@ folder::
 The flow (synthesis, floorplan, placement, clock tree, routing, the ECO stage,
 the final database and the views) ran on 8 threads and took 13 minutes, 6 of
 them in the threshold voltage recovery. The sign-off command ran 6 jobs at a
-time, and the whole run took 69 minutes. Commits after 2fda4d7 change
-only documents and run records. Release 1.0 stays buildable from d2e31ac.
+time, and the whole run took 69 minutes. Release 1.0 stays buildable from
+d2e31ac.
+
+The commits after 2fda4d7 that belong to this release change the following.
+None of them changes the RTL, the constraints or a flow stage, so the layout
+and the sign-off figures above stand for each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Run that covers it
+   * - ea9f7b8
+     - The closure report reads the parasitics ahead of the constraints
+       (``scripts/closure_load.tcl``), as sign-off does.
+     - The closure report of r14_release, whose class hold figures are given
+       below
+   * - 7d53d66, f5adc57
+     - Log excerpts in ``tools/excerpts/`` and the record h10_area_power
+     - None needed (documents)
+   * - 99e607a
+     - This record, the README, the documents, ``views/README.rst`` and
+       ``runs/signoff.csv``
+     - None needed (documents and the record file of r14_release)
+   * - cc34d5b
+     - Renames a variable in the SDC view writer (``scripts/sdc_view.py``).
+       Its output does not change.
+     - No run at the time. The SDC views of release 1.2 are written by it.
 
 .. image:: r14_release.png
    :width: 480
