@@ -5,19 +5,19 @@ patience = 3
 [vars]
 run = "flow"
 
-# Targets of release 1.1, each against the figure of release 1.0 (r11_release)
+# Targets of release 1.2, each against the figure of release 1.1 (r14_release)
 
-# Standard cell area, 9,179.2 um2 in release 1.0
+# Standard cell area with the spare cells, 8,769.7 um2 without spares in release 1.1
 [[goal]]
 figure = "cell_area_um2"
-max = 8800
+max = 8900
 
-# Power of the workload run, 73.146 mW in release 1.0 (an estimate, on the typical-only SRAM views)
+# Power of the workload run, 72.141 mW in release 1.1 (an estimate, on the typical-only SRAM views)
 [[goal]]
 figure = "power_mw"
 max = 72.2
 
-# Worst setup slack (functional mode at SS), +0.0303 ns in release 1.0, so that area and power take none of the margin
+# Worst setup slack (functional mode at SS), +0.0366 ns in release 1.1
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.025
