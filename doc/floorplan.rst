@@ -379,7 +379,10 @@ Hold margin by path class
 The repairs after the tree and on the global routes fix hold at SS and FF
 with a margin above the requirement that depends on the path. Every path gets
 6 ps (``HOLD_SLACK_MARGIN`` in ``flow/cts.mk``), which covers the step from
-the global-route estimate to extracted parasitics. Paths that cross the ports
+the global-route estimate to extracted parasitics. On the release 1.1 layout
+the 1,000 worst hold endpoints at FF lost at most 4.4 ps from the estimate to
+sign-off's extraction, and the 3,000 worst at most 5.5 ps (run
+j01_extraction). ``make closure-step`` reports this step for any run. Paths that cross the ports
 and paths into the SRAMs get 14 ps more, 20 ps in all. ``flow/hold_margin.tcl``
 adds these 14 ps for the repair alone, by moving the minimum port delays
 14 ps earlier and by raising the hold uncertainty at the twelve SRAM clock
@@ -608,8 +611,9 @@ ECO on the routed design
 Every build passes the routed design through an ECO stage before the final
 database, so a late change (a constraint, a metal fix, a new corner) is closed
 on the routed design rather than by a new run from synthesis. The stage reads
-the routed and filled database (``5_3_fillcell.odb``), extracts it with the
-kit's RC rules and times it at SS and FF, first in the functional mode and then
+the routed and filled database (``5_3_fillcell.odb``), extracts a DEF of it
+as sign-off does (``flow/extract.tcl``, the platform's rules and via
+resistances) and times it at SS and FF, first in the functional mode and then
 in scan shift. Where anything fails it repairs slew, capacitance and fanout,
 then setup by sizing and buffering, then hold with buffers up to the hold
 margin of the flow (6 ps, ``HOLD_SLACK_MARGIN`` in ``flow/cts.mk``). In the
