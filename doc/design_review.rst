@@ -443,3 +443,40 @@ runs go to runs/.
      - v01_sdc_views (port slacks within 13.7 ps of sign-off on the release
        SPEF, within 3.0 ps on the sign-off extraction), and the rebuilt check
        of r14_release
+   * - J1
+     - The hand-off SPEF is the layout tool's own extraction, which gives
+       slacks up to 30.2 ps away from the sign-off command's extraction at SS
+       and 11.5 ps at FF, against a worst setup slack of 36.6 ps. A chip team
+       that times the instances with it sees figures that no sign-off run
+       supports.
+     - Serious
+     - ``flow/extract.tcl`` extracts the final DEF as sign-off does (the
+       open extractor, the platform's rules and via resistances). The hand-off
+       SPEF, the Liberty and SDC views and the ECO stage's timing use it.
+       ``make check-spef`` holds the hand-off SPEF within 5 ps of sign-off's
+       extraction on every port and the 1,000 worst setup and hold endpoints.
+       The 6 ps hold margin was measured again against the new step.
+     - j01_extraction, and ``make check-spef`` in the release run of 1.2
+   * - J2
+     - The closure report's worst hold by class reads as the worst of each
+       class, but covers only the endpoints that hold buffers feed (+19.4 ps
+       on scan inputs, while the block's worst, +10.9 ps, ends on a scan
+       input).
+     - Minor
+     - The report gives both figures, the buffered endpoints and every
+       endpoint of the class, and lists the classes without buffers.
+     - Closure report of the release run of 1.2
+   * - J3
+     - The ECO stage's repair has not run since the hold margin was split by
+       class.
+     - Minor
+     - ``make eco-plant`` and the repair trial were run again on the release
+       1.2 layout.
+     - e03_eco_trial
+   * - J4
+     - The release 1.1 record says that later commits change only documents,
+       but cc34d5b changes the SDC view writer.
+     - Minor
+     - The record lists each later commit, what it changes and the run that
+       covers it.
+     - Release 1.1 record
