@@ -48,6 +48,13 @@ every view from that one run.
        ``make views`` and are not kept in the repository. The release record
        gives their SHA-256, which ``make views`` prints.
 
+The SPEF is extracted as the sign-off command extracts the block, with the
+platform's one set of ASAP7 extraction rules and its via resistances, so one
+file serves SS and FF. Read it at both corners. ``make check-spef`` times the
+final layout on it and on the sign-off command's own extraction, and fails
+when a port or one of the 1,000 worst setup or hold endpoints differs by more
+than 5 ps at SS or FF. The Liberty and SDC views are timed on the same file.
+
 To simulate the netlist you also need the SRAM models in ``models/``. The
 project's model of the 128x64 register file replaces the kit's, whose ports
 are wrong.
