@@ -13,11 +13,17 @@ set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
 # Check that every endpoint and input is constrained
+# The clock pins of the spare flops are tied until an ECO joins them to a leaf of the tree, so exactly those may be
+# listed as unclocked.
 set setup_clean [with_output_to_variable setup_text {check_setup -verbose}]
-if {!$setup_clean || [string match *Warning* $setup_text]} {
+set spare_clocks [regexp -all -line {^\s*spare_\S+_sdfh_\d+/CLK$} $setup_text]
+set setup_text [regsub -all -line {^\s*spare_\S+_sdfh_\d+/CLK\n?} $setup_text ""]
+set setup_text [regsub -line "^Warning: There are $spare_clocks unclocked register/latch pins\\.\n?" $setup_text ""]
+if {[string match *Warning* $setup_text] || (!$setup_clean && !$spare_clocks)} {
   puts $setup_text
   lappend failures "constraints"
 }
+puts "placed: $spare_clocks spare flops with tied clocks"
 
 # Check the legality of every cell and macro
 if {[catch {check_placement -verbose} message]} {

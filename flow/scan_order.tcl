@@ -4,8 +4,9 @@ set block [ord::get_db_block]
 set started [clock milliseconds]
 
 # The flow sources its hooks inside a proc, so the procs below take what they need as arguments.
+# Spare flops have their clock tied and join no chain.
 proc scan_flop {inst} {
-  string match SDFH* [[$inst getMaster] getName]
+  expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
 }
 
 proc driver {net} {

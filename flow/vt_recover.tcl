@@ -4,7 +4,7 @@
 # keep a swap only while every path through the cell keeps 40 ps of setup slack on the global-route estimate.
 # The repairs reach for faster flavours wherever that costs no area, but SLVT counts against the chip's leakage
 # budget, and LVT cells switch at more internal power than RVT. Clock buffers and clock gates keep their flavour,
-# so the tree stays balanced. A swap keeps footprint and pins, so the routes stay as they are.
+# so the tree stays balanced, and spare cells keep theirs. A swap keeps footprint and pins, so the routes stay as they are.
 set vt_floor 40.0
 set vt_block [ord::get_db_block]
 set vt_wns_before [worst_slack -max]
@@ -14,7 +14,7 @@ foreach {vt_from vt_to} {SL L L R} {
   set vt_cells {}
   foreach inst [$vt_block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_$vt_from $master] || [string match ICG* $master]} {
+    if {![string match *_ASAP7_75t_$vt_from $master] || [string match ICG* $master] || [string match spare_* [$inst getName]]} {
       continue
     }
     set pins {}
