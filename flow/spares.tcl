@@ -53,7 +53,6 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
 }
-set row_height [expr {[lindex $rows 0 3] - [lindex $rows 0 1]}]
 puts "spares: [llength $rows] rows, [llength $keepouts] keep-outs, an outline of [llength $core_points] corners"
 
 proc inside_polygon {x y points} {
@@ -75,7 +74,7 @@ proc inside_box {x y box} {
 }
 
 # Map the placeable part of the L on 1 um bins: a bin is free where its centre lies on a row, inside the outline
-# and outside every keep-out
+# and outside every keep-out, and it can take a cluster where its row is at least 2 um long
 set bin $dbu
 set free {}
 foreach row $rows {
@@ -91,26 +90,58 @@ foreach row $rows {
         }
       }
       if {!$blocked} {
-        dict set free $bx,$by 1
+        dict set free $bx,$by [expr {$x2 - $x1 >= 2 * $bin}]
       }
     }
   }
 }
 
-# Collect the placed logic on free bins, with the unit of each named cell
-# Global placement leaves some cells over macros, which legalization moves to the nearest rows, so only free bins count.
+# Collect the placed logic on free bins, and the named cells of each unit
+# Global placement leaves some cells on macros, halos and slivers of row too short for them. Each is counted at the
+# bins that can take a cluster within 1 um of the nearest, because legalization will put it at one of them.
+proc nearest_free {bx by free} {
+  set found {}
+  for {set radius 1} {$radius <= 60} {incr radius} {
+    for {set dx -$radius} {$dx <= $radius} {incr dx} {
+      foreach dy [lsort -unique [list [expr {$radius - abs($dx)}] [expr {abs($dx) - $radius}]]] {
+        set key [expr {$bx + $dx}],[expr {$by + $dy}]
+        if {[dict exists $free $key] && [dict get $free $key]} {
+          lappend found $key
+        }
+      }
+    }
+    if {[llength $found] && ![info exists last]} {
+      set last [expr {$radius + 1}]
+    }
+    if {[info exists last] && $radius == $last} {
+      break
+    }
+  }
+  return $found
+}
+
 set logic_bins {}
 set unit_cells {}
+set projected 0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} $master]} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]} {
     continue
   }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set key [expr {$x / $bin}],[expr {$y / $bin}]
-  if {[dict exists $free $key]} {
+  if {![dict exists $free $key] || ![dict get $free $key]} {
+    set keys [nearest_free [expr {$x / $bin}] [expr {$y / $bin}] $free]
+    if {![llength $keys]} {
+      error "spares: no free row near [$inst getName]"
+    }
+    incr projected
+  } else {
+    set keys [list $key]
+  }
+  foreach key $keys {
     dict set logic_bins $key 1
   }
   set name [string map {\\ {}} [$inst getName]]
@@ -119,7 +150,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "spares: [dict size $free] free bins of 1 um, [dict size $logic_bins] of them hold logic,\
- [llength $unit_cells] cells carry a unit name"
+ $projected cells counted off a macro, halo or sliver, [llength $unit_cells] cells carry a unit name"
 
 # Lay the grid over the core as a checkerboard, half a pitch in from its lower left corner
 # Of the four corners of a grid square, two diagonal ones hold clusters, so no point is farther than one pitch from a
@@ -135,7 +166,7 @@ for {set column 0} {[$core_box xMin] + ($column + 0.5) * $pitch < [$core_box xMa
     }
     set bx [expr {int(([$core_box xMin] + ($column + 0.5) * $pitch) / $bin)}]
     set by [expr {int(([$core_box yMin] + ($row + 0.5) * $pitch) / $bin)}]
-    if {[dict exists $free $bx,$by]} {
+    if {[dict exists $free $bx,$by] && [dict get $free $bx,$by]} {
       lappend clusters [list ${column}_$row $bx $by]
     } elseif {[inside_polygon [expr {$bx * $bin}] [expr {$by * $bin}] $core_points]} {
       incr dropped
@@ -186,7 +217,7 @@ while {1} {
     for {set dy [expr {-int($reach_bins) + abs($dx)}]} {abs($dx) + abs($dy) <= $reach_bins} {incr dy} {
       set bx [expr {$worst_x + $dx}]
       set by [expr {$worst_y + $dy}]
-      if {![dict exists $free $bx,$by]} {
+      if {![dict exists $free $bx,$by] || ![dict get $free $bx,$by]} {
         continue
       }
       set count 0
@@ -240,26 +271,19 @@ proc datapath_share {x y half unit_cells units} {
   expr {$inside ? double($datapath) / $inside : 0.0}
 }
 
-# Find the row under a point and the row next to it, for a cluster laid on two rows
-proc cluster_rows {x y rows row_height} {
-  set first ""
+# List the row segments that cross a point's column, nearest first
+proc cluster_rows {x y rows} {
+  set found {}
   foreach row $rows {
-    if {[inside_box $x $y $row]} {
-      set first $row
-      break
+    lassign $row x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2} {
+      lappend found [list [expr {abs(($y1 + $y2) / 2 - $y)}] $row]
     }
   }
-  foreach offset [list $row_height -$row_height] {
-    foreach row $rows {
-      if {[inside_box $x [expr {$y + $offset}] $row]} {
-        return [list $first $row]
-      }
-    }
-  }
-  return [list $first $first]
+  lmap entry [lsort -real -index 0 $found] {lindex $entry 1}
 }
 
-# Place each cluster on two rows around its point, tie its inputs and keep it from every repair
+# Place each cluster around its point, tie its inputs and keep it from every repair
 set spare_cells 0
 set spare_area 0.0
 set datapath_clusters 0
@@ -295,25 +319,34 @@ foreach cluster $clusters {
     }
   }
 
-  # Lay the cells on two rows, wider cells first, each row centred on the point
-  lassign [cluster_rows $x $y $rows $row_height] lower upper
-  set widths [list 0 0]
-  set lines [list {} {}]
-  foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $members] {
-    set line [expr {[lindex $widths 1] < [lindex $widths 0]}]
-    lset lines $line [concat [lindex $lines $line] [list $inst]]
-    lset widths $line [expr {[lindex $widths $line] + [[$inst getMaster] getWidth]}]
-  }
-  foreach row [list $lower $upper] line $lines width $widths {
+  # Lay the cells in rows of at most 3 um around the point, wider cells first, so that a cluster also fits a narrow
+  # strip beside a macro
+  set queue [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $members]
+  foreach row [cluster_rows $x $y $rows] {
     lassign $row row_x row_y row_right row_top orient site
+    set room [expr {min($row_right - $row_x, round(3.0 * $dbu))}]
+    set line {}
+    set width 0
+    while {[llength $queue] && $width + [[[lindex $queue 0] getMaster] getWidth] <= $room} {
+      set inst [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      lappend line $inst
+      incr width [[$inst getMaster] getWidth]
+    }
     set left [expr {max($row_x, min($x - $width / 2, $row_right - $width))}]
     set left [expr {$row_x + ($left - $row_x) / $site * $site}]
     foreach inst $line {
       $inst setOrient $orient
       $inst setLocation $left $row_y
       $inst setPlacementStatus PLACED
-      set left [expr {$left + [[$inst getMaster] getWidth]}]
+      incr left [[$inst getMaster] getWidth]
     }
+    if {![llength $queue]} {
+      break
+    }
+  }
+  if {[llength $queue]} {
+    error "spares: no room for cluster $name"
   }
 
   # Keep the cells and the tie net from sizing, buffering and removal
@@ -322,6 +355,9 @@ foreach cluster $clusters {
   }
   $net setDoNotTouch 1
 }
+
+# Connect the supply pins of the new cells
+global_connect
 
 # Report the spares against the standard-cell area
 set cell_area 0.0
