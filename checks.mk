@@ -14,9 +14,9 @@ KIT_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = $(sort $(wildcard models/*.v))
 
 # Checks that sign-off runs beside the sign-off command
-PROJECT_CHECKS = check-scan check-reset check-cells check-clocks
+PROJECT_CHECKS = check-scan check-reset check-cells check-clocks check-spares
 
-.PHONY: checks $(PROJECT_CHECKS) check-models trial-synthesis
+.PHONY: checks $(PROJECT_CHECKS) check-models trial-synthesis test-check-spares
 
 checks: $(PROJECT_CHECKS)
 
@@ -79,3 +79,15 @@ check-clocks:
 	  if ! tail -1 $(CLOCK_DIR)/clocks.log | grep -q "^check-clocks: \(pass\|FAIL\)"; then \
 	    tail -5 $(CLOCK_DIR)/clocks.log; echo "check-clocks: FAIL no result (exit $$status)"; status=1; fi; \
 	  [ $$status = 0 ] && tail -1 $(CLOCK_DIR)/clocks.log | grep -qx "check-clocks: pass"
+
+# Spare cells of the final layout: count and area by kind, distance from logic to a complete cluster, ties and loads
+SPARES_LAYOUT ?= $(WORK)/final/pyrope_prec.def
+SPARES_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+
+check-spares:
+	@echo "check-spares: $(SPARES_LAYOUT)"
+	python3 scripts/check_spares.py --def $(SPARES_LAYOUT) --lef-dir $(SPARES_LEF_DIR)
+
+# The spare check on copies of the final layout with one fault each, every one of which it must fail
+test-check-spares:
+	python3 tests/spares/test_check_spares.py --def $(SPARES_LAYOUT) --lef-dir $(SPARES_LEF_DIR) --out $(CHECKS_DIR)/spares_faults

@@ -107,9 +107,11 @@ def main():
     elif round(share, 3) > RELEASE_SLVT_SHARE:
         failures.append(f"SLVT share {share:.1%} is above {RELEASE_SLVT_SHARE:.1%}")
 
-    # Count the hold buffers by the name that the repair gives them
+    # Count the hold buffers by the name that the repair gives them, so spare delay cells are not among them
     holds = sum(1 for name, master in layout_instances if HOLD_BUFFER.match(name))
+    spares = sum(1 for name, master in layout_instances if name.startswith("spare_"))
     print(f"hold buffers {holds}, at most {MAX_HOLD_BUFFERS} for release 1.1")
+    print(f"spare cells {spares}, counted in the SLVT share and not as hold buffers")
     if holds > MAX_HOLD_BUFFERS:
         failures.append(f"{holds} hold buffers, more than {MAX_HOLD_BUFFERS}")
 

@@ -340,12 +340,14 @@ def check_chains(check, design):
             net = net_of.get((driver, "CLK")) or net_of.get((driver, "A"))
         return None
 
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    # Spare flops have their clock and scan pins tied until an ECO uses them, so they belong to no chain
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH") and not name.startswith("spare_")}
+    spare_flops = {name for name, c in components.items() if c["master"].startswith("SDFH") and name.startswith("spare_")}
     plain_flops = {name for name, c in components.items() if c["master"].startswith("DFFHQN")}
     for name in plain_flops:
         check.check(re.match(r"u_(core|fabric)_reset_sync\.", name.replace("\\", "")) is not None,
                     f"{name} is a plain flop outside the reset synchronizers")
-    check.note(f"{len(scan_flops)} scan flops, {len(plain_flops)} plain flops")
+    check.note(f"{len(scan_flops)} scan flops, {len(plain_flops)} plain flops, {len(spare_flops)} spare flops")
 
     seen = set()
     lengths = []

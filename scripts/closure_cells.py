@@ -10,10 +10,11 @@ import sys
 from check_cells import CELL_SUFFIX, KEYWORDS, PHYSICAL_ONLY
 
 # Classes of the instances that the layout flow adds, by name, the first match wins
-# Tie cells are named after the pin that they drive, so they are told by their master. Buffers named rebuffer
-# come from the wire repair of timing-driven placement when the placed layout first holds them, and from setup
-# repair after that.
+# Spare cells come first, because each cluster holds a tie cell and a delay cell. Tie cells are named after the pin
+# that they drive, so they are told by their master. Buffers named rebuffer come from the wire repair of
+# timing-driven placement when the placed layout first holds them, and from setup repair after that.
 ADDED_CLASSES = (
+    ("spare cells", "spare cells", re.compile(r"^spare_"), None),
     ("hold buffers", "hold repair", re.compile(r"^hold\d+$"), None),
     ("wire buffers of timing-driven placement", "design repair", re.compile(r"^rebuffer\d+$"), None, "placed"),
     ("clock tree buffers", "clock tree", re.compile(r"^(clkbuf_|clkload\d|clkinv_|cts_)"), None),

@@ -9,7 +9,7 @@ import sys
 CHAINS = 8
 STITCH_LINE = re.compile(r"^scan: chain (\d+), (\d+) flops, ends at (\S+)")
 FLAVOUR = re.compile(r"^(\s*[A-Za-z0-9_]+_ASAP7_75t_)(L|SL)(\s)")
-SCAN_FLOP = re.compile(r"^\s*SDFH\w+_ASAP7_75t_\w+\s")
+SCAN_FLOP = re.compile(r"^\s*SDFH\w+_ASAP7_75t_\w+\s+\\?(\S+)")
 
 
 def read_stitching(path):
@@ -47,17 +47,22 @@ def main():
     print(f"reading {args.netlist}")
     netlist = os.path.join(args.out, "netlist.v")
     scan_flops = 0
+    spare_flops = 0
     remapped = 0
     with open(args.netlist) as source, open(netlist, "w") as target:
         for line in source:
-            if SCAN_FLOP.match(line):
+            match = SCAN_FLOP.match(line)
+            if match and match[1].startswith("spare_"):
+                spare_flops += 1
+            elif match:
                 scan_flops += 1
             line, count = FLAVOUR.subn(r"\1R\3", line)
             remapped += count
             target.write(line)
     print(f"  {scan_flops} scan flops, {remapped} LVT and SLVT cells mapped to RVT in {netlist}")
+    print(f"  {spare_flops} spare flops left out, because their clock and scan pins are tied until an ECO uses them")
 
-    # Every scan flop must sit in exactly one chain
+    # Every scan flop but the spares must sit in exactly one chain
     total = sum(length for length, _ in chains.values())
     if total != scan_flops:
         print(f"FAIL the chains hold {total} flops, the netlist {scan_flops} scan flops")
