@@ -5,16 +5,18 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Cluster grid
-# Clusters are added wherever placed logic is farther than 20 um (Manhattan) from every cluster, which leaves 5 um
-# of the 25 um limit for the spread of a cluster and for legalization.
+# Clusters are added wherever a row is farther than 20 um (Manhattan) from every cluster, which leaves 5 um of the
+# 25 um limit for the spread of a cluster and for legalization.
 set spare_pitch 20.0
 set spare_reach 20.0
 
 # Cluster mixes, all RVT to keep leakage down
-# The datapath mix adds a second inverter, NAND2 and NOR2, and an XNOR2 and a majority gate for a sum and carry
-# bit. Each cluster takes every input from its own TIELOx1.
-set base_mix {INVx1 BUFx2 NAND2x1 NOR2x1 AO21x1 OA21x2 XOR2x2 AOI22x1 HB1xp67 SDFHx1}
-set datapath_mix [concat $base_mix {INVx1 NAND2x1 NOR2x1 XNOR2x2 MAJx2}]
+# The datapath mix adds a second inverter, NAND2 and NOR2 and an XNOR2, so that one cluster holds a whole adder
+# bit (XOR2 and XNOR2 for the sum, OA21 into AO21 for the carry). Each cluster takes every input from its own
+# TIELOx1. NAND2, NOR2, XOR2, XNOR2 and AOI22 come in the xp sizes, which the platform bars from synthesis and
+# repair to ease congestion. A few in each cluster add none, and they save 12% of the spare area.
+set base_mix {INVx1 BUFx2 NAND2xp5 NOR2xp33 AO21x1 OA21x2 XOR2xp5 AOI22xp5 HB1xp67 SDFHx1}
+set datapath_mix [concat $base_mix {INVx1 NAND2xp5 NOR2xp33 XNOR2xp5}]
 set datapath_units {u_array g_compressor}
 
 proc spare_master {name} {
@@ -96,61 +98,16 @@ foreach row $rows {
   }
 }
 
-# Collect the placed logic on free bins, and the named cells of each unit
-# Global placement leaves some cells on macros, halos and slivers of row too short for them. Each is counted at the
-# bins that can take a cluster within 1 um of the nearest, because legalization will put it at one of them.
-proc nearest_free {bx by free} {
-  set found {}
-  for {set radius 1} {$radius <= 60} {incr radius} {
-    for {set dx -$radius} {$dx <= $radius} {incr dx} {
-      foreach dy [lsort -unique [list [expr {$radius - abs($dx)}] [expr {abs($dx) - $radius}]]] {
-        set key [expr {$bx + $dx}],[expr {$by + $dy}]
-        if {[dict exists $free $key] && [dict get $free $key]} {
-          lappend found $key
-        }
-      }
-    }
-    if {[llength $found] && ![info exists last]} {
-      set last [expr {$radius + 1}]
-    }
-    if {[info exists last] && $radius == $last} {
-      break
-    }
-  }
-  return $found
-}
-
-set logic_bins {}
+# Collect the named cells of each unit
 set unit_cells {}
-set projected 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set key [expr {$x / $bin}],[expr {$y / $bin}]
-  if {![dict exists $free $key] || ![dict get $free $key]} {
-    set keys [nearest_free [expr {$x / $bin}] [expr {$y / $bin}] $free]
-    if {![llength $keys]} {
-      error "spares: no free row near [$inst getName]"
-    }
-    incr projected
-  } else {
-    set keys [list $key]
-  }
-  foreach key $keys {
-    dict set logic_bins $key 1
-  }
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^([a-z_]+)[.\[]} $name -> unit]} {
-    lappend unit_cells [list $unit $x $y]
+    set box [$inst getBBox]
+    lappend unit_cells [list $unit [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
-puts "spares: [dict size $free] free bins of 1 um, [dict size $logic_bins] of them hold logic,\
- $projected cells counted off a macro, halo or sliver, [llength $unit_cells] cells carry a unit name"
+puts "spares: [dict size $free] free bins of 1 um, [llength $unit_cells] placed cells carry a unit name"
 
 # Lay the grid over the core as a checkerboard, half a pitch in from its lower left corner
 # Of the four corners of a grid square, two diagonal ones hold clusters, so no point is farther than one pitch from a
@@ -176,10 +133,15 @@ for {set column 0} {[$core_box xMin] + ($column + 0.5) * $pitch < [$core_box xMa
 set grid_count [llength $clusters]
 puts "spares: $grid_count grid points, $dropped left out on macros and halos"
 
-# Measure each logic bin's distance to its nearest cluster, in bins
+# Measure the distance from each bin that can take a cluster to its nearest cluster, in bins
+# Every such bin counts, and not only those that hold logic now, because the hold repair after the tree puts its
+# buffers in rows that global placement left empty, along the SRAM pin edges.
 set reach_bins [expr {$reach / $bin}]
 set nearest {}
-foreach key [dict keys $logic_bins] {
+dict for {key roomy} $free {
+  if {!$roomy} {
+    continue
+  }
   lassign [split $key ,] bx by
   set best 1e9
   foreach cluster $clusters {
@@ -188,9 +150,9 @@ foreach key [dict keys $logic_bins] {
   dict set nearest $key $best
 }
 
-# Add clusters where logic is farther than the reach from every cluster
-# Each added cluster stands at the free bin within the reach of the farthest logic that covers the most of the
-# uncovered logic around it.
+# Add clusters where a bin is farther than the reach from every cluster
+# Each added cluster stands at the bin within the reach of the farthest one that covers the most of the uncovered
+# bins around it.
 while {1} {
   set worst ""
   set worst_distance 0
@@ -246,7 +208,7 @@ while {1} {
     dict set nearest $key [expr {min($distance, abs($x - $bx) + abs($y - $by))}]
   }
 }
-puts [format "spares: %d clusters added beside macros and edges, logic at most %d um from a cluster point" \
+puts [format "spares: %d clusters added beside macros and edges, every row at most %d um from a cluster point" \
   [expr {[llength $clusters] - $grid_count}] [tcl::mathfunc::max {*}[dict values $nearest]]]
 
 # Turn the bins into points in database units
