@@ -558,6 +558,148 @@ one ``scan:`` line for each chain to the tree stage's log, which
      - 3,457
      - 150
 
+Spare cells
+-----------
+
+A fix after tape-out changes only metal and vias, so the block carries spare
+cells in its base layers. ``flow/spares.tcl`` places them after global
+placement (``POST_GLOBAL_PLACE_TCL``), in clusters of gates, a delay cell and
+a scan flop around one tie cell. Detailed placement legalizes them with the
+other cells, and later steps move them only to make room for new cells.
+
+.. list-table:: Cells of one cluster, all RVT
+   :header-rows: 1
+
+   * - Cell
+     - Base mix
+     - Datapath mix
+     - Use in a fix
+   * - ``INVx1``
+     - 1
+     - 2
+     - The complement of a select or an enable
+   * - ``BUFx2``
+     - 1
+     - 1
+     - A net that a fix lengthens
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 1 each
+     - 2 each
+     - A new term of a decode, an enable or a stall condition
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - 1 each
+     - A condition added to a set or clear term, the carry of an adder bit
+   * - ``XOR2xp5``, ``XNOR2xp5``
+     - 1, 0
+     - 1, 1
+     - A compare or parity bit, the sum of an adder bit
+   * - ``AOI22xp5``
+     - 1
+     - 1
+     - A two-way multiplexer with the inverter, since the kit has no
+       multiplexer cell
+   * - ``HB1xp67``
+     - 1
+     - 1
+     - A hold fix on a path that a change shortens
+   * - ``SDFHx1``
+     - 1
+     - 1
+     - A new register of the scan flop family that the design uses
+   * - ``TIELOx1``
+     - 1
+     - 1
+     - Holds every input of the cluster at 0
+   * - Area
+     - 1.108 um2
+     - 1.400 um2
+     -
+
+The NAND2, NOR2, XOR2, XNOR2 and AOI22 come in the xp sizes, which the
+platform bars from synthesis and repair to ease congestion. A few in each
+cluster add no congestion, and they save 12% of the spare area. RVT keeps the
+leakage of cells that never switch low.
+
+The datapath mix stands where the named cells of the array (``u_array``) and
+of the compressors (``g_compressor[*]``) are more than half of the named cells
+within 10 um of the cluster's point, which the script finds from the placed
+instances. These units hold the multipliers, adders and rounding, the densest
+logic of the block, so a fix there most likely changes an arithmetic bit. A
+datapath cluster holds a whole adder bit: XOR2 and XNOR2 for the sum, and OA21
+into AO21 for the carry.
+
+Cluster grid
+~~~~~~~~~~~~
+
+The clusters stand on alternate points of a 20 um grid, a checkerboard that
+starts half a pitch in from the lower left corner of the core. Of the four
+corners of a grid square, two diagonal ones hold clusters, and the distances
+from any point to two opposite corners add up to 40 um. No point is therefore
+farther than 20 um (Manhattan) from a cluster, as with every corner taken, at
+half the cells. Grid points on a macro or its 2 um halo are left out.
+
+The macros break the grid, so the script then measures every 1 um bin of row
+and adds a cluster wherever a bin is farther than 20 um from every cluster, at
+the bin within 20 um of the farthest one that covers the most of the others.
+Every row counts, and not only those that hold logic after global placement,
+because the hold repair after the tree puts its buffers along the SRAM pin
+edges. A first build of run sp1 that covered placed logic alone left those
+buffers at the pin edge of layer bank 1 up to 29.1 um from a cluster. Rows
+shorter than 2 um, at the backs of the weight pairs, take no cluster and are
+not counted. The 5 um left of the 25 um limit cover the spread of a cluster,
+which is laid in rows of at most 3 um, and legalization.
+
+.. list-table:: Spare cells of run sp1 (``make check-spares``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - Clusters
+     - 82, of which 27 on grid points and 25 with the datapath mix
+     -
+   * - Cells
+     - 1,002
+     -
+   * - Area
+     - 98.2 um2, 1.11% of the 8,862.7 um2 of standard cells
+     - 1.4%
+   * - Largest distance from a logic cell to the farthest cell of its
+       nearest complete cluster
+     - 22.6 um
+     - 25 um
+
+Tied and kept
+~~~~~~~~~~~~~
+
+Every input of a cluster is on its tie net, the flop's ``CLK``, ``D``, ``SI``
+and ``SE`` too, and every output is open. The cells and the tie nets are
+dont_touch, so no repair of placement, the tree, global routing or the ECO
+stage sizes, buffers or removes them. The Vt recovery and the chain order
+along the tree skip every instance named ``spare_``. The flop's clock is tied
+rather than on a clock net, because a dont_touch flop on a clock net stops the
+tree builder. The flop is then unclocked, so the placed-layout check accepts
+exactly the spare flops' clock pins as unclocked, and the scan checks leave
+them out of the chains.
+
+To use a spare, you clear dont_touch on the cell and on its tie net, take the
+inputs that the fix needs off the tie net, and connect the output. A spare
+flop gets ``CLK`` from the nearest leaf net of its clock tree and ``SE`` from
+``scan_en``, and is put into a chain.
+
+``make check-spares`` reads the final DEF and the kit's LEFs. It reports the
+spares by kind with their area and share of the standard-cell area, the
+largest distance from a logic cell (not fill, tap, tie or spare) to the
+farthest cell of its nearest complete cluster, and every spare with an input
+that is not on its cluster's tie net or with a loaded output. A cluster is
+complete when its unused spares hold an inverter, a buffer, a NAND2, a NOR2,
+an AND-OR, an OR-AND, an XOR2 or XNOR2, an AOI22, a delay cell, a tie cell and
+a scan flop. ``make test-check-spares`` plants four faults in copies of the
+DEF (an input moved to a logic net, an output given a logic load, every spare
+moved to one corner, a DEF cut before its nets) and passes only if the check
+fails on each.
+
 Building and checking
 ---------------------
 
@@ -595,6 +737,8 @@ Building and checking
    * - ``make views``
      - Hand-off views in ``build/flow/views/``: GDS, LEF, netlist, SPEF, SS and
        FF Liberty, the constraints of both modes and the pin order
+   * - ``make check-spares``
+     - The spare cell check of the final DEF
    * - ``make picture``, ``make picture-final``
      - Pictures of the placed and the routed layout, ``build/flow/placed.png``
        and ``final.png``, with the cells coloured by unit as in the README
