@@ -1,7 +1,6 @@
 # Spare cell clusters
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Cluster grid
