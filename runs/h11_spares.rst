@@ -75,6 +75,9 @@ Results
    * - Global routing overflow after repair
      - 2 tracks
      - 8 tracks
+   * - Power on the workload (estimate)
+     - 72.141 mW
+     - 72.125 mW
 
 The limited sign-off run gave SIGNOFF PARTIAL with structure, equiv,
 crossings, placement, routing, constrained, clocks, electrical and slack all
@@ -88,8 +91,15 @@ Open
 The global routing overflow rose from 2 to 8 tracks, all on gcell edges over
 the lower edge of weight bank 0 (even), where the release 1.1 overflow sat
 too. Every such edge keeps free tracks and detailed routing left no marker.
-Two spare clusters stand in the rows below that bank, between it and the
-weight pins. Keeping clusters out of such strips was tried on the placed
-database and took 106 clusters (124.7 um2), with port buffers on the left
-edge 27.4 um from a cluster, so it was not built. DRC, LVS, antennas, power
-and IR drop were not run on sp1.
+Two spare clusters of sp1 stand in the rows below that bank, among the weight
+port buffers, so a second build (``RUN=sp2``, commit 15eb9bc) put clusters in
+the rows between a macro and the core edge only where no other place was
+within reach. It placed 83 clusters (99.3 um2), none under that bank, and the
+overflow stayed at 8 tracks on the same edges, so the spares in those rows are
+not its cause and the change was taken back. sp2 gave 8,855.5 um2 of cells,
+2,471 hold buffers and a largest distance of 22.8 um, and was not taken
+through sign-off.
+
+The power check, run alone on sp1, gave 72.125 mW on the workload (estimate,
+on the typical-only SRAM views), against 72.141 mW in release 1.1. DRC, LVS,
+antennas and IR drop were not run on sp1.
