@@ -45,7 +45,6 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + [lindex $halo 0]}] [expr {[$box yMax] + [lindex $halo 1]}]]
   }
 }
-set macro_count [llength $keepouts]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -75,25 +74,9 @@ proc inside_box {x y box} {
   expr {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2}
 }
 
-# Find the rows between a macro and the edge of the core, narrower than 6 um
-# They hold the port buffers and pin wires of the interfaces on that edge, so a cluster goes there only where no
-# other place is within reach.
-set bin $dbu
-set edge_strips {}
-foreach box [lrange $keepouts 0 [expr {$macro_count - 1}]] {
-  lassign $box x1 y1 x2 y2
-  foreach strip [list [list $x1 [$core_box yMin] $x2 $y1] [list $x1 $y2 $x2 [$core_box yMax]] \
-                      [list [$core_box xMin] $y1 $x1 $y2] [list $x2 $y1 [$core_box xMax] $y2]] {
-    lassign $strip sx1 sy1 sx2 sy2
-    if {$sx2 > $sx1 && $sy2 > $sy1 && min($sx2 - $sx1, $sy2 - $sy1) < 6 * $bin} {
-      lappend edge_strips $strip
-    }
-  }
-}
-
 # Map the placeable part of the L on 1 um bins: a bin is free where its centre lies on a row, inside the outline
-# and outside every keep-out. It can take a cluster where its row is at least 2 um long (1, or 2 in a strip along
-# the edge).
+# and outside every keep-out, and it can take a cluster where its row is at least 2 um long
+set bin $dbu
 set free {}
 foreach row $rows {
   lassign $row x1 y1 x2 y2
@@ -109,11 +92,6 @@ foreach row $rows {
       }
       if {!$blocked} {
         dict set free $bx,$by [expr {$x2 - $x1 >= 2 * $bin}]
-        foreach strip $edge_strips {
-          if {[dict get $free $bx,$by] && [inside_box $x $y $strip]} {
-            dict set free $bx,$by 2
-          }
-        }
       }
     }
   }
@@ -144,7 +122,7 @@ for {set column 0} {[$core_box xMin] + ($column + 0.5) * $pitch < [$core_box xMa
     }
     set bx [expr {int(([$core_box xMin] + ($column + 0.5) * $pitch) / $bin)}]
     set by [expr {int(([$core_box yMin] + ($row + 0.5) * $pitch) / $bin)}]
-    if {[dict exists $free $bx,$by] && [dict get $free $bx,$by] == 1} {
+    if {[dict exists $free $bx,$by] && [dict get $free $bx,$by]} {
       lappend clusters [list ${column}_$row $bx $by]
     } elseif {[inside_polygon [expr {$bx * $bin}] [expr {$by * $bin}] $core_points]} {
       incr dropped
@@ -173,7 +151,7 @@ dict for {key roomy} $free {
 
 # Add clusters where a bin is farther than the reach from every cluster
 # Each added cluster stands at the bin within the reach of the farthest one that covers the most of the uncovered
-# bins around it, in a strip along the edge only where no other bin is within the reach.
+# bins around it.
 while {1} {
   set worst ""
   set worst_distance 0
@@ -195,7 +173,7 @@ while {1} {
     }
   }
   set best ""
-  set best_count -1e9
+  set best_count -1
   for {set dx [expr {-int($reach_bins)}]} {$dx <= $reach_bins} {incr dx} {
     for {set dy [expr {-int($reach_bins) + abs($dx)}]} {abs($dx) + abs($dy) <= $reach_bins} {incr dy} {
       set bx [expr {$worst_x + $dx}]
@@ -208,9 +186,6 @@ while {1} {
         if {abs([lindex $point 0] - $bx) + abs([lindex $point 1] - $by) <= $reach_bins} {
           incr count
         }
-      }
-      if {[dict get $free $bx,$by] == 2} {
-        set count [expr {$count - 1e6}]
       }
       if {$count > $best_count} {
         set best [list $bx $by]
