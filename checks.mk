@@ -14,9 +14,9 @@ KIT_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = $(sort $(wildcard models/*.v))
 
 # Checks that sign-off runs beside the sign-off command
-PROJECT_CHECKS = check-scan check-reset check-cells check-clocks check-spef
+PROJECT_CHECKS = check-scan check-reset check-cells check-clocks check-spares check-spef
 
-.PHONY: checks $(PROJECT_CHECKS) check-models trial-synthesis
+.PHONY: checks $(PROJECT_CHECKS) check-models trial-synthesis test-check-spares
 
 checks: $(PROJECT_CHECKS)
 
@@ -106,3 +106,15 @@ check-spef:
 	python3 scripts/compare_slacks.py --count 1000 --limit 5 \
 	  --corner SS=$(SPEF_DIR)/signoff_SS.csv,$(SPEF_DIR)/handoff_SS.csv \
 	  --corner FF=$(SPEF_DIR)/signoff_FF.csv,$(SPEF_DIR)/handoff_FF.csv
+
+# Spare cells of the final layout: count and area by kind, distance from logic to a complete cluster, ties and loads
+SPARES_LAYOUT ?= $(WORK)/final/pyrope_prec.def
+SPARES_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+
+check-spares:
+	@echo "check-spares: $(SPARES_LAYOUT)"
+	python3 scripts/check_spares.py --def $(SPARES_LAYOUT) --lef-dir $(SPARES_LEF_DIR)
+
+# The spare check on copies of the final layout with one fault each, every one of which it must fail
+test-check-spares:
+	python3 tests/spares/test_check_spares.py --def $(SPARES_LAYOUT) --lef-dir $(SPARES_LEF_DIR) --out $(CHECKS_DIR)/spares_faults
