@@ -25,7 +25,7 @@ FINAL_SCRIPTS := flow/final_pre.tcl
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
         WORK_HOME=$(abspath $(WORK)) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place cts grt route eco eco-plant eco-pass final release-views gds views signoff equivalence early check-floorplan picture picture-final closure-report ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-plant eco-pass eco-metal eco-metal-trial final release-views gds views signoff equivalence early check-floorplan picture picture-final closure-report ci-flow clean-flow FORCE
 
 all: place equivalence check-floorplan
 
@@ -158,6 +158,53 @@ ECO_PASS_REPAIR ?= 1
 
 eco-pass:
 	$(call eco_pass,$(ECO_MODE_PASS),$(ECO_PASS_INPUT),$(ECO_PASS_OUTPUT),$(ECO_PASS_REPAIR))
+
+# Metal-only ECO on the final database of a release: spare gates rewired by a patch file, only the touched nets
+# routed again, and a new final database, DEF, netlist and GDS in a folder of its own
+METAL_RELEASE ?= $(WORK)
+METAL_DIR ?= $(WORK)/eco_metal
+METAL_ECO ?= $(METAL_DIR)/metal.eco
+METAL_THREADS ?= 4
+METAL_RESULTS = $(METAL_DIR)/results/asap7/pyrope_prec/eco_metal
+METAL_LAYERS = METAL_SIGNAL_LAYERS=$(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(FLOW_CONFIG))-$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(FLOW_CONFIG)) \
+               METAL_CLOCK_LAYERS=$(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER *?= //p' $(FLOW_HOME)/platforms/asap7/config.mk)-$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(FLOW_CONFIG))
+METAL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+             WORK_HOME=$(abspath $(METAL_DIR)) FLOW_VARIANT=eco_metal $(ORFS_TOOLS)
+
+eco-metal:
+	@echo "eco-metal: $(METAL_ECO) on $(METAL_RELEASE)"
+	rm -rf $(METAL_DIR)/results $(METAL_DIR)/objects $(METAL_DIR)/logs $(METAL_DIR)/final
+	mkdir -p $(METAL_RESULTS) $(METAL_DIR)/final $(subst /results/,/logs/,$(METAL_RESULTS)) $(subst /results/,/reports/,$(METAL_RESULTS))
+	$(METAL_LAYERS) METAL_INPUT=$(abspath $(METAL_RELEASE)/results/asap7/pyrope_prec/base/6_final.odb) \
+	  METAL_ECO=$(abspath $(METAL_ECO)) METAL_RESULTS=$(abspath $(METAL_RESULTS)) \
+	  $(PNR_SCRIPT) -threads $(METAL_THREADS) flow/eco_metal.tcl > $(METAL_DIR)/eco_metal.log 2>&1; \
+	  status=$$?; grep "^eco-metal" $(METAL_DIR)/eco_metal.log; \
+	  [ $$status = 0 ] && grep -q "^eco-metal: wrote" $(METAL_DIR)/eco_metal.log || { tail -5 $(METAL_DIR)/eco_metal.log; false; }
+	cp $(METAL_RELEASE)/final/pyrope_prec.sdc $(METAL_RESULTS)/6_final.sdc
+	$(METAL_FLOW) do-gds > $(METAL_DIR)/gds.log 2>&1 || (tail -20 $(METAL_DIR)/gds.log; false)
+	for view in def v sdc gds; do cp $(METAL_RESULTS)/6_final.$$view $(METAL_DIR)/final/pyrope_prec.$$view; done
+	@echo "eco-metal: final database, DEF, netlist and GDS in $(METAL_DIR)"
+
+# Trial of the metal-only ECO on the planted change of tests/eco/, which is never released: the RTL patched in a
+# copy and synthesized, the changed cone mapped onto the nearest free spares, the ECO run on the release database
+# and the patched layout proved equal to the patched RTL
+METAL_TRIAL_PATCH = tests/eco/metal_trial.patch
+METAL_TRIAL_CONE = tests/eco/metal_trial.cone
+METAL_RTL = $(addprefix $(METAL_DIR)/,$(RTL_FILES))
+
+eco-metal-trial:
+	rm -rf $(METAL_DIR) && mkdir -p $(METAL_DIR)/rtl $(METAL_DIR)/release
+	date +%s > $(METAL_DIR)/started
+	cp $(RTL_FILES) $(METAL_DIR)/rtl/
+	patch -p1 -d $(METAL_DIR) < $(METAL_TRIAL_PATCH)
+	cp $(METAL_RELEASE)/final/pyrope_prec.def $(METAL_DIR)/release/pyrope_prec.def
+	@echo "eco-metal-trial: synthesis of the patched RTL"
+	$(call run_synthesis,$(METAL_RTL),$(FUNC_SDC),$(METAL_DIR)/synth)
+	python3 scripts/eco_spares.py --cone $(METAL_TRIAL_CONE) --def $(METAL_DIR)/release/pyrope_prec.def --out $(METAL_ECO)
+	$(MAKE) --no-print-directory eco-metal METAL_ECO=$(METAL_ECO) METAL_RELEASE=$(METAL_RELEASE) METAL_DIR=$(METAL_DIR)
+	@echo "eco-metal-trial: equivalence of the patched layout with the patched RTL"
+	$(call run_equivalence,$(METAL_RTL),$(METAL_DIR)/final/pyrope_prec.v,$(METAL_DIR)/equivalence,$(METAL_DIR)/synth/stages)
+	@echo "eco-metal-trial: pass in $$(( $$(date +%s) - $$(cat $(METAL_DIR)/started) )) s"
 
 # Final database, extraction and the merged GDS, copied under the design's name for the sign-off command
 $(STAMPS)/final.hash: $(ECO_DIR)/done FORCE
