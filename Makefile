@@ -25,7 +25,7 @@ FINAL_SCRIPTS := flow/final_pre.tcl
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
         WORK_HOME=$(abspath $(WORK)) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place cts grt route eco eco-plant eco-pass eco-metal eco-metal-trial final release-views gds views signoff equivalence early check-floorplan picture picture-final closure-report ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-plant eco-pass eco-metal eco-metal-change eco-metal-trial final release-views gds views signoff equivalence early check-floorplan picture picture-final closure-report ci-flow clean-flow FORCE
 
 all: place equivalence check-floorplan
 
@@ -185,26 +185,29 @@ eco-metal:
 	for view in def v sdc gds; do cp $(METAL_RESULTS)/6_final.$$view $(METAL_DIR)/final/pyrope_prec.$$view; done
 	@echo "eco-metal: final database, DEF, netlist and GDS in $(METAL_DIR)"
 
-# Trial of the metal-only ECO on the planted change of tests/eco/, which is never released: the RTL patched in a
-# copy and synthesized, the changed cone mapped onto the nearest free spares, the ECO run on the release database
-# and the patched layout proved equal to the patched RTL
-METAL_TRIAL_PATCH = tests/eco/metal_trial.patch
-METAL_TRIAL_CONE = tests/eco/metal_trial.cone
+# Functional change by metal-only ECO: the RTL patch applied to a copy and synthesized, the cone file mapped onto
+# the nearest free spares, the ECO run on the release database and the patched layout proved equal to the patched RTL
+METAL_RTL_PATCH ?= tests/eco/metal_trial.patch
+METAL_CONE ?= tests/eco/metal_trial.cone
 METAL_RTL = $(addprefix $(METAL_DIR)/,$(RTL_FILES))
 
-eco-metal-trial:
+eco-metal-change:
 	rm -rf $(METAL_DIR) && mkdir -p $(METAL_DIR)/rtl $(METAL_DIR)/release
 	date +%s > $(METAL_DIR)/started
 	cp $(RTL_FILES) $(METAL_DIR)/rtl/
-	patch -p1 -d $(METAL_DIR) < $(METAL_TRIAL_PATCH)
+	patch -p1 -d $(METAL_DIR) < $(METAL_RTL_PATCH)
 	cp $(METAL_RELEASE)/final/pyrope_prec.def $(METAL_DIR)/release/pyrope_prec.def
-	@echo "eco-metal-trial: synthesis of the patched RTL"
+	@echo "eco-metal-change: synthesis of the patched RTL"
 	$(call run_synthesis,$(METAL_RTL),$(FUNC_SDC),$(METAL_DIR)/synth)
-	python3 scripts/eco_spares.py --cone $(METAL_TRIAL_CONE) --def $(METAL_DIR)/release/pyrope_prec.def --out $(METAL_ECO)
+	python3 scripts/eco_spares.py --cone $(METAL_CONE) --def $(METAL_DIR)/release/pyrope_prec.def --out $(METAL_ECO)
 	$(MAKE) --no-print-directory eco-metal METAL_ECO=$(METAL_ECO) METAL_RELEASE=$(METAL_RELEASE) METAL_DIR=$(METAL_DIR)
-	@echo "eco-metal-trial: equivalence of the patched layout with the patched RTL"
+	@echo "eco-metal-change: equivalence of the patched layout with the patched RTL"
 	$(call run_equivalence,$(METAL_RTL),$(METAL_DIR)/final/pyrope_prec.v,$(METAL_DIR)/equivalence,$(METAL_DIR)/synth/stages)
-	@echo "eco-metal-trial: pass in $$(( $$(date +%s) - $$(cat $(METAL_DIR)/started) )) s"
+	@echo "eco-metal-change: pass in $$(( $$(date +%s) - $$(cat $(METAL_DIR)/started) )) s"
+
+# Trial of the procedure on the planted change of tests/eco/, which is never released
+eco-metal-trial:
+	$(MAKE) --no-print-directory eco-metal-change METAL_RTL_PATCH=tests/eco/metal_trial.patch METAL_CONE=tests/eco/metal_trial.cone
 
 # Final database, extraction and the merged GDS, copied under the design's name for the sign-off command
 $(STAMPS)/final.hash: $(ECO_DIR)/done FORCE

@@ -655,3 +655,109 @@ unbalanced, clocked by the wrong clock or ends on a synchronizer's first
 stage. The placed-layout checks of ``make place`` fail on an unconstrained
 endpoint, a constraint that matches nothing, an illegal cell or macro and an
 unconnected supply pin.
+
+Metal-only ECO on a release
+---------------------------
+
+A functional fix found after a release can be made in the metal layers
+alone, with the spare cells that the release already holds. The procedure
+reads the final routed database of the release, rewires spare gates and
+existing pins as a patch file says, routes again only the nets that the patch
+touched, and writes a new final database, DEF, netlist and GDS into a folder
+of its own. It adds, removes, moves and resizes no cell and keeps the fill, so
+every base layer stays as the release has it and only metal and via masks
+change.
+
+Making a fix
+~~~~~~~~~~~~
+
+You start from the release build (``build/RUN/``, or any folder that holds
+``final/`` and ``results/asap7/pyrope_prec/base/6_final.odb`` of a release,
+given as ``METAL_RELEASE``) and take these steps:
+
+#. Write the change as a patch to the RTL (for example ``eco/fix.patch``).
+   The RTL in ``rtl/`` stays frozen, and make applies the patch to a copy.
+#. Synthesize the copy once (the first step of ``make eco-metal-change``)
+   and read the fan-in cone of each changed register in
+   ``build/RUN/eco_metal/synth/synth.v``. Registers keep their RTL names,
+   with the suffix that synthesis gives them, in the layout too.
+#. Map the new cone onto spare gate kinds in a cone file, as
+   ``tests/eco/metal_trial.cone`` does. Take the old next state from the
+   register's D pin, and other registers from their inverted outputs (QN),
+   because every flop of the block drives only QN.
+#. Run the procedure:
+
+   .. code-block:: sh
+
+      make eco-metal-change RUN=RUN METAL_RTL_PATCH=eco/fix.patch METAL_CONE=eco/fix.cone
+
+   It picks the nearest free spare of each kind to the register
+   (``scripts/eco_spares.py``), writes the patch file
+   ``build/RUN/eco_metal/metal.eco`` with the spares' instance names, runs the
+   ECO (``make eco-metal``, ``flow/eco_metal.tcl``) and proves the new
+   netlist equal to the patched RTL with the equivalence check of the flow.
+#. Run the sign-off command on a configuration of the fix's own, made like
+   ``signoff/pyrope_prec_eco_trial.toml``. It points ``files.synth`` at the
+   patched synthesis and ``[frozen]`` at the release DEF, which the procedure
+   copies to ``build/RUN/eco_metal/release/``.
+
+A spare is free when every input is on a tie net and its output drives
+nothing. Once a fix is released, its spares are in use and the next fix
+takes others. If you want other spares than the nearest ones, write the patch
+file yourself and run ``make eco-metal RUN=RUN METAL_ECO=FILE``.
+
+Patch file
+~~~~~~~~~~
+
+The patch file names cells and pins, never nets, so that it still applies
+when the release layout is built again. Pins are written as
+``INSTANCE/PIN`` with the instance name of the database (for example
+``u_sequencer.first_beat[62]$_DFFE_PP_/QN``). Lines are applied in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``register NAME``
+     - The register whose next state changes. Distances are given from it.
+   * - ``spare NAME``
+     - A spare cell that the fix uses. It must be free.
+   * - ``connect PIN SOURCE``
+     - Takes ``PIN`` off its net and joins it to the net on ``SOURCE``, as
+       that net is when the line is read. A spare output without a net gets
+       a new one, named ``eco_`` and the pin.
+   * - ``reroute PIN``
+     - Routes the net on ``PIN`` again although its pins stay the same.
+
+To put a gate in front of a register, you first connect the gate's input to
+the register's D pin, which joins the input to the old next state, and then
+the D pin to the gate's output. The spare inputs that the patch does not name
+stay tied.
+
+The detailed router can stop with DRT-1231 (a pin without an access point)
+on a net that the patch did not touch, because the new wires took its only
+access. Add a ``reroute`` line for each net that the message names and run
+the procedure again, so that the router routes those nets together with the
+touched ones.
+
+What the procedure does
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_metal.tcl`` checks every spare of the patch, starts an
+incremental global route, makes the connections, destroys the wiring of
+every net whose pins changed and routes those nets again on the signal
+layers of the flow (M2 to M7), globally and then in detail. The router keeps
+the wires of every other net. The script stops with an error when a cell has
+been added, removed, moved or resized, a touched net is left open or the
+router leaves a marker. It prints the spares and their distance from the
+register (between cell centres, along x plus y), every connection, each
+rerouted net with its length and layers before and after, and the count of
+nets with new wiring. The GDS is merged by the GDS step of the stock flow
+(variant ``eco_metal``). Everything lands in ``build/RUN/eco_metal/``, with
+the views in ``final/``.
+
+The procedure does not time the result. The sign-off run on the fix's own
+configuration does, at SS and FF in both modes, together with the
+``frozen`` check, which compares the layout with the release DEF and fails
+on any change of a cell, fill cell, pin or of the outline.

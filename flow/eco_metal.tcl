@@ -74,6 +74,7 @@ proc is_tie {net} {
 set register ""
 set spares {}
 set edits {}
+set extra {}
 set channel [open $::env(METAL_ECO)]
 set number 0
 foreach line [split [read $channel] \n] {
@@ -95,6 +96,9 @@ foreach line [split [read $channel] \n] {
         error "eco-metal: line $number, connect takes a pin and the pin whose net it joins"
       }
       lappend edits [lrange $words 1 2]
+    }
+    reroute {
+      lappend extra [lindex $words 1]
     }
     default {
       error "eco-metal: line $number, unknown command [lindex $words 0]"
@@ -135,6 +139,15 @@ foreach name $spares {
   puts [format "eco-metal: spare %s (%s) %.1f um from %s" $name [[$inst getMaster] getName] $distance $register]
 }
 
+# Lift dont_touch from an instance or net for the edits, to be set again before writing
+set held {}
+proc release {object} {
+  if {$object ne "NULL" && [$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend ::held $object
+  }
+}
+
 # Apply the connections in the order of the patch
 global_route -start_incremental
 set touched {}
@@ -142,7 +155,11 @@ foreach edit $edits {
   lassign $edit target_name source_name
   set target [find_pin $target_name]
   set source [find_pin $source_name]
+  release [$target getInst]
+  release [$source getInst]
+  release [$target getNet]
   set net [$source getNet]
+  release $net
   if {$net eq "NULL"} {
     set net_name "eco_[string map {/ _} $source_name]"
     set net [odb::dbNet_create $block $net_name]
@@ -163,6 +180,15 @@ foreach edit $edits {
   $target connect $net
   dict set touched [$net getName] $net
   puts "eco-metal: $target_name to [$net getName]"
+}
+
+# Add the nets that the patch names for rerouting alone
+foreach name $extra {
+  set net [[find_pin $name] getNet]
+  if {$net eq "NULL"} {
+    error "eco-metal: $name has no net to reroute"
+  }
+  dict set touched [$net getName] $net
 }
 
 # Route the touched nets again, and only those
@@ -226,6 +252,11 @@ close $channel
 puts "eco-metal: [dict size $touched] nets touched, $rerouted nets with new wiring, $markers router markers"
 if {$markers > 0} {
   error "eco-metal: the router left markers, see $drc_report"
+}
+
+# Keep the spares and tie nets from later repairs again
+foreach object $held {
+  $object setDoNotTouch 1
 }
 
 # Write the final database, DEF and netlist, the netlist without fill and taps

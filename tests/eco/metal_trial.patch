@@ -13,7 +13,7 @@ index e046693..3b83d6c 100644
      end else begin
 -      ev_desc_format <= beat_valid & beat_last & (beat_index != 2'd1);
 +      ev_desc_format <= beat_valid & beat_last & (beat_index != 2'd1) &
-+                        ((ev_desc_count_zero == first_beat[62]) | (used_matrices[2] & used_matrices[9]));
++                        ((ev_desc_count_zero != first_beat[62]) | (used_matrices[2] & used_matrices[9]));
        ev_desc_count_zero <= desc_complete & new_zero;
        ev_desc_range <= desc_complete & new_range;
      end
