@@ -115,11 +115,10 @@ def main():
             for inst in free if pattern.match(cells[inst][0]) and inst not in chosen.values())
         if not candidates:
             sys.exit(f"eco-spares: no free spare of kind {kind}")
-        distance, inst = candidates[0]
+        inst = candidates[0][1]
         chosen[label] = inst
-        comment = f"{cells[inst][0]} for {label}, {distance / 1000:.1f} um from the register"
-        lines.append(f"spare {inst}  # {comment}")
-        print(f"eco-spares: {inst}, {comment}")
+        lines.append(f"spare {inst}  # {cells[inst][0]} for {label}")
+        print(f"eco-spares: {inst} ({cells[inst][0]}) for {label}, the nearest free {kind}")
 
     # Name the spares in the connections
     def resolve(pin):
