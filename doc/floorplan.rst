@@ -733,7 +733,11 @@ when the release layout is built again. Pins are written as
 To put a gate in front of a register, you first connect the gate's input to
 the register's D pin, which joins the input to the old next state, and then
 the D pin to the gate's output. The spare inputs that the patch does not name
-stay tied.
+stay tied. A fix that needs a new register takes the spare scan flop of a
+cluster and joins its clock to a register nearby (``connect SPARE/CLK
+REGISTER/CLK``), which puts it on that register's leaf net of the clock
+tree. Its scan input and scan enable stay tied low, so it is not part of a
+chain.
 
 The detailed router can stop with DRT-1231 (a pin without an access point)
 on a net that the patch did not touch, because the new wires took its only
