@@ -765,3 +765,14 @@ The procedure does not time the result. The sign-off run on the fix's own
 configuration does, at SS and FF in both modes, together with the
 ``frozen`` check, which compares the layout with the release DEF and fails
 on any change of a cell, fill cell, pin or of the outline.
+
+``make eco-metal-trial RUN=RUN`` runs the whole procedure on the planted
+change of ``tests/eco/metal_trial.patch``, which is a test of the procedure
+and is never released, and ``signoff/pyrope_prec_eco_trial.toml`` is its
+sign-off configuration. On the spare layout sp1 (run e02_metal_eco) the
+trial took three spares of one cluster, 5.1 to 5.3 um from the register,
+rerouted nine nets on M1 to M6 in 6 s and took 77 s in all. The sign-off run
+passed ``frozen``, ``equiv``, the timing checks, ``routing``, ``lvs`` and
+``drc`` with no cell added, removed, moved or resized and the worst slacks
+unchanged. You run the trial again whenever the release layout is rebuilt,
+because the spares nearest the register then change.

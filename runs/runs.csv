@@ -40,3 +40,4 @@ h2j_vt_recovery,GDS and the sign-off power check (and LVT to RVT recovery; flow 
 r12_views,GDS and the hand-off views from a clean clone at e8e0bd1 (release candidate; flow SPEF),30.3,0.0,8.7,2,0,8769.7
 r13_release,GDS and full sign-off from a clean clone at 988c5db (SIGNOFF FAIL on rebuilt alone; both Liberty views not copied),36.6,0.0,10.9,2,0,8769.7
 r14_release,GDS and full sign-off from a clean clone at 2fda4d7 - release 1.1 (SIGNOFF PASS with the release 1.1 goals; nothing for the ECO to repair),36.6,0.0,10.9,2,0,8769.7
+e02_metal_eco,metal-only ECO trial on the planted change of tests/eco on sp1 at 4d223e0 (SIGNOFF PARTIAL; frozen equiv timing routing lvs drc passed; 3 spares; 9 nets rerouted),28.3,0.0,12.2,,0,
