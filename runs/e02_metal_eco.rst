@@ -3,9 +3,9 @@ e02_metal_eco
 
 The metal-only ECO procedure (Pyrope-PREC floorplan, Metal-only ECO on a
 release) was qualified on a planted functional change. The release layout
-was sp1, the full flow build of commit 4d223e0, which is the first layout
-with spare clusters (1,002 spare cells, all free). The trial ran on 4 threads
-from the worktree at commit 4847a7a::
+was sp1, the full flow build of commit 4d223e0 (run h11_spares), which is
+the first layout with spare clusters (1,002 spare cells, all free). The trial
+ran on 4 threads at commit 4847a7a::
 
    make eco-metal-trial RUN=sp1 METAL_RELEASE=<build folder of sp1> TOOL_THREADS=4
    signoff run signoff/pyrope_prec_eco_trial.toml -D run=sp1 --only frozen,equiv,timing,routing,lvs,drc -j 4 --out build/signoff/eco_metal
