@@ -828,7 +828,10 @@ given as ``METAL_RELEASE``) and take these steps:
 #. Map the new cone onto spare gate kinds in a cone file, as
    ``tests/eco/metal_trial.cone`` does. Take the old next state from the
    register's D pin, and other registers from their inverted outputs (QN),
-   because every flop of the block drives only QN.
+   because every flop of the block drives only QN. A cone file holds the
+   lines of a patch file (below), except that each ``spare`` line gives a
+   label and a gate kind (``spare next OA21``) and the connections name the
+   label in place of an instance.
 #. Run the procedure:
 
    .. code-block:: sh
@@ -870,7 +873,7 @@ when the release layout is built again. Pins are written as
    * - ``connect PIN SOURCE``
      - Takes ``PIN`` off its net and joins it to the net on ``SOURCE``, as
        that net is when the line is read. A spare output without a net gets
-       a new one, named ``eco_`` and the pin.
+       a new one, named ``eco_`` and the pin with ``_`` for ``/``.
    * - ``reroute PIN``
      - Routes the net on ``PIN`` again although its pins stay the same.
 
@@ -900,8 +903,8 @@ the wires of every other net. The script stops with an error when a cell has
 been added, removed, moved or resized, a touched net is left open or the
 router leaves a marker. It prints the spares and their distance from the
 register (between cell centres, along x plus y), every connection, each
-rerouted net with its length and layers before and after, and the count of
-nets with new wiring. The GDS is merged by the GDS step of the stock flow
+rerouted net with its new length and its layers before and after, and the
+count of nets with new wiring. The GDS is merged by the GDS step of the stock flow
 (variant ``eco_metal``). Everything lands in ``build/RUN/eco_metal/``, with
 the views in ``final/``.
 
