@@ -188,8 +188,14 @@ Time
      - 42 min
 
 A second run of the ECO session on the same inputs wrote the same DEF byte
-for byte, so a repeat of ``make eco-metal-trial`` on a rebuilt release takes
-about 80 s on 4 threads, and the sign-off run about 45 minutes.
+for byte. The trial was then repeated end to end on sp2, a full flow build of
+this branch after the later spare commits were merged (commit 5842acb,
+``make final RUN=sp2 TOOL_THREADS=8``, 15 minutes), with
+``make eco-metal-trial RUN=sp2 TOOL_THREADS=4``. Its release DEF was equal to
+sp1's, it took the same spares, passed the equivalence check and wrote the
+same DEF, in 73 s. The sign-off run was not repeated on it. A repeat on a
+rebuilt release thus takes about 80 s on 4 threads, and its sign-off run
+about 45 minutes.
 
 Development and bad inputs
 --------------------------
