@@ -188,8 +188,8 @@ Time
      - 42 min
 
 A second run of the ECO session on the same inputs wrote the same DEF byte
-for byte. The trial was then repeated end to end on sp2, a full flow build of
-this branch after the later spare commits were merged (commit 5842acb,
+for byte. The trial was then repeated end to end on sp2, a full flow build of the
+project after the later spare commits were merged (commit 5842acb,
 ``make final RUN=sp2 TOOL_THREADS=8``, 15 minutes), with
 ``make eco-metal-trial RUN=sp2 TOOL_THREADS=4``. Its release DEF was equal to
 sp1's, it took the same spares, passed the equivalence check and wrote the
