@@ -141,7 +141,8 @@ $(ECO_DIR)/done: $(STAMPS)/eco.hash
 eco: $(ECO_DIR)/done
 
 # ECO trial on a bad input: the worst path of a routed design planted slow and fixed, so that the ECO must fail
-PLANT_FROM ?= build/flow/results/asap7/pyrope_prec/base/5_3_fillcell.odb
+# The routed design after the ECO stage, so that the planted path is the only violation
+PLANT_FROM ?= build/flow/results/asap7/pyrope_prec/base/5_route.odb
 PLANT_DIR = build/eco_plant
 
 eco-plant:

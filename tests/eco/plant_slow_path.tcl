@@ -1,8 +1,10 @@
 # Slow path planted in a routed design
 
 # This writes a bad input for the ECO stage: the cells of the worst setup path are swapped to their
-# regular threshold voltage twins, which share footprint and pins, and fixed with their nets, so that the
-# repair may not size or buffer them and the violation must remain.
+# regular threshold voltage twins, which share footprint and pins, and then every cell and signal net is
+# fixed, so that the repair can neither size nor buffer anything and the violation must remain. Fixing the
+# path alone was not enough on the release 1.2 layout, whose worst path starts at a port: the repair
+# closed it by sizing the cells around it.
 
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) {
@@ -64,5 +66,18 @@ foreach point [get_property $path points] {
 if {$swapped == 0} {
   error "plant: no cell of the worst path could be swapped"
 }
-puts "plant: $swapped cells swapped and fixed"
+puts "plant: $swapped cells swapped"
+
+# Fix every cell and signal net
+set fixed 0
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 1
+  incr fixed
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
+puts "plant: $fixed cells and every signal net fixed"
 write_db $::env(PLANT_OUTPUT)
