@@ -36,25 +36,25 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # clock. Every input delay adds the late arrival of that register (-max) or its early arrival (-min) to its
 # budget, and every output delay subtracts it, so the clocks must be propagated.
 # Clock        Mean insertion delay SS, FF (ps)   Register at SS                                               Early, late (ps)
-# core_clk     232.69, 136.34                     u_array.g_row[1].g_layer[0].u_cmac.weight_q[5]$_DFF_P_/CLK   212.276, 253.102
-# fabric_clk   112.74, 64.95                      u_ahb_regs.ahb_hrdata[15]$_DFF_P_/CLK                        103.693, 123.222
+# core_clk     239.86, 141.01                     u_array.g_row[1].g_layer[0].u_cmac.weight_q[9]$_DFF_P_/CLK   220.685, 259.038
+# fabric_clk   115.48, 66.62                      u_ahb_regs.scratch[14]$_SDFF_PP0_/CLK                        106.188, 125.766
 set_propagated_clock [all_clocks]
 
 # Core ports, at 40% of the shift period
 set core_inputs [get_ports {desc_tdata[*] desc_tvalid desc_tlast grid_tdata[*] grid_tvalid grid_tlast wgt_tdata[*] wgt_tvalid wgt_tlast sec_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en scan_mode core_rst_n}]
 set core_outputs [get_ports {desc_tready grid_tready wgt_tready sec_tdata[*] sec_tkeep[*] sec_tuser[*] sec_tlast sec_tvalid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock core_clk -max 4253.102 $core_inputs
-set_input_delay -clock core_clk -min 212.276 $core_inputs
-set_output_delay -clock core_clk -max 3746.898 $core_outputs
-set_output_delay -clock core_clk -min -212.276 $core_outputs
+set_input_delay -clock core_clk -max 4259.038 $core_inputs
+set_input_delay -clock core_clk -min 220.685 $core_inputs
+set_output_delay -clock core_clk -max 3740.962 $core_outputs
+set_output_delay -clock core_clk -min -220.685 $core_outputs
 
 # Fabric ports, at 40% of the shift period
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[7] fabric_rst_n}]
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp scan_out[7]}]
-set_input_delay -clock fabric_clk -max 4123.222 $fabric_inputs
-set_input_delay -clock fabric_clk -min 103.693 $fabric_inputs
-set_output_delay -clock fabric_clk -max 3876.778 $fabric_outputs
-set_output_delay -clock fabric_clk -min -103.693 $fabric_outputs
+set_input_delay -clock fabric_clk -max 4125.766 $fabric_inputs
+set_input_delay -clock fabric_clk -min 106.188 $fabric_inputs
+set_output_delay -clock fabric_clk -max 3874.234 $fabric_outputs
+set_output_delay -clock fabric_clk -min -106.188 $fabric_outputs
 
 # Clock crossings
 # No chain crosses between the clocks, which stay asynchronous in shift. Bound each direction to one core period as in the functional mode, so that the crossings keep one limit in both modes.
