@@ -27,6 +27,7 @@ set units {
 # Label every instance by the top-level instance at the head of its name
 set macros {}
 set queue {}
+set spares {}
 foreach {unit group prefixes} $units {
   foreach prefix $prefixes {
     set unit_group($prefix) $group
@@ -39,7 +40,9 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set head [lindex [split $name {.\\}] 0]
-  if {[info exists unit_group($head)]} {
+  if {[string match spare_* $name]} {
+    lappend spares $inst
+  } elseif {[info exists unit_group($head)]} {
     set owner($inst) $unit_group($head)
     incr matched($head)
     lappend queue $inst
@@ -103,6 +106,22 @@ foreach inst $queue {
     gui::highlight_inst [$inst getName] $owner($inst)
   }
 }
+
+# Mark each spare cluster with a white cross at its centre
+foreach inst $spares {
+  if {![regexp {^(spare_.*)_(tie|[a-z]+[0-9]*_[0-9]+)$} [$inst getName] -> cluster]} {
+    error "picture: spare [$inst getName] names no cluster"
+  }
+  set box [$inst getBBox]
+  lappend cluster_x($cluster) [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend cluster_y($cluster) [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+foreach cluster [array names cluster_x] {
+  set x [expr {([tcl::mathfunc::min {*}$cluster_x($cluster)] + [tcl::mathfunc::max {*}$cluster_x($cluster)]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$cluster_y($cluster)] + [tcl::mathfunc::max {*}$cluster_y($cluster)]) / 2}]
+  add_label -position [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -anchor center -color white -size 12 "+"
+}
+puts "picture: [llength $spares] spare cells in [array size cluster_x] clusters"
 
 # Hide routing, the power grid, pins, fill and instance names
 gui::set_display_controls "Layers/*" visible false
