@@ -42,3 +42,8 @@ r13_release,GDS and full sign-off from a clean clone at 988c5db (SIGNOFF FAIL on
 r14_release,GDS and full sign-off from a clean clone at 2fda4d7 - release 1.1 (SIGNOFF PASS with the release 1.1 goals; nothing for the ECO to repair),36.6,0.0,10.9,2,0,8769.7
 h11_spares,GDS and the sign-off checks that spares can disturb (RUN=sp1 at 4d223e0; 82 spare clusters; SIGNOFF PARTIAL with the nine selected checks passing),28.3,0.0,12.2,8,,8862.7
 e02_metal_eco,metal-only ECO trial on the planted change of tests/eco on sp1 at 4d223e0 (SIGNOFF PARTIAL; frozen equiv timing routing lvs drc passed; 3 spares; 9 nets rerouted),28.3,0.0,12.2,,0,8862.7
+j01_extraction,extraction of the final DEF of r14_release by the layout tool and by the open extractor (same rules and via resistances; check-spef 18.9 ps against 0.00 ps),36.6,0.0,10.9,2,0,8769.7
+g1_congestion,global route of the release 1.2 flow with 100 congestion iterations in place of 30 (overflow unchanged; not adopted),,,,8,,
+g3_strip,global route with a 30% density cap below the weight banks (no blockage was placed; not adopted),,,,8,,
+c1,GDS and full sign-off of the release 1.2 candidate at a63a877 (SIGNOFF FAIL on rebuilt alone before the views were refreshed),28.3,0.0,12.2,8,0,8865.2
+e03_eco_trial,routed with hold repair 20 ps below the requirement then the ECO stage (2035 cells added; 0 markers; hold repaired at SS and FF),30.6,0.0,11.7,2,0,
