@@ -225,6 +225,24 @@ The router never stopped with DRT-1231 here, so a ``reroute`` line was tried
 on a stand-in alone. The change used no spare flop, so the clock connection
 of a spare flop to a leaf net of the tree is untried. The sign-off run
 covered only the checks named above. The timing figures of paths through the
-SRAMs rest on their typical-only views and are estimates. The release layout
-sp1 came from a branch whose flow may still change, so the trial must be run
-again on the release that is signed off.
+SRAMs rest on their typical-only views and are estimates. The first trial ran on sp1, before the hand-off extraction changed (run
+j01_extraction).
+
+Trial on the release 1.2 candidate
+----------------------------------
+
+The trial was run again on c1, the full build of commit a63a877, whose final
+DEF is byte-identical to that of the release run r15_release (SHA-256
+5072ffd1...b681264)::
+
+   make eco-metal-trial RUN=c1 TOOL_THREADS=4
+   signoff run signoff/pyrope_prec_eco_trial.toml -D run=c1 --only frozen,equiv,timing,routing,lvs,drc -j 4 --out build/signoff/eco_c1
+
+It took the same three spares of ``spare_0_6`` (5.1, 5.3 and 5.3 um from the
+register), touched the same 9 nets on M1 to M6 with 0 router markers, passed
+the equivalence check and took 83 s. The sign-off run gave SIGNOFF PARTIAL
+with all 13 selected checks passing (frozen, equiv, lvs, parasitics,
+electrical, slack, corners, routing, exceptions, constrained, clocks, sdc,
+drc) in 44 minutes, with setup +28.3 ps at SS and hold +12.2 ps at FF in the
+functional mode, as on the release layout. The run was made while the release
+run used the machine, so its times are longer than on an idle machine.
