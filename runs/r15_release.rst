@@ -24,8 +24,15 @@ check-clocks, check_spares, and check-spef with every difference at 0.00 ps).
 The candidate run c1 of the same layout (its final DEF is byte-identical)
 passed the faults check, 5 of 5, in a whole sign-off run whose only failure
 was the rebuilt check before the views were refreshed. Old build folders were
-deleted and the faults check was started again on r15_release alone. Its
-result is not part of this record, so release 1.2 is not signed off.
+deleted and the faults check alone was run again on r15_release
+(``signoff run ... -D run=r15_release --only faults -j 6``)::
+
+   PASS  faults       5 of 5 items passed, 418 s
+   SIGNOFF PARTIAL pyrope_prec (not signed off): 1 passed
+
+Every check has now passed on this build, but in two runs, and a release
+needs one run that gives SIGNOFF PASS. Release 1.2 is therefore not signed
+off until ``make signoff`` is run again from a fresh clone.
 
 .. list-table:: Targets of release 1.2
    :header-rows: 1
