@@ -183,6 +183,18 @@ Channels
      - 4.4
      - Row halos only
 
+Global placement may fill the channel of each weight pair to 20% only. Left
+free, the timing-driven placer spread parts of two multiply-accumulates of the
+array into the channel of the even pair, and the nets back to
+the rest of the array then crossed weight bank 0 near its lower edge, where
+the macro leaves only M6 for horizontal wires. Global routing overflowed
+there by 8 tracks (r15_release). With the cap the array stays west of the
+bank, the weight registers still sit at the pins, and the overflow fell to
+1 track (g4_channels). ``flow/place_global_pre.tcl`` finds the channels from
+the weight SRAMs' places and caps them with soft partial blockages, and
+``flow/place_global_post.tcl`` removes them once global placement is done,
+because they must not hold back the legalizer or the repairs that follow.
+
 Macro x positions are multiples of 0.432 um, which lie on both the site grid
 and the M5 tracks, and y positions are multiples of 2.16 um, which lie on both
 the rows and the M4 tracks, so every macro pin is on an M4 track. Rows stop
