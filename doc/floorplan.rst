@@ -189,8 +189,8 @@ array into the channel of the even pair, and the nets back to
 the rest of the array then crossed weight bank 0 near its lower edge, where
 the macro leaves only M6 for horizontal wires. Global routing overflowed
 there by 8 tracks (r15_release). With the cap the array stays west of the
-bank, the weight registers still sit at the pins, and the overflow fell to
-1 track (g4_channels). ``flow/place_global_pre.tcl`` finds the channels from
+bank, the weight registers still sit at the pins, and global routing ended
+with no overflow (g4_channels). ``flow/place_global_pre.tcl`` finds the channels from
 the weight SRAMs' places and caps them with soft partial blockages, and
 ``flow/place_global_post.tcl`` removes them once global placement is done,
 because they must not hold back the legalizer or the repairs that follow.
@@ -578,7 +578,7 @@ Spare cells
 
 A fix after tape-out changes only metal and vias, so the block carries spare
 cells in its base layers. ``flow/spares.tcl`` places them after global
-placement (``POST_GLOBAL_PLACE_TCL``), in clusters of gates, a delay cell and
+placement (``POST_GLOBAL_PLACE_TCL``, through ``flow/place_global_post.tcl``), in clusters of gates, a delay cell and
 a scan flop around one tie cell. Detailed placement legalizes them with the
 other cells, and later steps move them only to make room for new cells.
 
