@@ -41,8 +41,9 @@ of 10 um or more between them and puts a soft blockage over the channel with
 a maximum density of 20% before global placement.
 ``flow/place_global_post.tcl`` removes the blockages once global placement is
 done. A first build kept them, and the detailed placer's check then failed on
-the fixed taps under a blockage that was not soft (DPL-0033), and the
-extractor failed on the DEF of a soft blockage with a density (DEFPARS-6543),
+the fixed taps under a blockage that was not soft (DPL-0033), and a second
+build with soft blockages kept to the end stopped in the ECO stage, where the
+extractor rejected the DEF of a soft blockage with a density (DEFPARS-6543),
 so they now steer global placement alone:
 
 .. code-block:: text
@@ -54,15 +55,9 @@ so they now steer global placement alone:
 
 The channel of the even banks then held 10 um2 of array flops and 28 um2 of
 unnamed logic, with 30 um2 of weight logic, in the final layout. Global
-routing converged in four extra iterations and ended with no edge over its
-capacity:
-
-.. code-block:: text
-
-   [INFO GRT-9038] Overflow of the first routes: 3200 tracks on 2740 gcell edges, 1619 edges short of tracks.
-   [INFO GRT-9038] Overflow: 6 tracks on 6 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
-   Total          5016032        794271           15.83%             0 /  0 /  0
+routing converged in four extra iterations, and its final congestion report
+has no edge over the adjusted capacity, against 8 tracks on 8 edges in
+r15_release (excerpt in ``tools/excerpts/g4_channels.txt``).
 
 Result
 ------
