@@ -30,6 +30,9 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(TOOL_THREADS)
 PNR_SCRIPT = $(PNR_TOOL) -exit -no_init
 OPENROAD_SCRIPT = QT_QPA_PLATFORM=offscreen $(OPENROAD_TOOL) -exit -no_init
 
+# Messages of the layout tool's global router that the overflow report reads
+ROUTER_MESSAGES = --route-message GRT-9038 --overflow-message GRT-9010 --area-message GRT-9011 --table-message GRT-0096
+
 # Scripts that need the GUI's commands (highlights, labels) run it offscreen.
 # The GUI returns 0 after "exit 1", so such a script must fail with a Tcl error.
 OPENROAD_GUI_SCRIPT = QT_QPA_PLATFORM=offscreen $(OPENROAD_TOOL) -gui -exit -no_init
