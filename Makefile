@@ -368,7 +368,7 @@ closure-report:
 	  $(addprefix --congestion ,$(wildcard $(addprefix $(CLOSURE_REPORTS)/,congestion.rpt congestion_post_repair_timing.rpt))) \
 	  --guide $(CLOSURE_WORK)/results/asap7/pyrope_prec/base/route.guide --def $(CLOSURE_WORK)/grt.def \
 	  $(foreach name,$(CLOSURE_MACROS),--lef $(FLOW_HOME)/platforms/asap7/lef/$(name).lef) \
-	  --report $(CLOSURE_DIR)/overflow.txt > $(CLOSURE_DIR)/overflow.log || { tail -5 $(CLOSURE_DIR)/overflow.log; false; }
+	  --report $(CLOSURE_DIR)/overflow.txt $(ROUTER_MESSAGES) > $(CLOSURE_DIR)/overflow.log || { tail -5 $(CLOSURE_DIR)/overflow.log; false; }
 	@grep "^closure-" $(CLOSURE_DIR)/overflow.log
 	@$(MAKE) --no-print-directory closure-step
 	@echo "closure-report: $$(ls $(CLOSURE_DIR)/*.txt | tr '\n' ' ')"

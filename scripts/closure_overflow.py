@@ -80,15 +80,15 @@ def pin_side(macro, orientation):
     return "west" if west else "east"
 
 
-def read_log(path):
+def read_log(path, messages):
     events = []
     layers = []
     inside_table = False
     for line in open(path):
         line = line.rstrip()
-        if re.search(r"GRT-(9038|9010|9011)", line) or line.startswith("global_route"):
+        if any(message in line for message in messages[:3]) or line.startswith("global_route"):
             events.append(line)
-        if "GRT-0096" in line:
+        if messages[3] in line:
             inside_table = True
             layers = []
             continue
@@ -184,6 +184,10 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="macro LEF")
     parser.add_argument("--guide", help="route guides that belong to the last congestion report")
     parser.add_argument("--report", required=True, help="report file to write")
+    parser.add_argument("--route-message", required=True, help="message of the router that gives the overflow of each pass")
+    parser.add_argument("--overflow-message", required=True, help="message of the router for a route that ends over capacity")
+    parser.add_argument("--area-message", required=True, help="message of the router that names the tightest area")
+    parser.add_argument("--table-message", required=True, help="message of the router that starts the congestion table")
     args = parser.parse_args()
 
     for path in [args.log, args.layout] + args.congestion + args.lef + ([args.guide] if args.guide else []):
@@ -197,11 +201,12 @@ def main():
     if not placed:
         print(f"closure-overflow: FAIL no macro found in {args.layout}")
         return 1
-    events, layers = read_log(args.log)
-    if not any("GRT-9038" in line for line in events):
-        print(f"closure-overflow: FAIL no GRT-9038 line in {args.log}")
+    messages = [args.route_message, args.overflow_message, args.area_message, args.table_message]
+    events, layers = read_log(args.log, messages)
+    if not any(args.route_message in line for line in events):
+        print(f"closure-overflow: FAIL no {args.route_message} line in {args.log}")
         return 1
-    overflows = [line for line in events if "GRT-9010" in line]
+    overflows = [line for line in events if args.overflow_message in line]
     if overflows and not args.congestion:
         print(f"closure-overflow: FAIL {args.log} reports overflow but no congestion report was given")
         return 1
