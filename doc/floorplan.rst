@@ -183,18 +183,6 @@ Channels
      - 4.4
      - Row halos only
 
-Global placement may fill the channel of each weight pair to 20% only. Left
-free, the timing-driven placer spread parts of two multiply-accumulates of the
-array into the channel of the even pair, and the nets back to
-the rest of the array then crossed weight bank 0 near its lower edge, where
-the macro leaves only M6 for horizontal wires. Global routing overflowed
-there by 8 tracks (r15_release). With the cap the array stays west of the
-bank, the weight registers still sit at the pins, and global routing ended
-with no overflow (g4_channels). ``flow/place_global_pre.tcl`` finds the channels from
-the weight SRAMs' places and caps them with soft partial blockages, and
-``flow/place_global_post.tcl`` removes them once global placement is done,
-because they must not hold back the legalizer or the repairs that follow.
-
 Macro x positions are multiples of 0.432 um, which lie on both the site grid
 and the M5 tracks, and y positions are multiples of 2.16 um, which lie on both
 the rows and the M4 tracks, so every macro pin is on an M4 track. Rows stop
@@ -438,14 +426,10 @@ repairs kept the share at 5.2% but cost 231 um2 of setup buffers and rebuilt
 logic (run h2f). Instead, a hook after the global-route repair
 (``flow/vt_recover.tcl``) moves cells to the next slower flavour, SLVT to LVT
 and then LVT to RVT, those with the most slack first. It keeps a swap only
-while every path through the cell keeps 30 ps of setup slack on the
-global-route estimate. A floor of 25 ps brought the worst path down to
-+18.2 ps in run h2h, on the flow's extraction of that time, which read about
-6 ps less setup than sign-off's. Release 1.1 and the first layouts of
-release 1.2 kept 40 ps. With the weight pin channels capped, 40 ps left the
-worst path at +36.2 ps at sign-off and power 0.028 mW over its target
-(run g4_channels), and 30 ps took power under it (run g5_vt_floor). The
-second pass serves power,
+while every path through the cell keeps 40 ps of setup slack on the
+global-route estimate. That floor leaves room for extraction, which read up to
+7 ps less than the estimate on swapped paths in run h2h, where a floor of
+25 ps brought the worst path down to +18.2 ps. The second pass serves power,
 because an LVT cell switches at more internal power than its RVT twin (an LVT
 scan flop takes about 20% more in the workload). Clock buffers and clock gates
 keep their flavour, so the tree stays balanced. A swap keeps the footprint and
@@ -489,11 +473,6 @@ pins, so the routes stay as they are.
      - +30.3 ps
      - 5.3%
      - 8,769.7 um2
-   * - g5_vt_floor
-     - Channels capped, both passes to a 30 ps floor (sign-off's extraction)
-     - +32.1 ps
-     - 4.3%
-     - 8,887.0 um2
 
 Hold at the SRAM inputs needs about 50 ps at every corner. In run f6_trial
 the twelve SRAM clock pins arrived 15 ps before to 6 ps after the mean of the
@@ -587,7 +566,7 @@ Spare cells
 
 A fix after tape-out changes only metal and vias, so the block carries spare
 cells in its base layers. ``flow/spares.tcl`` places them after global
-placement (``POST_GLOBAL_PLACE_TCL``, through ``flow/place_global_post.tcl``), in clusters of gates, a delay cell and
+placement (``POST_GLOBAL_PLACE_TCL``), in clusters of gates, a delay cell and
 a scan flop around one tie cell. Detailed placement legalizes them with the
 other cells, and later steps move them only to make room for new cells.
 

@@ -1,11 +1,11 @@
 # Threshold voltage recovery on the global routes
 
 # Move cells to the next slower flavour (SLVT to LVT, then LVT to RVT), those with the most setup slack first, and
-# keep a swap only while every path through the cell keeps 30 ps of setup slack on the global-route estimate.
+# keep a swap only while every path through the cell keeps 40 ps of setup slack on the global-route estimate.
 # The repairs reach for faster flavours wherever that costs no area, but SLVT counts against the chip's leakage
 # budget, and LVT cells switch at more internal power than RVT. Clock buffers and clock gates keep their flavour,
 # so the tree stays balanced, and spare cells keep theirs. A swap keeps footprint and pins, so the routes stay as they are.
-set vt_floor 30.0
+set vt_floor 40.0
 set vt_block [ord::get_db_block]
 set vt_wns_before [worst_slack -max]
 

@@ -33,60 +33,60 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # The port budgets count from the clock arrival at the register nearest the mean insertion delay of each
 # clock. Every input delay adds the late arrival of that register (-max) or its early arrival (-min) to its
 # budget, and every output delay subtracts it, so the clocks must be propagated.
-# Clock        Mean insertion delay SS, FF (ps)   Register at FF                                                    Early, late (ps)
-# core_clk     239.86, 141.15                     u_array.g_row[2].g_layer[0].u_cmac.partial_i_low[0]$_DFF_P_/CLK   130.394, 151.907
-# fabric_clk   115.79, 66.76                      u_ahb_regs.scratch[13]$_SDFF_PP0_/CLK                             61.387, 71.912
+# Clock        Mean insertion delay SS, FF (ps)   Register at FF                                               Early, late (ps)
+# core_clk     239.86, 141.01                     u_array.g_row[0].g_layer[3].u_cmac.weight_i[9]$_DFF_P_/CLK   129.787, 152.233
+# fabric_clk   115.48, 66.62                      u_ahb_regs.ahb_hrdata[11]$_DFF_P_/CLK                        61.188, 71.539
 set_propagated_clock [all_clocks]
 
 # Descriptors and layer grids
 set mapper_inputs [get_ports {desc_tdata[*] desc_tvalid desc_tlast grid_tdata[*] grid_tvalid grid_tlast}]
 set mapper_outputs [get_ports {desc_tready grid_tready}]
-set_input_delay -clock core_clk -max 531.907 $mapper_inputs
-set_input_delay -clock core_clk -min 130.394 $mapper_inputs
-set_output_delay -clock core_clk -max 228.093 $mapper_outputs
-set_output_delay -clock core_clk -min -130.394 $mapper_outputs
+set_input_delay -clock core_clk -max 532.233 $mapper_inputs
+set_input_delay -clock core_clk -min 129.787 $mapper_inputs
+set_output_delay -clock core_clk -max 227.767 $mapper_outputs
+set_output_delay -clock core_clk -min -129.787 $mapper_outputs
 
 # Weights
 set weight_inputs [get_ports {wgt_tdata[*] wgt_tvalid wgt_tlast}]
 set weight_outputs [get_ports wgt_tready]
-set_input_delay -clock core_clk -max 621.907 $weight_inputs
-set_input_delay -clock core_clk -min 130.394 $weight_inputs
-set_output_delay -clock core_clk -max 318.093 $weight_outputs
-set_output_delay -clock core_clk -min -130.394 $weight_outputs
+set_input_delay -clock core_clk -max 622.233 $weight_inputs
+set_input_delay -clock core_clk -min 129.787 $weight_inputs
+set_output_delay -clock core_clk -max 317.767 $weight_outputs
+set_output_delay -clock core_clk -min -129.787 $weight_outputs
 
 # Sections
 set section_inputs [get_ports sec_tready]
 set section_outputs [get_ports {sec_tdata[*] sec_tkeep[*] sec_tuser[*] sec_tlast sec_tvalid}]
-set_input_delay -clock core_clk -max 571.907 $section_inputs
-set_input_delay -clock core_clk -min 130.394 $section_inputs
-set_output_delay -clock core_clk -max 268.093 $section_outputs
-set_output_delay -clock core_clk -min -130.394 $section_outputs
+set_input_delay -clock core_clk -max 572.233 $section_inputs
+set_input_delay -clock core_clk -min 129.787 $section_inputs
+set_output_delay -clock core_clk -max 267.767 $section_outputs
+set_output_delay -clock core_clk -min -129.787 $section_outputs
 
 # AHB-Lite
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
-set_input_delay -clock fabric_clk -max 1271.912 $ahb_inputs
-set_input_delay -clock fabric_clk -min 61.387 $ahb_inputs
-set_output_delay -clock fabric_clk -max 1128.088 $ahb_outputs
-set_output_delay -clock fabric_clk -min -61.387 $ahb_outputs
+set_input_delay -clock fabric_clk -max 1271.539 $ahb_inputs
+set_input_delay -clock fabric_clk -min 61.188 $ahb_inputs
+set_output_delay -clock fabric_clk -max 1128.461 $ahb_outputs
+set_output_delay -clock fabric_clk -min -61.188 $ahb_outputs
 
 # Scan, at 40% of the period of each chain's clock
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en scan_mode}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock core_clk -max 528.307 $core_scan_inputs
-set_input_delay -clock core_clk -min 130.394 $core_scan_inputs
-set_output_delay -clock core_clk -max 224.493 $core_scan_outputs
-set_output_delay -clock core_clk -min -130.394 $core_scan_outputs
-set_input_delay -clock fabric_clk -max 1071.912 [get_ports {scan_in[7]}]
-set_input_delay -clock fabric_clk -min 61.387 [get_ports {scan_in[7]}]
-set_output_delay -clock fabric_clk -max 928.088 [get_ports {scan_out[7]}]
-set_output_delay -clock fabric_clk -min -61.387 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 528.633 $core_scan_inputs
+set_input_delay -clock core_clk -min 129.787 $core_scan_inputs
+set_output_delay -clock core_clk -max 224.167 $core_scan_outputs
+set_output_delay -clock core_clk -min -129.787 $core_scan_outputs
+set_input_delay -clock fabric_clk -max 1071.539 [get_ports {scan_in[7]}]
+set_input_delay -clock fabric_clk -min 61.188 [get_ports {scan_in[7]}]
+set_output_delay -clock fabric_clk -max 928.461 [get_ports {scan_out[7]}]
+set_output_delay -clock fabric_clk -min -61.188 [get_ports {scan_out[7]}]
 
 # Resets
-set_input_delay -clock core_clk -max 151.907 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 130.394 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk -max 71.912 [get_ports fabric_rst_n]
-set_input_delay -clock fabric_clk -min 61.387 [get_ports fabric_rst_n]
+set_input_delay -clock core_clk -max 152.233 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 129.787 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 71.539 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 61.188 [get_ports fabric_rst_n]
 # The resets are asynchronous and reach only the first stage of their synchronizers. Bound them to one core period so that a change settles within a cycle.
 set_max_delay -ignore_clock_latency 941.0 -from [get_ports {core_rst_n fabric_rst_n}]
 # Drop hold on the resets, because they have no phase to either clock.

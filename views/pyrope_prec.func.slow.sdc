@@ -33,60 +33,60 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # The port budgets count from the clock arrival at the register nearest the mean insertion delay of each
 # clock. Every input delay adds the late arrival of that register (-max) or its early arrival (-min) to its
 # budget, and every output delay subtracts it, so the clocks must be propagated.
-# Clock        Mean insertion delay SS, FF (ps)   Register at SS                                                      Early, late (ps)
-# core_clk     239.86, 141.15                     u_array.g_row[3].g_layer[3].u_cmac.partial_q_high[10]$_DFF_P_/CLK   219.899, 259.819
-# fabric_clk   115.79, 66.76                      u_ahb_regs.scratch[13]$_SDFF_PP0_/CLK                               106.507, 126.379
+# Clock        Mean insertion delay SS, FF (ps)   Register at SS                                               Early, late (ps)
+# core_clk     239.86, 141.01                     u_array.g_row[1].g_layer[0].u_cmac.weight_q[9]$_DFF_P_/CLK   220.685, 259.038
+# fabric_clk   115.48, 66.62                      u_ahb_regs.scratch[14]$_SDFF_PP0_/CLK                        106.188, 125.766
 set_propagated_clock [all_clocks]
 
 # Descriptors and layer grids
 set mapper_inputs [get_ports {desc_tdata[*] desc_tvalid desc_tlast grid_tdata[*] grid_tvalid grid_tlast}]
 set mapper_outputs [get_ports {desc_tready grid_tready}]
-set_input_delay -clock core_clk -max 639.819 $mapper_inputs
-set_input_delay -clock core_clk -min 219.899 $mapper_inputs
-set_output_delay -clock core_clk -max 120.181 $mapper_outputs
-set_output_delay -clock core_clk -min -219.899 $mapper_outputs
+set_input_delay -clock core_clk -max 639.038 $mapper_inputs
+set_input_delay -clock core_clk -min 220.685 $mapper_inputs
+set_output_delay -clock core_clk -max 120.962 $mapper_outputs
+set_output_delay -clock core_clk -min -220.685 $mapper_outputs
 
 # Weights
 set weight_inputs [get_ports {wgt_tdata[*] wgt_tvalid wgt_tlast}]
 set weight_outputs [get_ports wgt_tready]
-set_input_delay -clock core_clk -max 729.819 $weight_inputs
-set_input_delay -clock core_clk -min 219.899 $weight_inputs
-set_output_delay -clock core_clk -max 210.181 $weight_outputs
-set_output_delay -clock core_clk -min -219.899 $weight_outputs
+set_input_delay -clock core_clk -max 729.038 $weight_inputs
+set_input_delay -clock core_clk -min 220.685 $weight_inputs
+set_output_delay -clock core_clk -max 210.962 $weight_outputs
+set_output_delay -clock core_clk -min -220.685 $weight_outputs
 
 # Sections
 set section_inputs [get_ports sec_tready]
 set section_outputs [get_ports {sec_tdata[*] sec_tkeep[*] sec_tuser[*] sec_tlast sec_tvalid}]
-set_input_delay -clock core_clk -max 679.819 $section_inputs
-set_input_delay -clock core_clk -min 219.899 $section_inputs
-set_output_delay -clock core_clk -max 160.181 $section_outputs
-set_output_delay -clock core_clk -min -219.899 $section_outputs
+set_input_delay -clock core_clk -max 679.038 $section_inputs
+set_input_delay -clock core_clk -min 220.685 $section_inputs
+set_output_delay -clock core_clk -max 160.962 $section_outputs
+set_output_delay -clock core_clk -min -220.685 $section_outputs
 
 # AHB-Lite
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
-set_input_delay -clock fabric_clk -max 1326.379 $ahb_inputs
-set_input_delay -clock fabric_clk -min 106.507 $ahb_inputs
-set_output_delay -clock fabric_clk -max 1073.621 $ahb_outputs
-set_output_delay -clock fabric_clk -min -106.507 $ahb_outputs
+set_input_delay -clock fabric_clk -max 1325.766 $ahb_inputs
+set_input_delay -clock fabric_clk -min 106.188 $ahb_inputs
+set_output_delay -clock fabric_clk -max 1074.234 $ahb_outputs
+set_output_delay -clock fabric_clk -min -106.188 $ahb_outputs
 
 # Scan, at 40% of the period of each chain's clock
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en scan_mode}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock core_clk -max 636.219 $core_scan_inputs
-set_input_delay -clock core_clk -min 219.899 $core_scan_inputs
-set_output_delay -clock core_clk -max 116.581 $core_scan_outputs
-set_output_delay -clock core_clk -min -219.899 $core_scan_outputs
-set_input_delay -clock fabric_clk -max 1126.379 [get_ports {scan_in[7]}]
-set_input_delay -clock fabric_clk -min 106.507 [get_ports {scan_in[7]}]
-set_output_delay -clock fabric_clk -max 873.621 [get_ports {scan_out[7]}]
-set_output_delay -clock fabric_clk -min -106.507 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 635.438 $core_scan_inputs
+set_input_delay -clock core_clk -min 220.685 $core_scan_inputs
+set_output_delay -clock core_clk -max 117.362 $core_scan_outputs
+set_output_delay -clock core_clk -min -220.685 $core_scan_outputs
+set_input_delay -clock fabric_clk -max 1125.766 [get_ports {scan_in[7]}]
+set_input_delay -clock fabric_clk -min 106.188 [get_ports {scan_in[7]}]
+set_output_delay -clock fabric_clk -max 874.234 [get_ports {scan_out[7]}]
+set_output_delay -clock fabric_clk -min -106.188 [get_ports {scan_out[7]}]
 
 # Resets
-set_input_delay -clock core_clk -max 259.819 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 219.899 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk -max 126.379 [get_ports fabric_rst_n]
-set_input_delay -clock fabric_clk -min 106.507 [get_ports fabric_rst_n]
+set_input_delay -clock core_clk -max 259.038 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 220.685 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 125.766 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 106.188 [get_ports fabric_rst_n]
 # The resets are asynchronous and reach only the first stage of their synchronizers. Bound them to one core period so that a change settles within a cycle.
 set_max_delay -ignore_clock_latency 941.0 -from [get_ports {core_rst_n fabric_rst_n}]
 # Drop hold on the resets, because they have no phase to either clock.
