@@ -51,3 +51,5 @@ r15_release,GDS and full sign-off from a clean clone at a5360b4 (SIGNOFF FAIL on
 r16_release,GDS and full sign-off from a clean clone at 4253af4 (SIGNOFF PASS with the release 1.2 goals; overflow of 8 tracks missed; superseded by r17_release),28.3,0.0,12.2,8,0,8865.2
 g4_channels,GDS and full sign-off with the weight pin channels capped at 20% (RUN=g4 at b08b34a; SIGNOFF FAIL on goals with power at 72.228 mW and on record),36.2,0.0,12.0,0,0,8887.0
 g5_vt_floor,GDS and the sign-off power check with the recovery floor at 30 ps (RUN=g5 at 3189b19; power 72.190 mW; setup from the ECO stage on sign-off's extraction),32.1,0.0,,0,,8887.0
+r17_release,GDS and full sign-off from a clean clone at 4450283 (SIGNOFF PASS with the release 1.2 goals; the spare check failed at 27.7 um; not released),34.2,0.0,11.8,0,0,8887.0
+g6_short_rows,GDS with rows shorter than 2 um removed after global placement (RUN=g6 from 0a3974b with an uncommitted hook change; setup from the ECO stage on sign-off's extraction; not adopted),24.3,,,1,,8831.4
