@@ -10,8 +10,8 @@ fabric over AHB-Lite, and sends U-plane sections to the fronthaul framer. The
 block has ten SRAM macros and an L-shaped outline, and the framer sits in the
 notch at its top right.
 
-The figures in these notes come from the release run r14_release of
-release 1.1 (commit 2fda4d7) unless a sentence names another source.
+The figures in these notes come from the release run r16_release of
+release 1.2 (commit 4253af4) unless a sentence names another source.
 Figures that rest on the typical-only views of the SRAM macros are marked as
 estimates. Port behaviour, registers and reset outcomes
 are specified in the Pyrope-PREC interface specification, and these notes
@@ -208,7 +208,7 @@ block. The block was closed with 30 ps of setup and 8 ps of hold uncertainty
 on both clocks in both modes, and the jitter of each clock at its pin must
 fit in these margins.
 
-.. list-table:: Clock trees at sign-off (r14_release)
+.. list-table:: Clock trees at sign-off (r16_release)
    :header-rows: 1
    :widths: 52 20 28
 
@@ -216,20 +216,20 @@ fit in these margins.
      - Value
      - Limit
    * - Clock skew over the registers
-     - 30.8 ps
+     - 28.7 ps
      -
    * - Port registers, farthest from the mean arrival of their clock
-     - 15.5 ps
+     - 11.8 ps
      - 47.05 ps (``core_clk``), 125 ps (``fabric_clk``)
    * - Worst clock slew at the registers, TT
-     - 39.1 ps
+     - 42.7 ps
      - 60 ps
 
 The limit on the port registers is the larger of 5% of the period and 30 ps,
 so every register on a port path is clocked close to the mean arrival from
 which the port budgets count.
 
-.. list-table:: Insertion delay at SS, from the clock pin to the registers (``make check-clocks``, r14_release)
+.. list-table:: Insertion delay at SS, from the clock pin to the registers (``make check-clocks``, r16_release)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -240,14 +240,14 @@ which the port budgets count.
      - Latest
    * - ``core_clk``
      - 8,789
-     - 215.9 ps
-     - 232.7 ps
-     - 247.0 ps
+     - 223.4 ps
+     - 239.9 ps
+     - 252.2 ps
    * - ``fabric_clk``
      - 90
-     - 107.3 ps
-     - 112.7 ps
-     - 116.1 ps
+     - 108.7 ps
+     - 115.5 ps
+     - 119.1 ps
 
 The Liberty models carry the insertion delay of each corner as the minimum
 and maximum clock tree path of each clock pin.
@@ -271,7 +271,7 @@ propagated clocks, which the views set, you get its port slacks. The register
 is found again on every layout and may differ between the corners. Each
 view's comment headed ``Port delays`` gives the arrivals it holds.
 
-.. list-table:: Clock arrivals in the SDC views (r14_release)
+.. list-table:: Clock arrivals in the SDC views (r16_release)
    :header-rows: 1
    :widths: 16 10 18 20 18 18
 
@@ -283,28 +283,28 @@ view's comment headed ``Port delays`` gives the arrivals it holds.
      - Late arrival
    * - ``core_clk``
      - SS
-     - 232.69 ps
-     - ``u_array.g_row[1].g_layer[0].u_cmac.weight_q[5]``
-     - 212.276 ps
-     - 253.102 ps
+     - 239.86 ps
+     - ``u_array.g_row[1].g_layer[0].u_cmac.weight_q[9]``
+     - 220.685 ps
+     - 259.038 ps
    * - ``core_clk``
      - FF
-     - 136.34 ps
-     - ``u_weight_buffer.g_next[0].g_parity[0].next_word[5]``
-     - 125.784 ps
-     - 146.895 ps
+     - 141.01 ps
+     - ``u_array.g_row[0].g_layer[3].u_cmac.weight_i[9]``
+     - 129.787 ps
+     - 152.233 ps
    * - ``fabric_clk``
      - SS
-     - 112.74 ps
-     - ``u_ahb_regs.ahb_hrdata[15]``
-     - 103.693 ps
-     - 123.222 ps
+     - 115.48 ps
+     - ``u_ahb_regs.scratch[14]``
+     - 106.188 ps
+     - 125.766 ps
    * - ``fabric_clk``
      - FF
-     - 64.95 ps
-     - ``u_ahb_regs.ahb_hrdata[16]``
-     - 59.880 ps
-     - 70.169 ps
+     - 66.62 ps
+     - ``u_ahb_regs.ahb_hrdata[11]``
+     - 61.188 ps
+     - 71.539 ps
 
 On the layout of release 1.0, timed with its SPEF, the views of the same form
 gave the port slacks of its sign-off run within 13.7 ps. Nearly all of that
@@ -321,7 +321,7 @@ edge, and the framer sits in the notch.
 Every port meets hold with a minimum external delay of 0, so a path whose
 delay outside the block is positive needs no hold buffer of yours.
 
-.. list-table:: Hold slack in the functional mode (r14_release)
+.. list-table:: Hold slack in the functional mode (r16_release)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -330,26 +330,26 @@ delay outside the block is positive needs no hold buffer of yours.
      - TT
      - FF
    * - Worst of all paths
-     - +31.4 ps
+     - +30.3 ps
      - +18.5 ps
-     - +10.9 ps
+     - +12.2 ps
    * - From input ports
      -
      -
-     - +20.3 ps
+     - +26.3 ps
    * - To output ports
      -
      -
-     - +50.8 ps
+     - +52.4 ps
    * - Into SRAM data, mask, address and enable pins
      -
      -
-     - +28.0 ps (estimate)
+     - +24.3 ps (estimate)
 
 The first row comes from the sign-off run. The other rows come from
-``make closure-report`` on the sign-off command's extraction of the same
-layout. The worst path of the block at FF runs between two registers of the
-sequencer on a scan input, and stays inside the block. Every port path and
+``make closure-report`` on the handed-off SPEF of the same layout, which
+equals the sign-off command's extraction. The worst path of the block at FF runs between two registers of one
+multiply-accumulate of the array on a scan input, and stays inside the block. Every port path and
 every SRAM input keeps at least 14 ps, which is the margin left for flat
 timing of the chip, which can read a few picoseconds less hold inside a
 block than the block's own sign-off, and for a launch clock of yours that
@@ -360,7 +360,8 @@ estimate.
 The flow repairs hold to 20 ps above the requirement on paths from and to the
 ports and into the SRAMs, and to 6 ps on all other paths, on the global
 routes. The ECO stage then holds the port and SRAM paths to 14 ps on the
-extracted routes.
+extracted routes. In r16_release it added 176 hold cells at FF and left no
+router marker.
 
 Resets
 ------
@@ -452,7 +453,7 @@ strap of a pair. The first VSS strap is centred 5.4 um from the core edge,
 which lies 1.08 um inside the outline. The grid below M8 is described in the
 floorplan document, section Power grid.
 
-Connect your grid to every one of the 26 straps. The IR check of r14_release
+Connect your grid to every one of the 26 straps. The IR check of r16_release
 fed each supply at all 13 of its M9 pin shapes, rather than at bump
 positions, and found a worst static drop of 1.35% within the block
 (estimate). The requirements limit the static drop to 2% of the
@@ -466,7 +467,7 @@ requirements take 4 mW for each layer-grid and output SRAM and 2 mW for each
 weight and compressor SRAM. Sign-off gives one power per macro type, so all
 six 256x128 macros count 4 mW, because the weight banks share their macro
 type with the layer-grid banks, and it adds the clock power of each macro's
-Liberty model. On the workload run, the block took 73.1 mW, 49.2 mW of it in
+Liberty model. On the workload run, the block took 72.1 mW, 49.2 mW of it in
 the SRAM macros (both estimates).
 
 Stream ports
@@ -506,7 +507,7 @@ The framer must:
 The framer may hold ``sec_tready`` low until it sees ``sec_tvalid``, and it
 may lower ``sec_tready`` at any time without losing data. Every cycle with
 ``sec_tvalid`` high and ``sec_tready`` low stalls the block for one cycle.
-With the framer always ready, the workload run of r14_release measured 4.752
+With the framer always ready, the workload run of r16_release measured 4.752
 core cycles per resource element, against the requirement of 8.
 
 Timing models
@@ -573,3 +574,38 @@ reset synchronizer flip-flops and the SRAM macros are outside the chains, and
 the block has no memory self-test. After ``scan_mode`` falls the flip-flops
 hold the last shifted pattern, so you must apply both resets, as at power-up,
 before functional operation.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+The block carries spare cells in its base layers, so that a functional fix
+after tape-out can be made in metal and vias alone. There are 82 clusters
+of RVT gates, a delay cell, a scan flip-flop and a tie cell, with 1,002 cells
+and 98.2 um2 in all (1.11% of the cell area). No logic cell is farther than
+22.6 um (Manhattan) from a complete cluster.
+Their instance names start with ``spare_``, every input is tied low, the
+clock pins of the spare flip-flops too, and no output drives a net. They are
+in no scan chain and on no clock net, and no repair or resizing step of the
+flow changes them. ``make check-spares`` reads the final DEF and checks all
+of this. The mix of a cluster and the grid are given in the floorplan
+document, section Spare cells.
+
+A metal-only fix is written as a patch to the RTL and a file that maps the
+changed cone onto spare gate kinds. ``make eco-metal-change`` then picks the
+nearest free spares, rewires them on the routed database of the release,
+routes only the touched nets, and proves the new netlist equal to the
+patched RTL. It writes a new DEF, netlist and GDS in a folder of their own
+and moves, adds or resizes no cell, so only the metal and via masks change.
+Time and check the result with the sign-off command on a configuration of the
+fix's own with a ``[frozen]`` table against the release DEF. The floorplan
+document, section Metal-only ECO on a release, gives the steps and the patch
+file. The procedure was qualified on a planted change to the sequencer's
+descriptor format event (run e02_metal_eco, on a build whose final DEF is
+the same as that of release 1.2), which used three spares about 5 um from
+the register and rerouted nine nets on M1 to M6, with the timing of the
+block unchanged.
+
+The procedure writes no new timing views. A fix changes the netlist, the GDS
+and the parasitics, so take the new netlist and GDS from its folder and
+extract and time it again, as its sign-off run does, before you replace the
+views of the release in the chip.
