@@ -29,8 +29,9 @@ Its final DEF is byte-identical to that of r15_release (SHA-256 beginning
 176 hold cells at FF, as in r15_release. The global routing overflow stayed
 at 8 tracks.
 
-While this run was made, the third attempt at that overflow (g4_channels,
-then g5_vt_floor for power) met every target of release 1.2 on a changed
-layout. Release 1.2 is therefore made from that layout by run r17_release,
-and r16_release is kept as the signed-off build of the earlier layout, whose
-only miss against the targets of release 1.2 is the overflow.
+While this run was made, the third attempt at that overflow capped the weight
+pin channels in global placement (g4_channels, g5_vt_floor). It removed the
+overflow, but each layout built with it missed another target of release
+1.2: power in g4, the distance of one cell from the spares in r17_release and
+setup in g6_short_rows. The caps were taken back, and r16_release is the
+release run of 1.2 (runs/release_1_2.rst).
