@@ -456,7 +456,7 @@ runs go to runs/.
        ``make check-spef`` holds the hand-off SPEF within 5 ps of sign-off's
        extraction on every port and the 1,000 worst setup and hold endpoints.
        The 6 ps hold margin was measured again against the new step.
-     - j01_extraction, and ``make check-spef`` in the release run of 1.2
+     - j01_extraction, and ``make check-spef`` in r16_release (0.00 ps)
    * - J2
      - The closure report's worst hold by class reads as the worst of each
        class, but covers only the endpoints that hold buffers feed (+19.4 ps
@@ -465,7 +465,7 @@ runs go to runs/.
      - Minor
      - The report gives both figures, the buffered endpoints and every
        endpoint of the class, and lists the classes without buffers.
-     - Closure report of the release run of 1.2
+     - Closure report of r16_release
    * - J3
      - The ECO stage's repair has not run since the hold margin was split by
        class.

@@ -48,7 +48,7 @@ g3_strip,global route with a 30% density cap below the weight banks (no blockage
 c1,GDS and full sign-off of the release 1.2 candidate at a63a877 (SIGNOFF FAIL on rebuilt alone before the views were refreshed),28.3,0.0,12.2,8,0,8865.2
 e03_eco_trial,routed with hold repair 20 ps below the requirement then the ECO stage (2035 cells added; 0 markers; hold repaired at SS and FF),30.6,0.0,11.7,2,0,
 r15_release,GDS and full sign-off from a clean clone at a5360b4 (SIGNOFF FAIL on faults alone for lack of disk space; faults 5 of 5 when run again),28.3,0.0,12.2,8,0,8865.2
-r16_release,GDS and full sign-off from a clean clone at 4253af4 (SIGNOFF PASS with the release 1.2 goals; overflow of 8 tracks missed; superseded by r17_release),28.3,0.0,12.2,8,0,8865.2
+r16_release,GDS and full sign-off from a clean clone at 4253af4 (SIGNOFF PASS with the release 1.2 goals; overflow of 8 tracks missed; release 1.2),28.3,0.0,12.2,8,0,8865.2
 g4_channels,GDS and full sign-off with the weight pin channels capped at 20% (RUN=g4 at b08b34a; SIGNOFF FAIL on goals with power at 72.228 mW and on record),36.2,0.0,12.0,0,0,8887.0
 g5_vt_floor,GDS and the sign-off power check with the recovery floor at 30 ps (RUN=g5 at 3189b19; power 72.190 mW; setup from the ECO stage on sign-off's extraction),32.1,0.0,,0,,8887.0
 r17_release,GDS and full sign-off from a clean clone at 4450283 (SIGNOFF PASS with the release 1.2 goals; the spare check failed at 27.7 um; not released),34.2,0.0,11.8,0,0,8887.0
