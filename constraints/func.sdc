@@ -3,7 +3,9 @@
 # Times in ps, capacitances in fF
 
 # Clocks
-create_clock -name core_clk -period 941.0 [get_ports core_clk]
+# Take the core period from CORE_PERIOD_PS, which a speed grade sets. Without it the period is the product's 941.0 ps.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 941.0}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 2500.0 [get_ports fabric_clk]
 set_clock_uncertainty -setup 30.0 [all_clocks]
 set_clock_uncertainty -hold 8.0 [all_clocks]
@@ -63,7 +65,7 @@ set_input_delay {*}$fabric_outside -min 0.0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 1200.0 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
-# Scan, at 40% of the period of each chain's clock
+# Scan, at 40% of the product's period of each chain's clock
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en scan_mode}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 376.4 $core_scan_inputs
@@ -79,15 +81,15 @@ set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[7]}]
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0.0 [get_ports fabric_rst_n]
 # The resets are asynchronous and reach only the first stage of their synchronizers. Bound them to one core period so that a change settles within a cycle.
-set_max_delay -ignore_clock_latency 941.0 -from [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n fabric_rst_n}]
 # Drop hold on the resets, because they have no phase to either clock.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # Clock crossings
 # The clocks are asynchronous and meet only at two-flop synchronizers and at the snapshot handshake, whose data is stable while it is sampled. Bound each direction to one core period so that the far side always samples settled data.
-set_max_delay -ignore_clock_latency 941.0 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Bound the fabric to core direction alike.
-set_max_delay -ignore_clock_latency 941.0 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Drop hold between the clocks, because they have no fixed phase.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Drop hold in the other direction alike.

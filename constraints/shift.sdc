@@ -50,10 +50,12 @@ set_output_delay {*}$fabric_outside -max 4000.0 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $fabric_outputs
 
 # Clock crossings
+# Take the core period as the functional mode does, from CORE_PERIOD_PS or the product's 941.0 ps.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 941.0}]
 # No chain crosses between the clocks, which stay asynchronous in shift. Bound each direction to one core period as in the functional mode, so that the crossings keep one limit in both modes.
-set_max_delay -ignore_clock_latency 941.0 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Bound the fabric to core direction alike.
-set_max_delay -ignore_clock_latency 941.0 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Drop hold between the clocks, because they have no fixed phase.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Drop hold in the other direction alike.

@@ -2,23 +2,10 @@
 
 set closure_name closure-setup
 
-# Time a copy of the constraints at another core_clk period when one is asked for
+# Time the constraints at another core_clk period when one is asked for
 if {[info exists ::env(CLOSURE_PERIOD)] && $::env(CLOSURE_PERIOD) ne ""} {
-  set source [open $::env(CLOSURE_SDC)]
-  set text [read $source]
-  close $source
-  set count [regsub {(create_clock -name core_clk -period )[0-9.]+} $text "\\1$::env(CLOSURE_PERIOD)" text]
-  if {$count != 1} {
-    puts "$closure_name: FAIL no core_clk period found in $::env(CLOSURE_SDC)"
-    exit 1
-  }
-  set copy [file rootname $::env(CLOSURE_REPORT)].sdc
-  file mkdir [file dirname $copy]
-  set target [open $copy w]
-  puts -nonewline $target $text
-  close $target
-  set ::env(CLOSURE_SDC) $copy
-  puts "$closure_name: core_clk period set to $::env(CLOSURE_PERIOD) ps in [file tail $copy]"
+  set ::env(CORE_PERIOD_PS) $::env(CLOSURE_PERIOD)
+  puts "$closure_name: core_clk period set to $::env(CLOSURE_PERIOD) ps"
 }
 
 source [file join [file dirname [info script]] closure_load.tcl]
