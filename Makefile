@@ -8,7 +8,15 @@ include tools/tools.mk
 include flow/dont_use.mk
 
 RUN ?= flow
-WORK := build/$(RUN)
+
+# Speed grade: GRADE=1125 builds the 1.125 GHz layout of the same RTL and floorplan in build/$(RUN)/1125,
+# with the settings of flow/grade_1125.mk. Without GRADE the product is built.
+GRADE ?=
+GRADE_CONFIG := $(if $(GRADE),flow/grade_$(GRADE).mk)
+ifneq ($(GRADE),)
+include $(GRADE_CONFIG)
+endif
+WORK := build/$(RUN)$(if $(GRADE),/$(GRADE))
 STAMPS := $(WORK)/stamps
 RESULTS := $(WORK)/results/asap7/pyrope_prec/base
 LOGS := $(WORK)/logs/asap7/pyrope_prec/base
@@ -17,13 +25,14 @@ REPORTS := $(WORK)/reports/asap7/pyrope_prec/base
 RTL_FILES := rtl/prec_pkg.sv $(filter-out rtl/prec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
 FLOW_CONFIG := flow/config.mk
+FLOW_SETTINGS := $(FLOW_CONFIG) $(GRADE_CONFIG)
 FLOOR_SCRIPTS := flow/dont_use.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/floorplan_post.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_pre.tcl flow/spares.tcl
 CTS_SCRIPTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_margin.tcl flow/scan_order.tcl
 ROUTE_SCRIPTS := flow/route.mk flow/vt_recover.tcl
 FINAL_SCRIPTS := flow/final_pre.tcl flow/extract.tcl
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
-        WORK_HOME=$(abspath $(WORK)) $(ORFS_TOOLS)
+        WORK_HOME=$(abspath $(WORK)) GRADE=$(GRADE) $(ORFS_TOOLS)
 
 .PHONY: all synth floorplan place cts grt route eco eco-plant eco-pass eco-metal eco-metal-change eco-metal-trial final release-views gds views signoff equivalence early check-floorplan picture picture-final closure-report closure-step ci-flow clean-flow FORCE
 
@@ -44,7 +53,7 @@ endef
 
 # Synthesis
 $(STAMPS)/synth.hash: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(GRADE_CONFIG),$(SYNTH_LIBS) $(SYNTH_DONT_USE))
 
 $(WORK)/synth/synth.v: $(STAMPS)/synth.hash
 	@echo "synth: $(words $(RTL_FILES)) RTL files"
@@ -54,7 +63,7 @@ synth: $(WORK)/synth/synth.v
 
 # Floorplan: outline, pins, scan flops, macros, taps and power grid
 $(STAMPS)/floorplan.hash: $(WORK)/synth/synth.v FORCE
-	$(call stamp,$(WORK)/synth/synth.v $(FUNC_SDC) $(FLOW_CONFIG) $(FLOOR_SCRIPTS),$(ORFS_TOOLS))
+	$(call stamp,$(WORK)/synth/synth.v $(FUNC_SDC) $(FLOW_SETTINGS) $(FLOOR_SCRIPTS),$(ORFS_TOOLS))
 
 $(WORK)/floorplan.done: $(STAMPS)/floorplan.hash
 	@mkdir -p $(RESULTS)
@@ -67,7 +76,7 @@ floorplan: $(WORK)/floorplan.done
 
 # Placement: first global placement, scan stitching, global and detailed placement
 $(STAMPS)/place.hash: $(WORK)/floorplan.done FORCE
-	$(call stamp,$(STAMPS)/floorplan.hash $(FLOW_CONFIG) $(PLACE_SCRIPTS) flow/export.tcl flow/check_placed.tcl,$(ORFS_TOOLS))
+	$(call stamp,$(STAMPS)/floorplan.hash $(FLOW_SETTINGS) $(PLACE_SCRIPTS) flow/export.tcl flow/check_placed.tcl,$(ORFS_TOOLS))
 
 $(WORK)/placed.def: $(STAMPS)/place.hash
 	$(FLOW) do-place
@@ -109,7 +118,7 @@ route: $(WORK)/routed.def
 # ECO on the routed design: each mode timed on extracted parasitics at both corners, what fails repaired and routed again
 ECO_SCRIPTS := flow/eco.tcl flow/hold_margin.tcl flow/dont_use.mk flow/extract.tcl
 ECO_DIR := $(WORK)/eco
-ECO_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/cts.mk)
+ECO_HOLD_MARGIN := $(lastword $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/cts.mk $(GRADE_CONFIG)))
 ECO_INPUT ?= $(RESULTS)/5_3_fillcell.odb
 ECO_ENV = ECO_DONT_USE="$(DONT_USE)" ECO_SLOW_LIBS="$(SYNTH_LIBS)" ECO_FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
           ECO_REPORTS=$(abspath $(ECO_DIR)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -276,20 +285,27 @@ views: $(VIEWS)/pyrope_prec.pins.csv
 HANDOFF_VIEWS = pyrope_prec.lef pyrope_prec_slow.lib pyrope_prec_fast.lib pyrope_prec.pins.csv $(SDC_VIEWS)
 BUILT_VIEWS = pyrope_prec.v pyrope_prec.gds pyrope_prec.spef
 
+# A grade's own views are its timing models and constraints, since its LEF and pin order are the product's.
+GRADE_VIEWS = pyrope_prec_slow.lib pyrope_prec_fast.lib $(SDC_VIEWS)
+RELEASE_VIEWS_DIR = views$(if $(GRADE),/$(GRADE))
+RELEASE_VIEWS = $(if $(GRADE),$(GRADE_VIEWS),$(HANDOFF_VIEWS))
+
 release-views: $(VIEWS)/pyrope_prec.pins.csv
-	rm -f views/pyrope_prec.*.sdc
-	cp $(addprefix $(VIEWS)/,$(HANDOFF_VIEWS)) views/
-	@ls -l $(addprefix views/,$(HANDOFF_VIEWS))
+	mkdir -p $(RELEASE_VIEWS_DIR)
+	rm -f $(RELEASE_VIEWS_DIR)/pyrope_prec.*.sdc
+	cp $(addprefix $(VIEWS)/,$(RELEASE_VIEWS)) $(RELEASE_VIEWS_DIR)/
+	@ls -l $(addprefix $(RELEASE_VIEWS_DIR)/,$(RELEASE_VIEWS))
 
 # Sign-off: the routed design and its views from this checkout, the whole command run, then the project's own checks
-SIGNOFF_OUT ?= build/signoff/$(RUN)
+SIGNOFF_CONFIG := signoff/pyrope_prec$(if $(GRADE),_$(GRADE)).toml
+SIGNOFF_OUT ?= build/signoff/$(RUN)$(if $(GRADE),_$(GRADE))
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = check-floorplan $(PROJECT_CHECKS)
+SIGNOFF_CHECKS = check-floorplan $(PROJECT_CHECKS) $(if $(GRADE),check-dropin)
 
 signoff:
 	$(MAKE) --no-print-directory final views
-	signoff run signoff/pyrope_prec.toml -D run=$(RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
+	signoff run $(SIGNOFF_CONFIG) -D run=$(RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
 	status=$$?; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(WORK)/final/pyrope_prec.v \
@@ -306,7 +322,7 @@ equivalence: $(WORK)/equivalence/passed
 
 # Constraints and taps by the sign-off command, on the placed layout
 early: $(WORK)/placed.def
-	signoff run signoff/pyrope_prec.toml --early $(WORK)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(WORK)/placed.def
 
 # Floorplan and scan targets of the placed layout
 check-floorplan: $(WORK)/placed.def

@@ -2,7 +2,7 @@
 
 include tools/check_tools.mk
 
-CHECKS_DIR = build/checks
+CHECKS_DIR = build/checks$(if $(GRADE),/$(GRADE))
 CHECK_NETLIST ?= $(WORK)/placed.v
 CHECK_LAYOUT ?= $(WORK)/placed.def
 # The chains are stitched after the first global placement and ordered again after the clock tree, so a netlist
@@ -16,7 +16,7 @@ MACRO_MODELS = $(sort $(wildcard models/*.v))
 # Checks that sign-off runs beside the sign-off command
 PROJECT_CHECKS = check-scan check-reset check-cells check-clocks check-spares check-spef
 
-.PHONY: checks $(PROJECT_CHECKS) check-models trial-synthesis test-check-spares
+.PHONY: checks $(PROJECT_CHECKS) check-models trial-synthesis test-check-spares check-dropin test-check-dropin
 
 checks: $(PROJECT_CHECKS)
 
@@ -62,11 +62,11 @@ trial-synthesis:
 
 # Clock arrival and skew at the port registers of a layout after the tree, at SS
 CLOCK_RUN ?= $(RUN)
-CLOCK_LAYOUT ?= build/$(CLOCK_RUN)/final/pyrope_prec.def
+CLOCK_LAYOUT ?= build/$(CLOCK_RUN)$(if $(GRADE),/$(GRADE))/final/pyrope_prec.def
 CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_LAYOUT)).spef)
 CLOCK_BAR_PERCENT ?= 5
 CLOCK_BAR_PS ?= 30
-CLOCK_DIR = build/clocks/$(CLOCK_RUN)
+CLOCK_DIR = build/clocks/$(CLOCK_RUN)$(if $(GRADE),_$(GRADE))
 
 check-clocks:
 	@mkdir -p $(CLOCK_DIR)
@@ -118,3 +118,26 @@ check-spares:
 # The spare check on copies of the final layout with one fault each, every one of which it must fail
 test-check-spares:
 	python3 tests/spares/test_check_spares.py --def $(SPARES_LAYOUT) --lef-dir $(SPARES_LEF_DIR) --out $(CHECKS_DIR)/spares_faults
+
+# A grade's LEF and pin order against the product's in views/, byte for byte, so that it drops into the same place
+DROPIN_VIEWS ?= $(VIEWS)
+DROPIN_FILES = pyrope_prec.lef pyrope_prec.pins.csv
+
+check-dropin:
+	@echo "check-dropin: $(DROPIN_VIEWS) against views/"
+	@for view in $(DROPIN_FILES); do \
+	  test -s views/$$view || { echo "check-dropin: FAIL no views/$$view"; exit 1; }; \
+	  test -s $(DROPIN_VIEWS)/$$view || { echo "check-dropin: FAIL no $(DROPIN_VIEWS)/$$view"; exit 1; }; \
+	  cmp views/$$view $(DROPIN_VIEWS)/$$view || { echo "check-dropin: FAIL $$view differs"; exit 1; }; \
+	  echo "$$view: equal"; \
+	done
+	@echo "check-dropin: pass"
+
+# The drop-in check on copies of views/ with one pin moved in the LEF, which it must fail
+test-check-dropin:
+	rm -rf $(CHECKS_DIR)/dropin && mkdir -p $(CHECKS_DIR)/dropin
+	cp $(addprefix views/,$(DROPIN_FILES)) $(CHECKS_DIR)/dropin/
+	python3 tests/dropin/move_pin.py $(CHECKS_DIR)/dropin/pyrope_prec.lef
+	if $(MAKE) --no-print-directory check-dropin DROPIN_VIEWS=$(CHECKS_DIR)/dropin; then \
+	  echo "test-check-dropin: FAIL a moved pin passed"; false; \
+	else echo "test-check-dropin: pass, the moved pin failed the check"; fi

@@ -69,3 +69,8 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree, routing and the final stages, each hashed with its own stage
 include $(FLOW_DIR)/cts.mk
 include $(FLOW_DIR)/route.mk
+
+# Speed grade, whose settings replace the product's above
+ifneq ($(GRADE),)
+include $(FLOW_DIR)/grade_$(GRADE).mk
+endif
