@@ -30,6 +30,9 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(TOOL_THREADS)
 PNR_SCRIPT = $(PNR_TOOL) -exit -no_init
 OPENROAD_SCRIPT = QT_QPA_PLATFORM=offscreen $(OPENROAD_TOOL) -exit -no_init
 
+# Messages of the layout tool's timer for a constraint that matches nothing
+CONSTRAINT_MESSAGES = STA-03[0-9][0-9]
+
 # Messages of the layout tool's global router that the overflow report reads
 ROUTER_MESSAGES = --route-message GRT-9038 --overflow-message GRT-9010 --area-message GRT-9011 --table-message GRT-0096
 
