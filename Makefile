@@ -74,7 +74,7 @@ $(WORK)/placed.def: $(STAMPS)/place.hash
 	$(call export_stage,3_place,placed)
 	RESULTS_DIR=$(abspath $(RESULTS)) OUT_DIR=$(abspath $(WORK)) \
 	  LIBS="$(SYNTH_LIBS)" SDC=$(abspath $(FUNC_SDC)) $(PNR_SCRIPT) flow/check_placed.tcl > $(WORK)/check_placed.log 2>&1 || (tail -30 $(WORK)/check_placed.log; false)
-	! grep -E "STA-03[0-9][0-9]|not found" $(WORK)/check_placed.log
+	! grep -E "$(CONSTRAINT_MESSAGES)|not found" $(WORK)/check_placed.log
 	grep "^placed:" $(WORK)/check_placed.log
 
 place: $(WORK)/placed.def
