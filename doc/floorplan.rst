@@ -890,11 +890,11 @@ REGISTER/CLK``), which puts it on that register's leaf net of the clock
 tree. Its scan input and scan enable stay tied low, so it is not part of a
 chain.
 
-The detailed router can stop with DRT-1231 (a pin without an access point)
-on a net that the patch did not touch, because the new wires took its only
-access. Add a ``reroute`` line for each net that the message names and run
-the procedure again, so that the router routes those nets together with the
-touched ones.
+The detailed router can stop on a pin without an access point on a net that
+the patch did not touch, because the new wires took its only access (Team
+tools, section Layout tool, gives its message). Add a ``reroute`` line for
+each net that the message names and run the procedure again, so that the
+router routes those nets together with the touched ones.
 
 What the procedure does
 ~~~~~~~~~~~~~~~~~~~~~~~

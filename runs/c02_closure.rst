@@ -357,13 +357,11 @@ the repairs on the global routes 1 track over on 1 edge. The router notes
 that every one of them has free tracks, and detailed routing leaves no
 marker.
 
-.. code-block:: text
-
-   [INFO GRT-9038] Overflow: 3 tracks on 3 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
-   M4              777448        176477           22.70%             1 /  0 /  1
-   M6              701663        156779           22.34%             1 /  0 /  2
-   [INFO GRT-9011] Tightest area (183.5, 9.1) (185.8, 11.4) um: 96% of what detailed routing can fill
+The final congestion report of the first route puts the overflow on one
+edge of M4 and two of M6, with 22.7% of M4 and 22.3% of M6 in use. Its
+tightest area, from (183.5, 9.1) to (185.8, 11.4) um, is filled to 96% of
+what detailed routing can fill. The router's lines are kept in
+``tools/excerpts/c02_closure.txt``.
 
 The congestion reports give each gcell (0.57 um square) with the usage and
 capacity of its horizontal edge over all layers. The usage by layer was

@@ -111,8 +111,8 @@ Checks
 ------
 
 The equivalence check of the flow proved the patched layout's netlist, spare
-cells included, equal to the patched RTL (``Verdict: EQUIVALENT (exit 0)``),
-so no spare had to be taken out of the checker's copy. The sign-off run gave:
+cells included, equal to the patched RTL, so no spare had to be taken out of
+the checker's copy. The sign-off run gave:
 
 .. code-block:: text
 
@@ -215,14 +215,15 @@ of their results was used further. They showed the following:
   kind XNOR2``. On the DEF that the trial wrote it counted 999 of 1,002
   spares free and took the next cluster's gates.
 * The equivalence check of the stand-in netlist against the patched RTL did
-  not pass: it ended after 826 s with ``Verdict: INCONCLUSIVE (exit 2)`` and
-  7,078 differing points.
+  not pass: it ended after 826 s without an answer (exit code 2) and
+  7,078 differing points. Both verdicts are kept in
+  ``tools/excerpts/e02_metal_eco.txt``.
 
 Not checked
 -----------
 
-The router never stopped with DRT-1231 here, so a ``reroute`` line was tried
-on a stand-in alone. The change used no spare flop, so the clock connection
+The detailed router never stopped on a pin without an access point here, so
+a ``reroute`` line was tried on a stand-in alone. The change used no spare flop, so the clock connection
 of a spare flop to a leaf net of the tree is untried. The sign-off run
 covered only the checks named above. The timing figures of paths through the
 SRAMs rest on their typical-only views and are estimates. The first trial ran on sp1, before the hand-off extraction changed (run

@@ -12,15 +12,12 @@ Each of the 91 section pins carried two markers, one end-of-line spacing and
 one short, against an obstruction with no name, on the notch edge itself. The
 pins far from the inner corner were hit as much as the nearest ones, and the
 left and bottom edges, whose pins have the same shape, layer and track grid,
-had none.
-
-.. code-block:: text
-
-   [WARNING DRT-9950] 182 violations lie between ports or fixed metal and a notch of the die, which counts as an obstruction (first: sec_tdata[0]). No wire mends them.
-   Violations left: 46 Lef58SpacingEndOfLine on M4, 46 Short on M4, 45 Lef58SpacingEndOfLine on M5, 45 Short on M5.
-   violation type: Short
-           srcs: net:sec_tready obstruction:
-           bbox = (153.3590, 101.9520) - (153.3610, 101.9760) on Layer M4
+had none. The router warned that all 182 lie between ports and the notch,
+which it counts as an obstruction, the first at ``sec_tdata[0]``, and that no
+wire mends them. They split into 46 end-of-line spacing markers and 46 shorts
+on M4 and 45 of each on M5. One of the shorts joins ``sec_tready`` to the
+unnamed obstruction in a box 2 nm wide and 24 nm high at (153.359, 101.952)
+um on M4. The lines are kept in ``tools/excerpts/f5_pins.txt``.
 
 The router counts the notch, the part of the bounding box outside the L, as an
 obstruction on every routing layer, wider than any wire. Outside the bounding
@@ -75,11 +72,8 @@ from r06_signoff, on the outline of the four-row design.
      - four rows (synthesis of the current RTL)
      - 0
 
-.. code-block:: text
-
-   [INFO DRT-0199]   Number of violations = 7.
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO DRT-0198] Complete detail routing.
+The detailed router's last rounds went from 7 violations to none before it
+completed (``tools/excerpts/f5_pins.txt``).
 
 What was not checked
 --------------------
