@@ -1,12 +1,11 @@
 f01_pdn_twice
 =============
 
-The first floorplan on the L outline stopped in the power grid step.
-
-.. code-block:: text
-
-   [WARNING PDN-0178] Remaining channel (1.0800, 1.0710) - (254.3400, 181.4490) on M2 for nets: VDD, VSS
-   [ERROR PDN-0179] Unable to repair all channels.
+The first floorplan on the L outline stopped in the power grid step. The grid
+generator warned of a channel on M2 from (1.08, 1.071) to (254.34, 181.449) um
+left unconnected for VDD and VSS, which covers nearly the whole block, and
+stopped with an error because it could not repair the channels. The lines are
+kept in ``tools/excerpts/f01_pdn_twice.txt``.
 
 Cause. The grid script ended with its own ``pdngen``, and the stock power grid
 step runs ``pdngen`` again after it sources the script. The second run found

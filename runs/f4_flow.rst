@@ -70,7 +70,7 @@ below.
    * - Synthesized cells
      - 52,955
      - 50,753
-   * - Synthesis estimate of the clock (FLOW-040)
+   * - Synthesis estimate of the clock
      - met, 3 ps to spare
      - missed by 102 ps
    * - Setup WNS after the tree, at global route

@@ -23,7 +23,9 @@ macros captured, and hold repair padded most SRAM inputs.
    r06_signoff, 4_cts at SS, mean of the core_clk registers 231.8 ps
    u_grid_buffer.g_bank[0].u_sram.u_macro/clk   gate 238.2 ps  pin 349.0 ps  +117.1 ps
    u_sender.g_bank[0].u_bank.u_macro/clk        gate 222.8 ps  pin 327.9 ps   +96.1 ps
-   [INFO RSZ-0032] Inserted 5244 hold buffers.
+
+Hold repair after the tree inserted 5,244 buffers
+(``tools/excerpts/f6_trial.txt``).
 
 Fix
 ---
@@ -38,7 +40,8 @@ registers. Each macro is still clocked only through its own gate.
    f6_trial, 4_cts at SS, mean of the core_clk registers 241.7 ps
    u_grid_buffer.g_bank[0].u_sram.u_macro/clk   gate 197.6 ps  pin 230.9 ps   -10.8 ps
    u_sender.g_bank[0].u_bank.u_macro/clk        gate 194.7 ps  pin 228.0 ps   -13.7 ps
-   [INFO RSZ-0032] Inserted 2318 hold buffers.
+
+Hold repair after the tree then inserted 2,318 buffers.
 
 Hold buffers are sorted by the pin at the end of their chain.
 

@@ -41,10 +41,11 @@ of 10 um or more between them and puts a soft blockage over the channel with
 a maximum density of 20% before global placement.
 ``flow/place_global_post.tcl`` removes the blockages once global placement is
 done. A first build kept them, and the detailed placer's check then failed on
-the fixed taps under a blockage that was not soft (DPL-0033), and a second
-build with soft blockages kept to the end stopped in the ECO stage, where the
-extractor rejected the DEF of a soft blockage with a density (DEFPARS-6543),
-so they now steer global placement alone:
+the fixed taps under a blockage that was not soft, and a second build with
+soft blockages kept to the end stopped in the ECO stage, where the extractor
+rejected the DEF of a soft blockage with a density (both in
+``tools/excerpts/g4_channels.txt``), so they now steer global placement
+alone:
 
 .. code-block:: text
 

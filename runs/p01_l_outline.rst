@@ -51,8 +51,10 @@ The floorplan check, the placed-layout checks, the equivalence check with
    PASS  exceptions   3 of 3 items passed
    PASS  constrained  19 of 19 items passed
    PASS  sdc          23 of 23 items passed
-   Verdict: EQUIVALENT (exit 0)
    check_floorplan: all checks passed
+
+The equivalence check ended with exit code 0
+(``tools/excerpts/p01_l_outline.txt``).
 
 Worst paths
 -----------
@@ -95,7 +97,7 @@ edge, and failed on both:
 The placed-layout check was run once with a copy of the functional
 constraints that lacked the input delay of ``core_rst_n`` and named a port
 that does not exist. It failed on the unconstrained endpoint, and the make
-step fails on the unmatched name (STA-0366).
+step fails on the timer's message for the unmatched name.
 
 What was not checked
 --------------------

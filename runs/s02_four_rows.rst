@@ -6,9 +6,9 @@ c6149dc, with the functional constraints, scan-ready flops and the clock gates
 of the RTL. It was built with ``make synth RUN=s4`` in 9 s. The L outline is
 derived from it (see the floorplan document, section Outline).
 
-.. code-block:: text
-
-   [FLOW-040] 52509 cells, 8823 of them registers, area 21948.7; the clock of 941 ps is met with 1 ps to spare
+Synthesis gave 52,509 cells, 8,823 of them registers, with an area of
+21,948.7 um2, and its estimate met the 941 ps clock with 1 ps to spare
+(``tools/excerpts/s02_four_rows.txt``).
 
 Counts against the estimate
 ---------------------------
