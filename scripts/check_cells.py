@@ -10,7 +10,7 @@ import sys
 ESTIMATED_CELLS = 47000
 MAX_SLVT_SHARE = 0.28
 
-# Targets of release 1.1, against 7,503 hold buffers and 11.9% SLVT in release 1.0
+# Bars set for release 1.1 and kept for release 1.2, against 7,503 hold buffers and 11.9% SLVT in release 1.0
 MAX_HOLD_BUFFERS = 3750
 RELEASE_SLVT_SHARE = 0.119
 HOLD_BUFFER = re.compile(r"^hold[0-9]+$")
@@ -97,11 +97,11 @@ def main():
         cells = sum(logic.values())
         print(f"{label} cells {cells}, {cells / ESTIMATED_CELLS:.2f} of the estimate of {ESTIMATED_CELLS}")
 
-    # Hold the SLVT share of the layout to the leakage budget, and to the share of release 1.0
+    # Hold the SLVT share of the layout to the leakage budget, and to the bar set for release 1.1
     failures = []
     logic = counts["placed"]
     share = logic["SL"] / sum(logic.values())
-    print(f"SLVT share {share:.1%} of the cells, at most {MAX_SLVT_SHARE:.0%}, and at most {RELEASE_SLVT_SHARE:.1%} for release 1.1")
+    print(f"SLVT share {share:.1%} of the cells, at most {MAX_SLVT_SHARE:.0%}, and at most {RELEASE_SLVT_SHARE:.1%} for release 1.2 (bar set for release 1.1)")
     if share > MAX_SLVT_SHARE:
         failures.append(f"SLVT share {share:.1%} is above {MAX_SLVT_SHARE:.0%}")
     elif round(share, 3) > RELEASE_SLVT_SHARE:
@@ -110,7 +110,7 @@ def main():
     # Count the hold buffers by the name that the repair gives them, so spare delay cells are not among them
     holds = sum(1 for name, master in layout_instances if HOLD_BUFFER.match(name))
     spares = sum(1 for name, master in layout_instances if name.startswith("spare_"))
-    print(f"hold buffers {holds}, at most {MAX_HOLD_BUFFERS} for release 1.1")
+    print(f"hold buffers {holds}, at most {MAX_HOLD_BUFFERS} for release 1.2 (bar set for release 1.1)")
     print(f"spare cells {spares}, counted in the SLVT share and not as hold buffers")
     if holds > MAX_HOLD_BUFFERS:
         failures.append(f"{holds} hold buffers, more than {MAX_HOLD_BUFFERS}")
