@@ -428,10 +428,16 @@ clean-flow:
 # Tests that continuous integration runs: model, lock, testbench, coverage and mutants, then the layout through placement
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-model test-function test-stall-coverage test-random-start
+.PHONY: test test-model test-configs test-function test-stall-coverage test-random-start
 
 test-model:
 	python3 tests/test_model.py
+
+# Sign-off configurations of the product, its speed grade and the ECO trial, read without running a check
+SIGNOFF_CONFIGS = signoff/pyrope_prec.toml signoff/pyrope_prec_1125.toml signoff/pyrope_prec_eco_trial.toml
+
+test-configs:
+	for config in $(SIGNOFF_CONFIGS); do echo "validate: $$config"; signoff validate $$config || exit 1; done
 
 test-function:
 	signoff lock
@@ -449,5 +455,5 @@ test-random-start:
 	  RANDOM_START=$$seed tests/run_bench.sh --sim test=core_reset test=fabric_reset test=both_resets || exit 1; \
 	done
 
-test: test-model test-function test-stall-coverage test-random-start ci-flow
+test: test-model test-configs test-check-dropin test-function test-stall-coverage test-random-start ci-flow
 include checks.mk

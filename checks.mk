@@ -49,7 +49,7 @@ check-reset: check-models
 CHECK_SYNTH ?= $(WORK)/synth/synth.v
 
 check-cells:
-	python3 scripts/check_cells.py $(CHECK_LAYOUT) $(if $(wildcard $(CHECK_SYNTH)),--synth $(CHECK_SYNTH))
+	python3 scripts/check_cells.py $(CHECK_LAYOUT) $(if $(wildcard $(CHECK_SYNTH)),--synth $(CHECK_SYNTH)) $(if $(GRADE),--grade $(GRADE))
 
 # Trial synthesis of the array alone at two and four antenna rows, and of one compressor
 TRIAL_DIR = $(CHECKS_DIR)/trial

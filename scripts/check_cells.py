@@ -10,9 +10,12 @@ import sys
 ESTIMATED_CELLS = 47000
 MAX_SLVT_SHARE = 0.28
 
-# Bars set for release 1.1 and kept for release 1.2, against 7,503 hold buffers and 11.9% SLVT in release 1.0
-MAX_HOLD_BUFFERS = 3750
-RELEASE_SLVT_SHARE = 0.119
+# Hold buffer and SLVT bars of each layout: the product's were set for release 1.1 (against 7,503 hold buffers and
+# 11.9% SLVT in release 1.0) and kept since, and the 1.125 GHz grade's were set for release 1.3
+BARS = {
+    "product": (3750, 0.119, "release 1.3 (bar set for release 1.1)"),
+    "1125": (4000, 0.28, "the 1.125 GHz grade (bar set for release 1.3)"),
+}
 HOLD_BUFFER = re.compile(r"^hold[0-9]+$")
 
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -71,6 +74,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout", help="placed or routed DEF, or a gate netlist (.v)")
     parser.add_argument("--synth", help="synthesized netlist, whose count is reported beside the layout's")
+    parser.add_argument("--grade", default="product", choices=sorted(BARS), help="layout whose bars apply")
     args = parser.parse_args()
 
     counts = {}
@@ -97,23 +101,24 @@ def main():
         cells = sum(logic.values())
         print(f"{label} cells {cells}, {cells / ESTIMATED_CELLS:.2f} of the estimate of {ESTIMATED_CELLS}")
 
-    # Hold the SLVT share of the layout to the leakage budget, and to the bar set for release 1.1
+    # Hold the SLVT share of the layout to the leakage budget, and to the layout's own bar
     failures = []
+    max_hold_buffers, release_slvt_share, release = BARS[args.grade]
     logic = counts["placed"]
     share = logic["SL"] / sum(logic.values())
-    print(f"SLVT share {share:.1%} of the cells, at most {MAX_SLVT_SHARE:.0%}, and at most {RELEASE_SLVT_SHARE:.1%} for release 1.2 (bar set for release 1.1)")
+    print(f"SLVT share {share:.1%} of the cells, at most {MAX_SLVT_SHARE:.0%}, and at most {release_slvt_share:.1%} for {release}")
     if share > MAX_SLVT_SHARE:
         failures.append(f"SLVT share {share:.1%} is above {MAX_SLVT_SHARE:.0%}")
-    elif round(share, 3) > RELEASE_SLVT_SHARE:
-        failures.append(f"SLVT share {share:.1%} is above {RELEASE_SLVT_SHARE:.1%}")
+    elif round(share, 3) > release_slvt_share:
+        failures.append(f"SLVT share {share:.1%} is above {release_slvt_share:.1%}")
 
     # Count the hold buffers by the name that the repair gives them, so spare delay cells are not among them
     holds = sum(1 for name, master in layout_instances if HOLD_BUFFER.match(name))
     spares = sum(1 for name, master in layout_instances if name.startswith("spare_"))
-    print(f"hold buffers {holds}, at most {MAX_HOLD_BUFFERS} for release 1.2 (bar set for release 1.1)")
+    print(f"hold buffers {holds}, at most {max_hold_buffers} for {release}")
     print(f"spare cells {spares}, counted in the SLVT share and not as hold buffers")
-    if holds > MAX_HOLD_BUFFERS:
-        failures.append(f"{holds} hold buffers, more than {MAX_HOLD_BUFFERS}")
+    if holds > max_hold_buffers:
+        failures.append(f"{holds} hold buffers, more than {max_hold_buffers}")
 
     for failure in failures:
         print(f"FAIL {failure}")
