@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Slack differences between two parasitic sources of one layout."""
+"""Slack differences between two timings of one layout: two parasitic sources, or the flat layout and its timing model."""
 
 import argparse
 import csv
@@ -7,7 +7,7 @@ import math
 import sys
 
 COLUMNS = ["class", "pin", "setup_ps", "hold_ps"]
-CLASSES = {"endpoint", "input", "output"}
+CLASSES = {"endpoint", "input", "output", "clock"}
 
 
 def fail(message):
@@ -82,15 +82,101 @@ def report_step(args):
                   f"mean {sum(losses) / len(losses):.1f} ps")
 
 
+def port_differences(name, reference, other, limit):
+    """Largest setup and hold difference over the data ports, each with its port and the count over the limit,
+    and a list of faults."""
+    faults = []
+    if set(reference) != set(other):
+        for pin in sorted(set(reference) - set(other))[:3]:
+            faults.append(f"{name}: {pin} is missing from the model")
+        for pin in sorted(set(other) - set(reference))[:3]:
+            faults.append(f"{name}: {pin} is missing from the flat timing")
+        return None, faults
+    ports = sorted(pin for pin, row in reference.items() if row[0] in ("input", "output"))
+    worst = {}
+    for label, column in (("setup", 1), ("hold", 2)):
+        for side, table in (("flat timing", reference), ("model", other)):
+            for kind in ("input", "output"):
+                if all(math.isinf(table[pin][column]) for pin in ports if table[pin][0] == kind):
+                    faults.append(f"{name}: the {side} times no {label} path of any {kind}")
+        for pin in ports:
+            timed = [not math.isinf(table[pin][column]) for table in (reference, other)]
+            if timed[0] != timed[1]:
+                side = "flat timing" if timed[0] else "model"
+                faults.append(f"{name}: {label} of {pin} is timed in the {side} alone")
+        differences = [(pin, difference(reference[pin][column], other[pin][column])) for pin in ports]
+        over = sum(1 for pin, value in differences if value > limit)
+        worst[label] = (*worst_of(differences), over)
+    return (len(ports), worst), faults
+
+
+def shown(worst):
+    value, pin, _ = worst
+    return f"{pin} (one side only)" if math.isinf(value) else f"{value:.2f} ps at {pin}"
+
+
+def report_ports(args):
+    """One table row for a corner: the ports at the load of the constraints, judged, and at the heavier load."""
+    files = {}
+    for entry in args.ports:
+        load, _, paths = entry.partition("=")
+        paths = paths.split(",")
+        if load not in ("judged", "information") or len(paths) != 2:
+            fail(f"cannot read --ports {entry}")
+        files[load] = paths
+    if "judged" not in files:
+        fail("no --ports judged=FLAT.csv,MODEL.csv given")
+    if args.header:
+        print(f"{'Corner':<7} {'Ports':>5}  {'Largest setup difference':<38} {'Largest hold difference':<38} "
+              f"At {args.load_factor:g}x load, setup and hold (information)")
+    results = {}
+    faults = []
+    notes = []
+    for load, (reference_path, other_path) in files.items():
+        result, found = port_differences(args.name, read_slacks(reference_path), read_slacks(other_path), args.limit)
+        results[load] = result
+        if load == "judged":
+            faults.extend(found)
+        else:
+            notes.extend(f"{fault} at {args.load_factor:g}x load" for fault in found)
+    judged = results["judged"]
+    if judged:
+        count, worst = judged
+        information = results.get("information")
+        extra = f"{shown(information[1]['setup'])}, {shown(information[1]['hold'])}" if information else "-"
+        print(f"{args.name:<7} {count:>5}  {shown(worst['setup']):<38} {shown(worst['hold']):<38} {extra}")
+        for label, (value, pin, over) in worst.items():
+            if not math.isinf(value) and value > args.limit:
+                faults.append(f"{args.name}: {label} of {pin} differs by {value:.2f} ps, over {args.limit:g} ps, "
+                              f"{over} ports over")
+    for note in notes:
+        print(f"compare-slacks: note {note}")
+    for fault in faults:
+        print(f"compare-slacks: FAIL {fault}")
+    if faults:
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--corner", action="append", required=True,
+    parser.add_argument("--corner", action="append",
                         help="NAME=REFERENCE.csv,OTHER.csv, one for each corner")
     parser.add_argument("--count", type=int, default=1000, help="worst endpoints compared for setup and for hold")
     parser.add_argument("--limit", type=float, default=5.0, help="largest difference allowed, in ps")
     parser.add_argument("--step", action="store_true",
                         help="report how far the other file's slacks lie below the reference's, and judge nothing")
+    parser.add_argument("--ports", action="append",
+                        help="judged=FLAT.csv,MODEL.csv and information=FLAT.csv,MODEL.csv, port slacks of one corner "
+                             "at the load of the constraints and at a heavier load")
+    parser.add_argument("--name", default="", help="corner of --ports")
+    parser.add_argument("--load-factor", type=float, default=4.0, help="heavier load of --ports, as a multiple")
+    parser.add_argument("--header", action="store_true", help="print the table heading ahead of the --ports row")
     args = parser.parse_args()
+    if args.ports:
+        report_ports(args)
+        return
+    if not args.corner:
+        fail("no --corner given")
     if args.step:
         report_step(args)
         return
@@ -109,7 +195,7 @@ def main():
         print(f"compare-slacks: {name}: {len(reference)} pins in each file")
 
         # Compare every port, and the worst endpoints of the reference
-        ports = [pin for pin, row in reference.items() if row[0] != "endpoint"]
+        ports = [pin for pin, row in reference.items() if row[0] in ("input", "output")]
         endpoints = [pin for pin, row in reference.items() if row[0] == "endpoint"]
         groups = []
         for label, column in (("setup", 1), ("hold", 2)):
