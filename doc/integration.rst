@@ -519,9 +519,12 @@ constraints less their driving cells. Both describe the cell ``pyrope_prec``.
 Use ``pyrope_prec_slow.lib`` in your SS corner and ``pyrope_prec_fast.lib``
 in your FF corner. Because no driver was
 set, the input arcs are tables over the input transition, and your own
-drivers and wires decide where on them the block works. The arcs already
-hold the derates of the block's constraints (5% on cells and nets and 10% on
-the SRAMs).
+drivers and wires decide where on them the block works. The setup and hold
+arcs of the inputs already hold the derates of the block's constraints (5%
+on cells and nets and 10% on the SRAMs), but the clock-to-output arcs do
+not. Derate the cell delays of every instance by 0.95 early and 1.05 late, as
+the SDC views do, or the output slacks come out too high (see Models against
+flat timing below).
 
 The models leave out or approximate the following:
 
@@ -548,12 +551,104 @@ The models leave out or approximate the following:
        No port path crosses between the clocks, so no port arc depends on
        them.
    * - Resets
-     - A setup arc from the one-period bound, and no hold arc
+     - A setup arc from the one-period bound, and no hold arc. The arc holds
+       the clock arrival at the first synchronizer flip-flop, which a bound
+       set with ``-ignore_clock_latency`` would leave out. Read with the SDC
+       views, whose bound is set that way, the arc is too optimistic by that
+       arrival.
+   * - Clock latency
+     - Inside the model. The arcs count from the clock pin and already hold
+       the block's insertion delay, which each clock pin also carries as its
+       minimum and maximum clock tree path for your clock tree. Set no
+       latency of your own on the instance's clock pins.
+   * - Derates
+     - In the input setup and hold arcs, not in the clock-to-output arcs.
+       A cell delay derate on the instance acts on the clock-to-output arcs
+       alone, so it derates the outputs once and leaves the inputs as they
+       are.
+   * - Output load
+     - Tables up to 23.04 fF on 122 of the 135 outputs, which is also their
+       maximum capacitance, and up to 92.16 fF or 184.32 fF on the others.
+       Beyond a table the delays are extrapolated.
    * - Power
      - None. Use the power figures above.
    * - Area
      - The area of the cells and macros, not of the outline. Take the
        outline from these notes or the layout.
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-liberty`` times each model as you would use it and compares it
+with flat timing of the layout that it was written from. At SS and at FF, in
+the functional mode, it times two designs with that corner's SDC view:
+
+* a wrapper netlist, written by the check, with one instance of the model's
+  cell ``pyrope_prec`` whose every pin is connected to a top port of the same
+  name, and
+* the final netlist with the hand-off SPEF, the kit libraries of the corner
+  and the SRAM views.
+
+For every port it takes the worst setup and the worst hold slack, an input
+against the clock that captures it and an output from the clock that
+launches it. The check fails when the two timings differ by more than 5 ps at
+a port, when a port is missing on one side, or when a port has a timed path
+on one side only. It judges the driver and load of the views
+(``BUFx4_ASAP7_75t_L`` and 5 fF) and prints the largest difference at four
+times the load for information.
+
+The check reads the views and the final layout of ``build/RUN/`` by default.
+Set ``LIBERTY_LAYOUT`` to check another layout, for example
+``make check-liberty LIBERTY_LAYOUT=build/RUN/1125`` for a speed grade whose
+views are in ``build/RUN/1125/views/``. ``LIBERTY_VIEWS``,
+``LIBERTY_NETLIST`` and ``LIBERTY_SPEF`` set the three inputs one by one.
+``make test-check-liberty`` reads the FF model in the SS session and
+requires the check to fail on a hold difference. Each corner takes about
+4 s, with the two timings side by side on four threads each.
+
+On r16_release the check fails at both corners on the two resets and
+nowhere else. The data ports agree within 3.3 ps.
+
+.. list-table:: Model against flat timing, port slacks in the functional mode (``make check-liberty``, r16_release)
+   :header-rows: 1
+   :widths: 10 12 26 26 26
+
+   * - Corner
+     - Ports
+     - Largest setup difference
+     - Largest hold difference
+     - At 20 fF, for information
+   * - SS
+     - 526
+     - 203.47 ps (``core_rst_n``), 88.44 ps (``fabric_rst_n``), 3.24 ps
+       among the data ports (``desc_tready``)
+     - 2.71 ps (``desc_tdata[43]``)
+     - 3.26 ps setup and 2.71 ps hold among the data ports
+   * - FF
+     - 526
+     - 120.93 ps (``core_rst_n``), 53.25 ps (``fabric_rst_n``), 3.00 ps
+       among the data ports (``scan_out[2]``)
+     - 2.56 ps (``grid_tdata[15]``)
+     - 3.15 ps setup and 2.56 ps hold among the data ports
+
+Both timings leave the same 36 inputs without a setup path (``scan_en`` and
+``scan_mode``, which are held at 0, and 34 data bits that no register reads)
+and the resets without a hold path. At 20 fF the flat timing misses setup at
+SS by 22.4 ps at ``grid_tready``, and the model follows it within the same
+3.3 ps. No port path passes through an SRAM, so none of these figures rests on
+the typical-only SRAM views.
+
+The resets differ because the model folds the clock arrival at the first
+synchronizer flip-flop into the reset's setup arc, while the view bounds the
+reset with ``-ignore_clock_latency``. The model is then optimistic by about
+that arrival. The flat slacks of the resets are 606.2 ps at SS and 751.0 ps
+at FF, so no reset fails in either timing.
+
+The derates were checked by timing the wrapper at SS once more with the
+derate lines taken out of the view. Its output slacks then came out up to
+30.2 ps (setup, ``grid_tready``) and 29.9 ps (hold, ``scan_out[2]``) above
+the flat timing with the derates, while its input slacks moved by less than
+2 ps, which is the derate of the driving cell.
 
 Scan
 ----
