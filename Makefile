@@ -34,7 +34,7 @@ FINAL_SCRIPTS := flow/final_pre.tcl flow/extract.tcl
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
         WORK_HOME=$(abspath $(WORK)) GRADE=$(GRADE) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place cts grt route eco eco-plant eco-pass eco-metal eco-metal-change eco-metal-trial final release-views gds views signoff equivalence early check-floorplan picture picture-final closure-report closure-step ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route eco eco-plant eco-pass eco-metal eco-metal-change eco-metal-trial final release-views gds views signoff equivalence early check-floorplan picture picture-final closure-report closure-step closure-headroom closure-headroom-at ci-flow clean-flow FORCE
 
 all: place equivalence check-floorplan
 
@@ -388,6 +388,31 @@ closure-report:
 	@grep "^closure-" $(CLOSURE_DIR)/overflow.log
 	@$(MAKE) --no-print-directory closure-step
 	@echo "closure-report: $$(ls $(CLOSURE_DIR)/*.txt | tr '\n' ' ')"
+
+# Shortest core period at which setup at SS still passes on the final layout, without repair: the worst slack at
+# the layout's own period gives the first guess, rounded up to 0.1 ps, which must pass while 0.1 ps less must fail
+CLOSURE_OWN_PERIOD = $(if $(CORE_PERIOD_PS),$(CORE_PERIOD_PS),941.0)
+
+# Worst setup slack of closure report $(1)
+closure_worst = $$(sed -n 's/^closure-setup: worst slack \(-\{0,1\}[0-9.]*\) ps .*/\1/p' $(CLOSURE_DIR)/$(1).log)
+
+closure-headroom:
+	@mkdir -p $(CLOSURE_DIR)
+	$(call closure_timing,closure_setup,$(VIEW_LIBS_slow),headroom_own,CLOSURE_SPEF=$(CLOSURE_SPEF) CLOSURE_PERIOD=$(CLOSURE_OWN_PERIOD))
+	@worst=$(call closure_worst,headroom_own); test -n "$$worst" || { echo "closure-headroom: FAIL no worst slack"; exit 1; }; \
+	shortest=$$(python3 -c "import math; print(f'{math.ceil(round(($(CLOSURE_OWN_PERIOD) - $$worst) * 10, 6)) / 10:.1f}')"); \
+	shorter=$$(python3 -c "print(f'{$$shortest - 0.1:.1f}')"); \
+	$(MAKE) --no-print-directory closure-headroom-at HEADROOM_PERIOD=$$shortest HEADROOM_NAME=headroom_pass && \
+	$(MAKE) --no-print-directory closure-headroom-at HEADROOM_PERIOD=$$shorter HEADROOM_NAME=headroom_fail && \
+	pass=$$(sed -n 's/^closure-setup: worst slack \(-\{0,1\}[0-9.]*\) ps .*/\1/p' $(CLOSURE_DIR)/headroom_pass.log); \
+	fail=$$(sed -n 's/^closure-setup: worst slack \(-\{0,1\}[0-9.]*\) ps .*/\1/p' $(CLOSURE_DIR)/headroom_fail.log); \
+	python3 -c "import sys; sys.exit(0 if $$pass >= 0 > $$fail else 1)" || \
+	  { echo "closure-headroom: FAIL $$pass ps at $$shortest ps and $$fail ps at $$shorter ps do not bracket zero"; exit 1; }; \
+	echo "closure-headroom: shortest period $$shortest ps ($$pass ps), $$worst ps at $(CLOSURE_OWN_PERIOD) ps"; \
+	grep "^closure-setup: worst slack" $(CLOSURE_DIR)/headroom_pass.log
+
+closure-headroom-at:
+	$(call closure_timing,closure_setup,$(VIEW_LIBS_slow),$(HEADROOM_NAME),CLOSURE_SPEF=$(CLOSURE_SPEF) CLOSURE_PERIOD=$(HEADROOM_PERIOD))
 
 # Loss of slack from the global-route estimates, on which the last repairs aim, to the extraction of the final layout,
 # over the 1,000 worst setup and hold endpoints of the estimate at SS and FF. The hold margin of the flow must cover it.

@@ -99,6 +99,9 @@ puts "$closure_name: [llength $path_ends] endpoints below $bound_ps ps"
 if {![llength $path_ends]} {
   closure_stop "no endpoint below $bound_ps ps"
 }
+set worst_end [lindex $path_ends 0]
+puts "$closure_name: worst slack [ps [$worst_end slack]] ps at a core_clk period of $period ps,\
+ [get_full_name [[lindex [$worst_end points] 0] pin]] -> [get_full_name [$worst_end pin]]"
 
 # Report the worst endpoints with the split of each path
 say ""
