@@ -44,6 +44,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# Shortest row piece that can hold a spare cluster, the scan flop with an endcap at each end rounded up
+export MIN_ROW_PIECE = 2.0
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
