@@ -75,8 +75,9 @@ proc inside_box {x y box} {
 }
 
 # Map the placeable part of the L on 1 um bins: a bin is free where its centre lies on a row, inside the outline
-# and outside every keep-out, and it can take a cluster where its row is at least 2 um long
+# and outside every keep-out, and it can take a cluster where its row piece is at least MIN_ROW_PIECE long
 set bin $dbu
+set min_piece [expr {round($::env(MIN_ROW_PIECE) * $dbu)}]
 set free {}
 foreach row $rows {
   lassign $row x1 y1 x2 y2
@@ -91,7 +92,7 @@ foreach row $rows {
         }
       }
       if {!$blocked} {
-        dict set free $bx,$by [expr {$x2 - $x1 >= 2 * $bin}]
+        dict set free $bx,$by [expr {$x2 - $x1 >= $min_piece}]
       }
     }
   }
@@ -106,7 +107,9 @@ foreach inst [$block getInsts] {
     lappend unit_cells [list $unit [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
-puts "spares: [dict size $free] free bins of 1 um, [llength $unit_cells] placed cells carry a unit name"
+set short_bins [llength [lsearch -all -exact [dict values $free] 0]]
+puts "spares: [dict size $free] free bins of 1 um, $short_bins on rows too short for a cluster,\
+  [llength $unit_cells] placed cells carry a unit name"
 
 # Lay the grid over the core as a checkerboard, half a pitch in from its lower left corner
 # Of the four corners of a grid square, two diagonal ones hold clusters, so no point is farther than one pitch from a
@@ -132,15 +135,12 @@ for {set column 0} {[$core_box xMin] + ($column + 0.5) * $pitch < [$core_box xMa
 set grid_count [llength $clusters]
 puts "spares: $grid_count grid points, $dropped left out on macros and halos"
 
-# Measure the distance from each bin that can take a cluster to its nearest cluster, in bins
-# Every such bin counts, and not only those that hold logic now, because the hold repair after the tree puts its
+# Measure the distance from each free bin to its nearest cluster, in bins
+# Every free bin counts, and not only those that hold logic now, because the hold repair after the tree puts its
 # buffers in rows that global placement left empty, along the SRAM pin edges.
 set reach_bins [expr {$reach / $bin}]
 set nearest {}
-dict for {key roomy} $free {
-  if {!$roomy} {
-    continue
-  }
+foreach key [dict keys $free] {
   lassign [split $key ,] bx by
   set best 1e9
   foreach cluster $clusters {
@@ -232,12 +232,12 @@ proc datapath_share {x y half unit_cells units} {
   expr {$inside ? double($datapath) / $inside : 0.0}
 }
 
-# List the row segments that cross a point's column, nearest first
-proc cluster_rows {x y rows} {
+# List the row segments long enough for a cluster that cross a point's column, nearest first
+proc cluster_rows {x y rows min_piece} {
   set found {}
   foreach row $rows {
     lassign $row x1 y1 x2 y2
-    if {$x >= $x1 && $x < $x2} {
+    if {$x >= $x1 && $x < $x2 && $x2 - $x1 >= $min_piece} {
       lappend found [list [expr {abs(($y1 + $y2) / 2 - $y)}] $row]
     }
   }
@@ -283,7 +283,7 @@ foreach cluster $clusters {
   # Lay the cells in rows of at most 3 um around the point, wider cells first, so that a cluster also fits a narrow
   # strip beside a macro
   set queue [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $members]
-  foreach row [cluster_rows $x $y $rows] {
+  foreach row [cluster_rows $x $y $rows $min_piece] {
     lassign $row row_x row_y row_right row_top orient site
     set room [expr {min($row_right - $row_x, round(3.0 * $dbu))}]
     set line {}
