@@ -52,34 +52,44 @@ def read_config(path):
 
 def read_lef(paths):
     masters = {}
+    sites = {}
     for path in paths:
         name = None
+        site = None
         pin = None
         for line in open(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            if words[0] == "SITE" and not name and words[-1] != ";":
+                site = words[1]
+            elif site and words[0] == "SIZE":
+                sites[site] = (float(words[1]), float(words[3]))
+            elif site and words[0] == "END" and words[1:] == [site]:
+                site = None
+            elif words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                masters[name] = {"size": (0.0, 0.0), "class": "", "use": "", "pins": {}}
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "CLASS" and not masters[name]["class"]:
                 masters[name]["class"] = words[1]
+                masters[name]["use"] = words[2] if len(words) > 3 else ""
             elif name and words[0] == "PIN":
                 pin = words[1]
             elif name and pin and words[0] == "RECT":
                 masters[name]["pins"].setdefault(pin, []).append(tuple(float(w) for w in words[1:5]))
             elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
-    return masters
+    return masters, sites
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "die": []}
+    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "die": [], "rows": [],
+              "blockages": [], "blockage_count": None, "errors": []}
     section = None
     statement = ""
-    for line in open(path):
+    for number, line in enumerate(open(path), 1):
         stripped = line.strip()
         if section is None:
             if stripped.startswith("UNITS DISTANCE MICRONS"):
@@ -87,7 +97,22 @@ def read_def(path):
             elif stripped.startswith("DIEAREA"):
                 numbers = [int(n) for n in re.findall(r"-?\d+", stripped)]
                 design["die"] = list(zip(numbers[0::2], numbers[1::2]))
-            for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+            elif stripped.startswith("ROW "):
+                row = re.fullmatch(r"ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+)"
+                                   r"(?: DO (\d+) BY (\d+)(?: STEP (\d+) (\d+))?)?(?: \+ PROPERTY .*)? ;", stripped)
+                if row:
+                    design["rows"].append({"name": row[1], "site": row[2], "x": int(row[3]), "y": int(row[4]),
+                                           "across": int(row[6] or 1), "up": int(row[7] or 1),
+                                           "step": int(row[8] or 0)})
+                else:
+                    design["errors"].append(f"line {number}: cannot read row: {stripped}")
+            elif stripped.startswith("BLOCKAGES"):
+                count = re.fullmatch(r"BLOCKAGES (\d+) ;", stripped)
+                if count:
+                    design["blockage_count"] = int(count[1])
+                else:
+                    design["errors"].append(f"line {number}: cannot read blockage header: {stripped}")
+            for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
                 if stripped.startswith(name + " "):
                     section = name
             continue
@@ -98,6 +123,13 @@ def read_def(path):
         if not stripped.endswith(";"):
             continue
         text, statement = statement.strip(), ""
+        if section == "BLOCKAGES":
+            blockage = read_blockage(text)
+            if blockage is None:
+                design["errors"].append(f"line {number}: cannot read blockage: {text}")
+            else:
+                design["blockages"].append(blockage)
+            continue
         if not text.startswith("-"):
             continue
         if section == "COMPONENTS":
@@ -123,7 +155,36 @@ def read_def(path):
             design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", head)
         elif section == "SPECIALNETS":
             design["special_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+)", text))
+    if section is not None:
+        design["errors"].append(f"section {section} has no end")
     return design
+
+
+def read_blockage(text):
+    """One statement of the BLOCKAGES section, or None where it holds anything unknown"""
+    words = re.sub(r"([()])", r" \1 ", text).split()
+    if len(words) < 3 or words[0] != "-" or words[-1] != ";" or words[1] not in ("PLACEMENT", "LAYER"):
+        return None
+    blockage = {"kind": words[1], "hard": True, "rects": []}
+    index = 3 if words[1] == "LAYER" else 2
+    while index < len(words) - 1:
+        word = words[index]
+        if word == "+" and words[index + 1] in ("SOFT", "PUSHDOWN", "FILLS", "SLOTS", "EXCEPTPGNET"):
+            blockage["hard"] &= words[index + 1] != "SOFT"
+            index += 2
+        elif word == "+" and words[index + 1] in ("PARTIAL", "COMPONENT", "SPACING", "DESIGNRULEWIDTH", "MASK"):
+            blockage["hard"] &= words[index + 1] != "PARTIAL"
+            index += 3
+        elif word == "RECT" and index + 9 < len(words) and [words[index + offset] for offset in (1, 4, 5, 8)] == ["(", ")", "(", ")"]:
+            try:
+                x1, y1, x2, y2 = (int(words[index + offset]) for offset in (2, 3, 6, 7))
+            except ValueError:
+                return None
+            blockage["rects"].append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            index += 9
+        else:
+            return None
+    return blockage if blockage["rects"] else None
 
 
 def polygon_area(points):
@@ -253,6 +314,87 @@ def check_notch(check, design, masters, dbu, width, height, notch_x, notch_y):
         if (x / dbu + cell_width > notch_x + 1e-6) and (y / dbu + cell_height > notch_y + 1e-6):
             inside += 1
     check.check(inside == 0, f"{inside} instances in the notch")
+
+
+def hard_blockages(design):
+    return [rect for blockage in design["blockages"] if blockage["kind"] == "PLACEMENT" and blockage["hard"]
+            for rect in blockage["rects"]]
+
+
+def check_row_pieces(check, design, sites, settings, dbu):
+    print("row pieces")
+    for error in design["errors"][:5]:
+        check.check(False, error[:160])
+    check.check(len(design["errors"]) <= 5, f"{len(design['errors']) - 5} more statements that cannot be read")
+    count = design["blockage_count"]
+    check.check(count is None or count == len(design["blockages"]),
+                f"BLOCKAGES announces {count} blockages and holds {len(design['blockages'])}")
+    blocked = hard_blockages(design)
+    try:
+        shortest = round(float(settings["MIN_ROW_PIECE"]) * dbu)
+    except (KeyError, ValueError):
+        check.check(False, "MIN_ROW_PIECE is missing from the settings or not a number")
+        return
+    if not check.check(design["rows"], "no rows in the DEF"):
+        return
+    short = []
+    lengths = []
+    pieces = covered = 0
+    for row in design["rows"]:
+        if not check.check(row["site"] in sites, f"row {row['name']} stands on unknown site {row['site']}") or \
+           not check.check(row["up"] == 1, f"row {row['name']} is {row['up']} sites tall"):
+            continue
+        site_width, site_height = (round(size * dbu) for size in sites[row["site"]])
+        x1, y1 = row["x"], row["y"]
+        x2, y2 = x1 + (row["across"] - 1) * row["step"] + site_width, y1 + site_height
+        pieces += 1
+
+        # cut the row at every hard placement blockage that reaches into it
+        parts = [(x1, x2)]
+        for bx1, by1, bx2, by2 in blocked:
+            if by1 < y2 and by2 > y1:
+                parts = [part for left, right in parts
+                         for part in ((left, min(right, bx1)), (max(left, bx2), right)) if part[1] > part[0]]
+        if not parts:
+            covered += 1
+        lengths += [right - left for left, right in parts]
+        short += [(right - left, left, y1, row["name"]) for left, right in parts if right - left < shortest]
+    check.note(f"{pieces} row pieces, {covered} covered by {len(blocked)} hard placement blockages")
+    if lengths:
+        check.note(f"shortest placeable row piece {min(lengths) / dbu:.3f} um, the limit {shortest / dbu:.3f} um")
+    if not check.check(not short, f"{len(short)} placeable row pieces shorter than {shortest / dbu:.2f} um"):
+        for length, x, y, name in sorted(short, key=lambda piece: (piece[1], piece[2]))[:5]:
+            check.note(f"{name} at x {x / dbu:.3f} um, y {y / dbu:.3f} um is {length / dbu:.3f} um long")
+        columns = {}
+        for length, x, y, name in short:
+            columns.setdefault(x, []).append(y)
+        for x, ys in sorted(columns.items()):
+            check.note(f"{len(ys)} at x {x / dbu:.3f} um, y {min(ys) / dbu:.2f} to {max(ys) / dbu:.2f} um")
+
+
+def check_blocked_cells(check, design, masters, dbu):
+    print("blocked channels")
+    blocked = hard_blockages(design)
+    inside = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if not check.check(master is not None, f"{name} has unknown master {component['master']}"):
+            continue
+        if component["place"] is None or master["class"] == "BLOCK" or master["use"] in ("WELLTAP", "SPACER"):
+            continue
+        x, y, orient = component["place"]
+        width, height = (round(size * dbu) for size in master["size"])
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        for bx1, by1, bx2, by2 in blocked:
+            if x < bx2 and x + width > bx1 and y < by2 and y + height > by1:
+                inside.append((name, x, y))
+                break
+    if not check.check(not inside, f"{len(inside)} logic cells in hard placement blockages"):
+        for name, x, y in inside[:5]:
+            check.note(f"{name} at {x / dbu:.3f} {y / dbu:.3f} um")
+    else:
+        check.note(f"no logic cell in {len(blocked)} hard placement blockages")
 
 
 def check_pins(check, design, dbu, width, height, notch_x, notch_y):
@@ -397,7 +539,7 @@ def main():
     lefs = [os.path.join(platform, name) for name in (
         "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeram_256x128.lef", "fakeram7_256x256.lef", "fakeregfile_128x64.lef")]
-    masters = read_lef(lefs)
+    masters, sites = read_lef(lefs)
     settings = read_config(args.config)
     print(f"reading {args.def_file}")
     design = read_def(args.def_file)
@@ -408,6 +550,8 @@ def main():
     check_utilization(check, design, masters, settings, dbu)
     check_macros(check, design, masters, dbu, width, height, notch_x, notch_y)
     check_notch(check, design, masters, dbu, width, height, notch_x, notch_y)
+    check_row_pieces(check, design, sites, settings, dbu)
+    check_blocked_cells(check, design, masters, dbu)
     check_pins(check, design, dbu, width, height, notch_x, notch_y)
     check_layers(check, design, settings)
     check_chains(check, design)
