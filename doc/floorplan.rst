@@ -181,7 +181,7 @@ Channels
      - Compressor write and read logic, hold buffers
    * - Backs of the two weight pairs
      - 4.4
-     - Row halos only
+     - Hard placement blockage, no rows
 
 Macro x positions are multiples of 0.432 um, which lie on both the site grid
 and the M5 tracks, and y positions are multiples of 2.16 um, which lie on both
@@ -194,6 +194,40 @@ The pins of ``fakeregfile_128x64`` share their rows with the macro's own M4
 supply bars, and a via dropped onto a pin from an M5 track breaks spacing to
 them (run r01_route). The mirrored compressor SRAM 0 has its pins between M5
 tracks already.
+
+Short row pieces
+~~~~~~~~~~~~~~~~
+
+A row piece between two macros, or between a macro and the core edge, is of
+use only if a spare cluster fits in it, because a logic cell in a shorter
+piece is out of reach of the spare cells. The widest spare cell is the scan
+flop ``SDFHx1`` (1.35 um), and the taps step puts an endcap
+(``TAPCELL_ASAP7_75t_R``, 0.108 um) at each end of every row piece, so a
+cluster needs 1.566 um of row. Rounded up, this gives the shortest usable row
+piece, W = 2 um (``MIN_ROW_PIECE`` in ``flow/config.mk``). With the 2 um row
+halos, a channel between two macros must then be at least 6 um wide, and one
+between a macro and the core edge at least 4 um.
+
+Before the taps step, ``flow/tapcell.tcl`` finds every place where two macro
+edges, or a macro edge and an edge of the core, face each other. The core
+edges are read from the uncut rows, so the notch edges count too. For each
+such channel it computes the row piece that the taps step will leave on the
+site grid. Where that piece is shorter than W, the channel gets a hard
+placement blockage from edge to edge, over every row that the halos of both
+sides cut. After the taps step the script removes the row pieces and endcaps
+inside the blockage, because detailed placement rejects a fixed cell under a
+hard blockage. The channel is then empty, with no row, tap or cell. The log of
+the taps step gives one line for each blockage and the count::
+
+   channels: blockage 218.464 4.320 222.912 92.610 between u_weight_buffer.g_bank[1].g_parity[0].u_sram.u_macro and u_weight_buffer.g_bank[0].g_parity[1].u_sram.u_macro, row pieces 0.378 um
+   channels: 1 blockages over row pieces shorter than 2.00 um
+   channels: 327 row pieces and 654 endcaps removed from the blocked channels
+
+Only the gap between the backs of the two weight pairs is blocked. Release
+1.2 had 327 row pieces of 0.378 um there, and placement put two inverters in
+them. The row pieces of 2.11, 2.43 and 2.48 um between the core edge and
+weight bank 1 (odd antennas), output bank 1 and layer bank 0 are longer than W
+and stay placeable, because they hold port registers.
 
 Pins
 ----
@@ -648,10 +682,12 @@ the bin within 20 um of the farthest one that covers the most of the others.
 Every row counts, and not only those that hold logic after global placement,
 because the hold repair after the tree puts its buffers along the SRAM pin
 edges. A first build of run sp1 that covered placed logic alone left those
-buffers at the pin edge of layer bank 1 up to 29.1 um from a cluster. Rows
-shorter than 2 um, at the backs of the weight pairs, take no cluster and are
-not counted. The 5 um left of the 25 um limit cover the spread of a cluster,
-which is laid in rows of at most 3 um, and legalization.
+buffers at the pin edge of layer bank 1 up to 29.1 um from a cluster. Every
+free bin counts, whatever the length of its row piece, and the blocked
+channels are keep-outs like the macros and their halos. A cluster stands only
+on row pieces of at least W (``MIN_ROW_PIECE``, see Short row pieces). The
+5 um left of the 25 um limit cover the spread of a cluster, which is laid in
+rows of at most 3 um, and legalization.
 
 .. list-table:: Spare cells of run sp1 (``make check-spares``)
    :header-rows: 1
@@ -797,12 +833,16 @@ listed in ``tools/README.rst``.
 this document. It fails when the outline is not the L of the settings, the
 placed utilization exceeds 70%, a macro is not upright, off its M4 tracks,
 within 5 um of an edge of the L or without a free 10 um channel on its pin
-side, an instance lies in the notch, a port is off its interface edge or above
+side, an instance lies in the notch, a row piece that no hard placement
+blockage covers is shorter than W, a logic cell (not a tap or fill cell)
+stands in a hard placement blockage, a port is off its interface edge or above
 M7, the supply grid lacks M8 or M9 straps, or a scan chain is broken,
 unbalanced, clocked by the wrong clock or ends on a synchronizer's first
-stage. The placed-layout checks of ``make place`` fail on an unconstrained
-endpoint, a constraint that matches nothing, an illegal cell or macro and an
-unconnected supply pin.
+stage. It reads the rows and the ``BLOCKAGES`` section of the DEF, and a
+statement there that it cannot read is a failure. On the release 1.2 layout
+it reports the 327 short row pieces at x = 220.482 um. The placed-layout
+checks of ``make place`` fail on an unconstrained endpoint, a constraint that
+matches nothing, an illegal cell or macro and an unconnected supply pin.
 
 Metal-only ECO on a release
 ---------------------------
