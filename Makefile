@@ -262,6 +262,9 @@ $(VIEWS)/pyrope_prec.pins.csv: $(WORK)/final/pyrope_prec.gds
 	  RESULTS_DIR=$(abspath $(RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_SPEF=$(abspath $(WORK)/final/pyrope_prec.spef) \
 	  $(PNR_SCRIPT) flow/views.tcl > $(VIEWS)/$(corner).log 2>&1 || { tail -20 $(VIEWS)/$(corner).log; exit 1; };)
 	rm $(VIEWS)/views.sdc
+	$(foreach corner,slow fast,python3 scripts/liberty_shift.py --lib $(VIEWS)/pyrope_prec_$(corner).lib \
+	  --shifts $(VIEWS)/pyrope_prec_$(corner).shifts || exit 1;)
+	rm $(VIEWS)/*.shifts
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
 	  VIEW_SDC=$(abspath constraints/$(mode).sdc) VIEW_ARRIVALS=$(abspath $(VIEWS)/$(mode)_$(corner).arrivals) \
 	  RESULTS_DIR=$(abspath $(RESULTS)) VIEW_SPEF=$(abspath $(WORK)/final/pyrope_prec.spef) \

@@ -606,10 +606,22 @@ views are in ``build/RUN/1125/views/``. ``LIBERTY_VIEWS``,
 requires the check to fail on a hold difference. Each corner takes about
 4 s, with the two timings side by side on four threads each.
 
-On r16_release the check fails at both corners on the two resets and
-nowhere else. The data ports agree within 3.3 ps.
+The reset inputs need one correction. The layout tool writes each input's
+setup arc with the clock arrival at the capturing flip-flop taken off, which
+is right for a port timed against its clock. The resets are bounded with
+``set_max_delay -ignore_clock_latency`` instead, which gives no such credit,
+so a model written as it comes is optimistic there by that arrival (203.5 ps
+at ``core_rst_n`` and 88.4 ps at ``fabric_rst_n`` at SS on the layout of
+r16_release). ``make views`` therefore finds every input bounded by a path
+delay, takes the clock arrival without derates at its capturing flip-flop,
+and adds it to the input's setup arcs (``scripts/liberty_shift.py``). No
+other arc changes.
 
-.. list-table:: Model against flat timing, port slacks in the functional mode (``make check-liberty``, r16_release)
+With that correction the models of the r16_release layout agree with flat
+timing within 3.9 ps at every port. The models in ``views/`` of release 1.2
+were written before the correction.
+
+.. list-table:: Model against flat timing, port slacks in the functional mode (``make check-liberty``, models of the r16_release layout written by the current ``make views``)
    :header-rows: 1
    :widths: 10 12 26 26 26
 
@@ -620,16 +632,14 @@ nowhere else. The data ports agree within 3.3 ps.
      - At 20 fF, for information
    * - SS
      - 526
-     - 203.47 ps (``core_rst_n``), 88.44 ps (``fabric_rst_n``), 3.24 ps
-       among the data ports (``desc_tready``)
+     - 3.24 ps (``desc_tready``)
      - 2.71 ps (``desc_tdata[43]``)
-     - 3.26 ps setup and 2.71 ps hold among the data ports
+     - 3.26 ps setup and 2.71 ps hold
    * - FF
      - 526
-     - 120.93 ps (``core_rst_n``), 53.25 ps (``fabric_rst_n``), 3.00 ps
-       among the data ports (``scan_out[2]``)
+     - 3.87 ps (``core_rst_n``)
      - 2.56 ps (``grid_tdata[15]``)
-     - 3.15 ps setup and 2.56 ps hold among the data ports
+     - 3.87 ps setup and 2.56 ps hold
 
 Both timings leave the same 36 inputs without a setup path (``scan_en`` and
 ``scan_mode``, which are held at 0, and 34 data bits that no register reads)
@@ -637,12 +647,6 @@ and the resets without a hold path. At 20 fF the flat timing misses setup at
 SS by 22.4 ps at ``grid_tready``, and the model follows it within the same
 3.3 ps. No port path passes through an SRAM, so none of these figures rests on
 the typical-only SRAM views.
-
-The resets differ because the model folds the clock arrival at the first
-synchronizer flip-flop into the reset's setup arc, while the view bounds the
-reset with ``-ignore_clock_latency``. The model is then optimistic by about
-that arrival. The flat slacks of the resets are 606.2 ps at SS and 751.0 ps
-at FF, so no reset fails in either timing.
 
 The derates were checked by timing the wrapper at SS once more with the
 derate lines taken out of the view. Its output slacks then came out up to

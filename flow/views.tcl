@@ -12,7 +12,36 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Write the Liberty model
+# List the inputs bounded by a path delay, with the clock arrival at their capture register
+# The model takes that arrival, without derates, off each input's setup arc, but a bound set with
+# -ignore_clock_latency (the resets) gives no such credit, so make views adds it back to those arcs alone.
 set corner $::env(VIEW_CORNER)
+unset_timing_derate
+set shifts [open $::env(VIEWS_DIR)/pyrope_prec_$corner.shifts w]
+foreach port [all_inputs] {
+  if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+    continue
+  }
+  set path_end [find_timing_paths -from $port -path_delay max]
+  if {$path_end eq "" || ![$path_end is_path_delay]} {
+    continue
+  }
+  set arrival [expr {([$path_end target_clk_arrival] - [$path_end target_clk_time]) * 1e12}]
+  puts $shifts "[get_full_name $port]\t[get_full_name [$path_end target_clk]]\t[format %.2f $arrival]"
+  puts "views: [get_full_name $port] bounded by a path delay, clock arrival [format %.2f $arrival] ps at [get_full_name [$path_end pin]]"
+}
+close $shifts
+
+# Apply the derates of the constraints again
+set source [open $::env(VIEW_SDC)]
+foreach line [split [read $source] "\n"] {
+  if {[string match "set_timing_derate *" $line]} {
+    eval $line
+  }
+}
+close $source
+
+# Write the Liberty model
 write_timing_model -library_name pyrope_prec_$corner -cell_name pyrope_prec $::env(VIEWS_DIR)/pyrope_prec_$corner.lib
 puts "views: pyrope_prec_$corner.lib written"
+
