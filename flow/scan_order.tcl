@@ -323,8 +323,9 @@ foreach inst $flops {
 }
 
 # Keep the net behind each scan input port and the pin in front of each scan output port
-# The output side is traced back only through cells that feed nothing else, and the net in front of that pin is
-# the tap of the old last flop.
+# The output side is traced back only through buffers that feed nothing else, and the net in front of that pin is
+# the tap of the old last flop. An inverter stops the trace, because a new last flop's tap has the parity of the
+# old one's only ahead of every inverter.
 set wire_before 0.0
 set head_nets {}
 set tail_pins {}
@@ -350,7 +351,8 @@ for {set index 0} {$index < 8} {incr index} {
     }
     set inst [$source getInst]
     set inputs [input_pins $inst]
-    if {[scan_flop $inst] || [llength $inputs] != 1 || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+    if {[scan_flop $inst] || [llength $inputs] != 1 || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2 ||
+        [string match INV* [[$inst getMaster] getName]]} {
       break
     }
     set pin [lindex $inputs 0]
