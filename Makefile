@@ -415,6 +415,7 @@ closure-headroom:
 	grep "^closure-setup: worst slack" $(CLOSURE_DIR)/headroom_pass.log
 
 closure-headroom-at:
+	@mkdir -p $(CLOSURE_DIR)
 	$(call closure_timing,closure_setup,$(VIEW_LIBS_slow),$(HEADROOM_NAME),CLOSURE_SPEF=$(CLOSURE_SPEF) CLOSURE_PERIOD=$(HEADROOM_PERIOD))
 
 # Loss of slack from the global-route estimates, on which the last repairs aim, to the extraction of the final layout,
