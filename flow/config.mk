@@ -54,9 +54,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_pre.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/place_pre.tcl
-# Spare cells go in after global placement. The flow clears MACRO_PLACE_HALO after the floorplan, so the hook
-# reads the halo under a name of its own.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+# Port buffers are moved beside their pins and spare cells go in after global placement. The flow clears
+# MACRO_PLACE_HALO after the floorplan, so the spare stage reads the halo under a name of its own.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export SPARE_MACRO_HALO = $(MACRO_PLACE_HALO)
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
