@@ -22,7 +22,14 @@ foreach port [all_inputs] {
   if {[sta::is_clock_src [sta::get_port_pin $port]]} {
     continue
   }
-  set path_end [find_timing_paths -from $port -path_delay max]
+  # Take the worst path checked at a clock, since a reset also ends, unclocked, at its scan bypass
+  set path_end ""
+  foreach candidate [find_timing_paths -from $port -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+    if {[$candidate target_clk] ne "NULL"} {
+      set path_end $candidate
+      break
+    }
+  }
   if {$path_end eq "" || ![$path_end is_path_delay]} {
     continue
   }

@@ -117,6 +117,20 @@ if {[llength $loads] != 2} {
 }
 set load [lindex $loads 1]
 
+# Worst slack in ps of the paths from an input or to an output that are checked at a clock
+# A reset's bound also ends, unclocked, at its scan bypass mux, which case analysis holds off. No model arc stands
+# for such a path, so it is left out on both sides.
+proc port_slack {class port min_max} {
+  set direction [expr {$class eq "output" ? "-to" : "-from"}]
+  foreach path_end [find_timing_paths $direction $port -path_delay $min_max -group_path_count 20 -endpoint_path_count 1 \
+                      -sort_by_slack] {
+    if {[$path_end target_clk] ne "NULL"} {
+      return [format %.6f [expr {[$path_end slack] * 1e12}]]
+    }
+  }
+  return INF
+}
+
 # Write the worst setup and hold slack of every port, at the load of the constraints and at the heavier load
 # A port's slack is that of the worst path through it: an input's covers every path that starts at it, and an
 # output's every path that ends at it. Clock ports are listed so that both sides show the same ports.
@@ -134,7 +148,11 @@ foreach factor [list 1 $::env(MODEL_LOAD_FACTOR)] {
       } else {
         set row_class $class
       }
-      puts $channel "$row_class,$port_name,[get_property $port slack_max],[get_property $port slack_min]"
+      if {$row_class eq "clock"} {
+        puts $channel "$row_class,$port_name,[get_property $port slack_max],[get_property $port slack_min]"
+      } else {
+        puts $channel "$row_class,$port_name,[port_slack $class $port max],[port_slack $class $port min]"
+      }
       incr rows
     }
   }
