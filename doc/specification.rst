@@ -772,11 +772,26 @@ synchronizer starts at 1, so that after a fabric reset no request is raised
 until the core is seen to drop the acknowledge of an older one.
 
 Every path between the clocks is bounded in both directions by
-``set_max_delay -ignore_clock_latency`` of 0.941 ns, with the hold check
-removed by ``set_false_path -hold``, in both modes. The data of a crossing
-therefore settles within one core period, well before the far side samples it.
-The reset inputs reach only the first stage of their synchronizers and are
-bounded the same way from the ports.
+``set_max_delay -ignore_clock_latency`` of one core period (0.941 ns), with
+the hold check removed by ``set_false_path -hold``, in both modes. The data of
+a crossing therefore settles within one core period, well before the far side
+samples it. The reset inputs reach only the first stage of their
+synchronizers and are bounded the same way from the ports.
+
+Both modes' constraints take the core period from the variable
+``core_period``, which is ``CORE_PERIOD_PS`` from the environment or else the
+product's 941.0 ps. The crossing and reset bounds follow it, while the fabric
+clock, the shift mode, the uncertainties, the derates and every port budget
+in picoseconds stay as they are.
+
+Speed grade
+~~~~~~~~~~~
+
+A second layout of the same RTL, outline and pins runs the core clock one
+62.5 MHz step faster, at 1.125 GHz. Its constraints use 888.8 ps, the short
+side of 888.89 ps, so its crossing and reset bounds are 0.8888 ns. Everything
+else in this specification holds for it unchanged, the throughput in cycles
+too, so a 1.125 GHz instance handles a carrier in 6% less time.
 
 .. list-table::
    :header-rows: 1
