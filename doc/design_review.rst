@@ -8,7 +8,9 @@ plan. The second revision of the plan, which set four antenna rows, was
 reviewed once more in the same way (V1 to V4). Cases F1 to F6 were found in
 the built design, its testbench and its flow while they were taken to four
 rows. Cases G1 to G7 were found in the signed-off four-row design, its flow,
-its records and its hand-off.
+its records and its hand-off, and K1 to K4 in release 1.2. The third revision
+of the plan, which adds the 1.125 GHz speed grade, was read once more (L1 to
+L5), and M1 to M3 are the grade's own hazards.
 Every case but V3 failed as written, and the fix is now part of the
 Pyrope-PREC specification or of the flow. For S1 to S5 the specification
 departs from the first plan. No requirement was eased. The last column names
@@ -480,3 +482,101 @@ runs go to runs/.
      - The record lists each later commit, what it changes and the run that
        covers it.
      - Release 1.1 record
+   * - K1
+     - The backs of weight bank 1 (even) and weight bank 0 (odd) stand 4.4 um
+       apart, and rows of 0.38 um between them take logic. r17_release placed
+       an inverter there 27.7 um from the nearest spare cluster, while the
+       spare stage's coverage left those rows out.
+     - Moderate
+     - The taps step covers every channel whose row pieces would be shorter
+       than 2 um (a spare scan flop and two end caps) with a hard placement
+       blockage and removes its rows. ``make check-floorplan`` fails on a
+       placeable row piece shorter than 2 um and on logic under a blockage,
+       and the spare stage counts every placeable row.
+     - ``make check-floorplan`` (fails on the r16_release floorplan), p1 and
+       p2 (runs/k01_channel_blockage.rst), release 1.3
+   * - K2
+     - The Liberty models have never been compared with the timing that they
+       stand for. Compared, the reset inputs were 203.5 ps optimistic at SS,
+       and a 98 um port net left a scan input 6.8 ps off.
+     - Serious
+     - ``make check-liberty`` times each model in a wrapper and the final
+       netlist with the hand-off SPEF against the same SDC view, port by port,
+       within 5 ps at SS and FF. ``make views`` adds back the clock arrival
+       that the models take off the resets' setup arcs, and the port buffers
+       stand beside their pins.
+     - ``make check-liberty`` and ``make test-check-liberty``, on both
+       layouts of release 1.3 (runs/k02_liberty_models.rst)
+   * - K3
+     - The README says that the spare check leaves out the 0.38 um rows, and
+       ``make check-cells`` prints release 1.2's bars as release 1.1's.
+     - Minor
+     - Both statements are corrected; each bar names the release that set it.
+     - ``make check-cells``, README of release 1.3
+   * - K4
+     - Run records and the floorplan document quote the layout tool's and
+       router's messages outside tools/.
+     - Minor
+     - The quoted lines stand in tools/excerpts/, and the records describe
+       them in plain words.
+     - Repository search for message codes outside tools/
+   * - L1
+     - The product's locked period of 0.941 ns is a longest period, so a grade
+       whose period variable never reaches the constraints builds at 941 ps and
+       passes as the faster grade.
+     - Serious
+     - The grade has its own locked limits with the core period and the
+       longest ``set_max_delay`` at 0.8888 ns.
+     - The grade's ``sdc`` and ``lock`` checks in its release run
+   * - L2
+     - A grade configuration that includes the product's limits fails
+       ``lock`` in every full run.
+     - Serious
+     - ``signoff/pyrope_prec_1125.toml`` includes its own locked limits and
+       the design entries shared with the product.
+     - ``signoff lock`` and the grade's release run
+   * - L3
+     - The integration notes gave the block 1.35% of the 2% IR limit, and the
+       grade draws about 3% more current through the same grid.
+     - Serious
+     - One block share of 1.45% covers both grades, with 0.55% for the chip,
+       and an ``ir_drop_pct`` goal holds each layout to it.
+     - IR figures of both release runs
+   * - L4
+     - A miss of 888.8 ps fails sign-off items that a project key does not
+       cover, so the run ends SIGNOFF FAIL.
+     - Minor
+     - A miss would be listed under the failing items' own keys. The grade
+       closed, so no such row stands.
+     - The grade's release run
+   * - L5
+     - Delaying the partial-product capture registers moves the mean clock
+       arrival and takes the same time from every input path.
+     - Minor
+     - The grade closed with the flow's own repair and no skew trial, so the
+       clock tree is built as for the product.
+     - Grade record (runs/grade_1125.rst), with the mean arrival of each layout
+   * - M1
+     - ``sec_tready`` fans out to the sender's 64 data registers through hold
+       buffers, and was the product's worst path (+28.3 ps at 941 ps, about
+       -24 ps at 888.8 ps).
+     - Serious
+     - The grade's repair sizes the fan-out tree at the shorter period, with
+       SLVT within the 28% cap.
+     - Grade record, worst paths at SS
+   * - M2
+     - More SLVT cells and a faster tree make hold at FF harder, and the ports
+       and SRAM pins need 14 ps for the chip's flat timing.
+     - Moderate
+     - The hold margins of the flow stay as for the product.
+     - ``make closure-report`` hold at FF of the grade's release layout
+   * - M3
+     - The grade must drop into the product's place: outline, pins, pin order
+       and LEF.
+     - Serious
+     - Both layouts come from the same floorplan scripts. The grade's
+       ``[frozen]`` table keeps pins, pin order and outline against the
+       product's final DEF of the same build, and ``make check-dropin`` holds
+       its LEF and pin order byte for byte to ``views/``.
+     - ``frozen`` and ``check-dropin`` in the grade's release run,
+       ``make test-check-dropin``

@@ -551,11 +551,11 @@ The models leave out or approximate the following:
        No port path crosses between the clocks, so no port arc depends on
        them.
    * - Resets
-     - A setup arc from the one-period bound, and no hold arc. The arc holds
-       the clock arrival at the first synchronizer flip-flop, which a bound
-       set with ``-ignore_clock_latency`` would leave out. Read with the SDC
-       views, whose bound is set that way, the arc is too optimistic by that
-       arrival.
+     - A setup arc from the one-period bound, and no hold arc. ``make views``
+       adds the clock arrival at the first synchronizer flip-flop back to the
+       arc, so that it agrees with the SDC views' bound, which is set with
+       ``-ignore_clock_latency``. The reset's path to the scan bypass of its
+       synchronizer, which the functional mode holds off, has no arc.
    * - Clock latency
      - Inside the model. The arcs count from the clock pin and already hold
        the block's insertion delay, which each clock pin also carries as its
