@@ -30,11 +30,22 @@ python3 - "$build" <<'PY' || exit 1
 import json, sys, tomllib, pathlib
 build = pathlib.Path(sys.argv[1])
 design = json.load(open("design.json"))
+# Read the macro models from the product's configuration and the files that it includes
 models = []
-config = pathlib.Path("signoff/pyrope_prec.toml")
-if config.exists():
-    for macro in tomllib.load(open(config, "rb")).get("macro", []):
+configs = [pathlib.Path("signoff/pyrope_prec.toml")]
+while configs:
+    config = configs.pop(0)
+    if not config.exists():
+        print(f"missing configuration: {config}")
+        sys.exit(1)
+    settings = tomllib.load(open(config, "rb"))
+    included = settings.get("include", [])
+    configs += [pathlib.Path(name) for name in ([included] if isinstance(included, str) else included)]
+    for macro in settings.get("macro", []):
         models += macro.get("model", [])
+if not models:
+    print("no macro models in signoff/pyrope_prec.toml or its includes")
+    sys.exit(1)
 cells = sorted(str(p) for p in pathlib.Path("tb/cells").glob("*.sv"))
 # The stall coverage probe reaches inside the sequencer, so it is bound only in these runs, not in the sign-off bench
 files = design["files"] + models + cells + design["bench"]["files"] + ["tb/prec_tb_probe.sv"]
