@@ -100,7 +100,7 @@ if {![llength $path_ends]} {
   closure_stop "no endpoint below $bound_ps ps"
 }
 set worst_end [lindex $path_ends 0]
-puts "$closure_name: worst slack [ps [$worst_end slack]] ps at a core_clk period of $period ps,\
+puts "$closure_name: worst slack [format %.2f [expr {[$worst_end slack] * 1e12}]] ps at a core_clk period of $period ps,\
  [get_full_name [[lindex [$worst_end points] 0] pin]] -> [get_full_name [$worst_end pin]]"
 
 # Report the worst endpoints with the split of each path
