@@ -275,6 +275,16 @@ the notch as an obstruction wider than any wire and keeps the wide-metal
 spacing of M4 and M5 to it. Section pins that ended on the notch edge left two
 router markers each (run f5_pins).
 
+The flow puts one buffer behind every input and in front of every output
+before global placement, which then pulls each buffer towards its loads.
+Right after global placement ``flow/port_buffers.tcl`` moves these buffers to
+the core edge beside their pins, and legalization places them within a few
+um of it. A port net is then a few um of wire, so the chip's driver and load
+see one pin capacitance, as the timing models describe the port. Without the
+move, the buffer of ``scan_in[1]`` stood 98 um inside the block, and its
+model and flat timing differed by 6.8 ps at SS (run k02_liberty_models).
+Repair can still replace a port buffer with one of its own nearer the loads.
+
 Power grid
 ----------
 

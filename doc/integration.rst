@@ -470,6 +470,54 @@ type with the layer-grid banks, and it adds the clock power of each macro's
 Liberty model. On the workload run, the block took 72.1 mW, 49.2 mW of it in
 the SRAM macros (both estimates).
 
+Speed grade
+-----------
+
+The block comes in two grades of the same RTL, outline and pins. The product
+runs ``core_clk`` at 1.0625 GHz (941 ps), and the grade at 1.125 GHz
+(888.8 ps, the short side of 888.89 ps). The grade is a layout of its own,
+built by ``make final views GRADE=1125`` from the same commit and floorplan
+scripts, and it drops into the product's place. Its LEF and pin order are
+byte for byte those in ``views/`` (``make check-dropin``), and its sign-off
+run holds its pins, pin order and outline to the product's final DEF of the
+same build.
+
+.. list-table:: Views by grade
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View
+     - 1.0625 GHz product
+     - 1.125 GHz grade
+   * - LEF, pin order
+     - ``views/``
+     - ``views/`` (the same files)
+   * - SS and FF Liberty, SDC of each mode and corner
+     - ``views/``
+     - ``views/1125/``
+   * - Netlist, GDS, SPEF
+     - ``build/RUN/views/``
+     - ``build/RUN/1125/views/``
+
+Take every view of an instance from its own grade. The port budgets in ps,
+the fabric clock, the scan shift mode, the uncertainties and the derates are
+the same in both, and only the core period and the bounds of one core period
+on the crossings and resets differ.
+
+.. list-table:: Product and grade compared (estimates where marked)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Product
+     - Grade
+GRADE_TABLE
+
+The grade closes with the product's flow settings. Its repair at the shorter
+period uses more SLVT cells and larger cells, which cost power and leakage,
+while the clock tree and its insertion delay stay as they were, so the port
+timing that you see differs by a few ps only.
+
 Stream ports
 ------------
 
