@@ -53,3 +53,9 @@ g4_channels,GDS and full sign-off with the weight pin channels capped at 20% (RU
 g5_vt_floor,GDS and the sign-off power check with the recovery floor at 30 ps (RUN=g5 at 3189b19; power 72.190 mW; setup from the ECO stage on sign-off's extraction),32.1,0.0,,0,,8887.0
 r17_release,GDS and full sign-off from a clean clone at 4450283 (SIGNOFF PASS with the release 1.2 goals; the spare check failed at 27.7 um; not released),34.2,0.0,11.8,0,0,8887.0
 g6_short_rows,GDS with rows shorter than 2 um removed after global placement (RUN=g6 from 0a3974b with an uncommitted hook change; setup from the ECO stage on sign-off's extraction; not adopted),24.3,,,1,,8831.4
+p1,GDS with the back channel of the weight pairs blocked (RUN=p1 at 5e0510b; power check alone at 72.056 mW; the model check failed on scan_in[1]; setup and hold from the ECO stage),42.6,0.0,13.5,1,,
+p2,GDS with the port buffers beside their pins as well (RUN=p2 at 3bbefff; power check alone at 72.121 mW; setup and hold from the ECO stage),28.6,0.0,7.3,1,,8844.9
+t1_1125,GDS of the 1.125 GHz grade before the channel blockage (RUN=t1 GRADE=1125 at 7878fbb; setup and hold from the ECO stage; views not written),31.4,0.0,10.0,,,
+t2_1125,GDS of the grade with the channel blockage (RUN=t2 GRADE=1125 on 7 threads; power check alone at 75.342 mW; setup and hold from the ECO stage),35.0,0.0,3.5,,,
+t3_1125,GDS of the grade with the port buffers beside their pins (RUN=t3 GRADE=1125 on 6 threads; power check alone at 74.645 mW; setup and hold from the ECO stage),27.1,0.0,9.2,1,,9032.0
+t4_1125,GDS of the grade on 8 threads at the release scripts (the same final DEF as t3; views committed in views/1125),27.1,0.0,9.2,1,,9032.0
