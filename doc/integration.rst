@@ -11,7 +11,9 @@ block has ten SRAM macros and an L-shaped outline, and the framer sits in the
 notch at its top right.
 
 The figures in these notes come from the release run r16_release of
-release 1.2 (commit 4253af4) unless a sentence names another source.
+release 1.2 (commit 4253af4) unless a sentence or table names another source.
+The release run of release 1.3, r18_release (commit 1bb5f7a), gives the
+clock, power and IR figures and the comparison of the two speed grades.
 Figures that rest on the typical-only views of the SRAM macros are marked as
 estimates. Port behaviour, registers and reset outcomes
 are specified in the Pyrope-PREC interface specification, and these notes
@@ -208,7 +210,7 @@ block. The block was closed with 30 ps of setup and 8 ps of hold uncertainty
 on both clocks in both modes, and the jitter of each clock at its pin must
 fit in these margins.
 
-.. list-table:: Clock trees at sign-off (r16_release)
+.. list-table:: Clock trees at sign-off (r18_release, product)
    :header-rows: 1
    :widths: 52 20 28
 
@@ -216,20 +218,20 @@ fit in these margins.
      - Value
      - Limit
    * - Clock skew over the registers
-     - 28.7 ps
+     - 25.0 ps
      -
    * - Port registers, farthest from the mean arrival of their clock
-     - 11.8 ps
+     - 11.3 ps
      - 47.05 ps (``core_clk``), 125 ps (``fabric_clk``)
    * - Worst clock slew at the registers, TT
-     - 42.7 ps
+     - 41.2 ps
      - 60 ps
 
 The limit on the port registers is the larger of 5% of the period and 30 ps,
 so every register on a port path is clocked close to the mean arrival from
 which the port budgets count.
 
-.. list-table:: Insertion delay at SS, from the clock pin to the registers (``make check-clocks``, r16_release)
+.. list-table:: Insertion delay at SS, from the clock pin to the registers (``make check-clocks``, r18_release, product)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -240,14 +242,14 @@ which the port budgets count.
      - Latest
    * - ``core_clk``
      - 8,789
-     - 223.4 ps
-     - 239.9 ps
-     - 252.2 ps
+     - 225.8 ps
+     - 238.2 ps
+     - 250.8 ps
    * - ``fabric_clk``
      - 90
-     - 108.7 ps
-     - 115.5 ps
-     - 119.1 ps
+     - 105.3 ps
+     - 112.5 ps
+     - 115.6 ps
 
 The Liberty models carry the insertion delay of each corner as the minimum
 and maximum clock tree path of each clock pin.
@@ -453,22 +455,24 @@ strap of a pair. The first VSS strap is centred 5.4 um from the core edge,
 which lies 1.08 um inside the outline. The grid below M8 is described in the
 floorplan document, section Power grid.
 
-Connect your grid to every one of the 26 straps. The IR check of r16_release
+Connect your grid to every one of the 26 straps. The IR check of r18_release
 fed each supply at all 13 of its M9 pin shapes, rather than at bump
-positions, and found a worst static drop of 1.35% within the block
-(estimate). The requirements limit the static drop to 2% of the
-supply on each rail for the chip as a whole, and the drops of the levels add.
-The block therefore takes 1.35% of that 2% and leaves 0.65% for your grid up
-to its M9 straps. Where your grid feeds a strap only at its ends, the drop
-along the strap falls in your share.
+positions, and found a worst static drop of 1.35% within the product's
+layout and 1.41% within the grade's (estimates). The requirements limit
+the static drop to 2% of the supply on each rail for the chip as a whole, and
+the drops of the levels add. The block takes one share of 1.45% of that 2%
+for both grades, which each layout's sign-off holds it to, and leaves 0.55%
+for your grid up to its M9 straps. Where your grid feeds a strap only at its
+ends, the drop along the strap falls in your share.
 
 Sign-off is stricter than the requirements in the current that it draws. The
 requirements take 4 mW for each layer-grid and output SRAM and 2 mW for each
 weight and compressor SRAM. Sign-off gives one power per macro type, so all
 six 256x128 macros count 4 mW, because the weight banks share their macro
 type with the layer-grid banks, and it adds the clock power of each macro's
-Liberty model. On the workload run, the block took 72.1 mW, 49.2 mW of it in
-the SRAM macros (both estimates).
+Liberty model. On the workload run of release 1.2, the block took 72.1 mW,
+49.2 mW of it in the SRAM macros (both estimates). Release 1.3 took
+72.121 mW, and its 1.125 GHz grade 74.645 mW at 888.8 ps (section Speed grade).
 
 Speed grade
 -----------
@@ -511,7 +515,39 @@ on the crossings and resets differ.
    * - Figure
      - Product
      - Grade
-GRADE_TABLE
+   * - Core period
+     - 941 ps
+     - 888.8 ps
+   * - Setup slack at SS and FF (r18_release)
+     - +29.2 ps, +256.3 ps
+     - +27.4 ps, +228.3 ps
+   * - Hold slack at SS and FF
+     - +33.1 ps, +10.8 ps
+     - +27.6 ps, +10.7 ps
+   * - Hold at FF from input ports, to output ports, into SRAM pins
+     - +21.2, +54.5, +21.3 ps (estimate)
+     - +21.3, +54.2, +23.2 ps (estimate)
+   * - Mean insertion delay of ``core_clk`` at SS and FF
+     - 238.2 ps, 141.7 ps
+     - 237.0 ps, 142.0 ps
+   * - Power on the workload at the grade's period (estimate)
+     - 72.121 mW
+     - 74.645 mW
+   * - Static IR drop, worst rail (estimate)
+     - 1.35%
+     - 1.41%
+   * - SLVT share of cells
+     - 4.9%
+     - 8.3%
+   * - Standard cell area
+     - 8,844.9 um2
+     - 9,032.0 um2
+   * - Hold buffers
+     - 2,873
+     - 2,829
+   * - Largest model difference at SS and FF
+     - 4.33 ps, 3.71 ps
+     - 3.09 ps, 3.65 ps
 
 The grade closes with the product's flow settings. Its repair at the shorter
 period uses more SLVT cells and larger cells, which cost power and leakage,

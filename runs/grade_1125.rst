@@ -170,3 +170,14 @@ The grade's layout therefore passes setup at SS down to 861.8 ps
 (1.160 GHz), limited by the compressor readback of ``g_compressor[0]``. The
 port budgets stay in ps at every period, so the figure also holds for the
 input and output paths. Hold does not depend on the period.
+
+Release run
+-----------
+
+The release run built the grade again in the build of r18_release after the
+product (runs/release_1_3.rst). Its final DEF and SPEF equal t4's, and the
+sign-off command gave SIGNOFF PASS with the grade's locked limits and goals:
+setup +27.4 ps at SS and +228.3 ps at FF, hold +27.6 ps and +10.7 ps,
+74.645 mW, 9,032.0 um2, IR 1.41%, and its pins, pin order and outline frozen
+to the product's. The headroom on its own extraction was 861.8 ps, as on t4.
+Nothing stands in the pending list for the grade.

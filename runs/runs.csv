@@ -59,3 +59,6 @@ t1_1125,GDS of the 1.125 GHz grade before the channel blockage (RUN=t1 GRADE=112
 t2_1125,GDS of the grade with the channel blockage (RUN=t2 GRADE=1125 on 7 threads; power check alone at 75.342 mW; setup and hold from the ECO stage),35.0,0.0,3.5,,,
 t3_1125,GDS of the grade with the port buffers beside their pins (RUN=t3 GRADE=1125 on 6 threads; power check alone at 74.645 mW; setup and hold from the ECO stage),27.1,0.0,9.2,1,,9032.0
 t4_1125,GDS of the grade on 8 threads at the release scripts (the same final DEF as t3; views committed in views/1125),27.1,0.0,9.2,1,,9032.0
+r18_release,GDS and full sign-off from a clean clone at 1bb5f7a (SIGNOFF PASS with the release 1.3 goals; release 1.3 product),29.2,0.0,10.8,1,0,8844.9
+r18_release_1125,GDS and full sign-off of the 1.125 GHz grade in the same build (SIGNOFF PASS with its own locked limits and goals; release 1.3 grade),27.4,0.0,10.7,1,0,9032.0
+e04_metal_eco,Metal-only ECO trial on the r18_release product (SIGNOFF PARTIAL; frozen equiv timing routing lvs drc pass),29.2,0.0,10.8,,0,
