@@ -318,6 +318,12 @@ None of these is an input of the layout or of the views.
   the integration figures of this run, and ``runs/signoff.csv`` as the two
   release runs wrote it.
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of d7bdf76 with an empty HOME in 891 s
+(``ci: 2 passed, 0 failed``), while no other run used the machine's cores.
+
 Not checked
 -----------
 
