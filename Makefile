@@ -16,7 +16,19 @@ GRADE_CONFIG := $(if $(GRADE),flow/grade_$(GRADE).mk)
 ifneq ($(GRADE),)
 include $(GRADE_CONFIG)
 endif
-WORK := build/$(RUN)$(if $(GRADE),/$(GRADE))
+
+# Rectangular derivative: OUTLINE=rect builds the same RTL on the rectangle of flow/outline_rect.mk in
+# build/$(RUN)/rect, beside the product's layout
+OUTLINE ?=
+OUTLINE_CONFIG := $(if $(OUTLINE),flow/outline_$(OUTLINE).mk)
+ifneq ($(and $(GRADE),$(OUTLINE)),)
+$(error GRADE and OUTLINE select different layouts and cannot be given together)
+endif
+
+# Folder and name suffixes of the layout that GRADE or OUTLINE selects
+LAYOUT_PATH := $(if $(GRADE),/$(GRADE))$(if $(OUTLINE),/$(OUTLINE))
+LAYOUT_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(OUTLINE))
+WORK := build/$(RUN)$(LAYOUT_PATH)
 STAMPS := $(WORK)/stamps
 RESULTS := $(WORK)/results/asap7/pyrope_prec/base
 LOGS := $(WORK)/logs/asap7/pyrope_prec/base
@@ -25,16 +37,16 @@ REPORTS := $(WORK)/reports/asap7/pyrope_prec/base
 RTL_FILES := rtl/prec_pkg.sv $(filter-out rtl/prec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
 FLOW_CONFIG := flow/config.mk
-FLOW_SETTINGS := $(FLOW_CONFIG) $(GRADE_CONFIG)
+FLOW_SETTINGS := $(FLOW_CONFIG) $(GRADE_CONFIG) $(OUTLINE_CONFIG)
 FLOOR_SCRIPTS := flow/dont_use.mk flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/floorplan_post.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_pre.tcl flow/place_post.tcl flow/port_buffers.tcl flow/spares.tcl
 CTS_SCRIPTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_margin.tcl flow/scan_order.tcl
 ROUTE_SCRIPTS := flow/route.mk flow/vt_recover.tcl
 FINAL_SCRIPTS := flow/final_pre.tcl flow/extract.tcl
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
-        WORK_HOME=$(abspath $(WORK)) GRADE=$(GRADE) $(ORFS_TOOLS)
+        WORK_HOME=$(abspath $(WORK)) GRADE=$(GRADE) OUTLINE=$(OUTLINE) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place cts grt route eco eco-plant eco-pass eco-metal eco-metal-change eco-metal-trial final release-views gds views signoff equivalence early check-floorplan picture picture-final closure-report closure-step closure-headroom closure-headroom-at ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place placed-risks cts grt route eco eco-plant eco-pass eco-metal eco-metal-change eco-metal-trial final release-views gds views signoff equivalence early check-floorplan picture picture-final closure-report closure-step closure-headroom closure-headroom-at ci-flow clean-flow FORCE
 
 all: place equivalence check-floorplan
 
@@ -290,7 +302,7 @@ BUILT_VIEWS = pyrope_prec.v pyrope_prec.gds pyrope_prec.spef
 
 # A grade's own views are its timing models and constraints, since its LEF and pin order are the product's.
 GRADE_VIEWS = pyrope_prec_slow.lib pyrope_prec_fast.lib $(SDC_VIEWS)
-RELEASE_VIEWS_DIR = views$(if $(GRADE),/$(GRADE))
+RELEASE_VIEWS_DIR = views$(LAYOUT_PATH)
 RELEASE_VIEWS = $(if $(GRADE),$(GRADE_VIEWS),$(HANDOFF_VIEWS))
 
 release-views: $(VIEWS)/pyrope_prec.pins.csv
@@ -300,11 +312,11 @@ release-views: $(VIEWS)/pyrope_prec.pins.csv
 	@ls -l $(addprefix $(RELEASE_VIEWS_DIR)/,$(RELEASE_VIEWS))
 
 # Sign-off: the routed design and its views from this checkout, the whole command run, then the project's own checks
-SIGNOFF_CONFIG := signoff/pyrope_prec$(if $(GRADE),_$(GRADE)).toml
-SIGNOFF_OUT ?= build/signoff/$(RUN)$(if $(GRADE),_$(GRADE))
+SIGNOFF_CONFIG := signoff/pyrope_prec$(LAYOUT_SUFFIX).toml
+SIGNOFF_OUT ?= build/signoff/$(RUN)$(LAYOUT_SUFFIX)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS = check-floorplan $(PROJECT_CHECKS) $(if $(GRADE),check-dropin)
+SIGNOFF_CHECKS = check-floorplan $(PROJECT_CHECKS) $(if $(GRADE),check-dropin) $(if $(OUTLINE),check-same-netlist test-check-floorplan)
 
 signoff:
 	$(MAKE) --no-print-directory final views
@@ -329,7 +341,8 @@ early: $(WORK)/placed.def
 
 # Floorplan and scan targets of the placed layout
 check-floorplan: $(WORK)/placed.def
-	python3 scripts/check_floorplan.py --def $(WORK)/placed.def --config $(FLOW_CONFIG)
+	python3 scripts/check_floorplan.py --def $(WORK)/placed.def --config $(FLOW_CONFIG) \
+	  $(if $(OUTLINE),--config $(OUTLINE_CONFIG) --outline $(OUTLINE))
 
 # Pictures of the placed and the routed layout, reduced to a small palette
 PYTHON_EXE ?= python3
@@ -450,6 +463,7 @@ ci-flow:
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory test-check-floorplan
 
 clean-flow:
 	rm -rf $(WORK)
@@ -462,8 +476,9 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 test-model:
 	python3 tests/test_model.py
 
-# Sign-off configurations of the product, its speed grade and the ECO trial, read without running a check
-SIGNOFF_CONFIGS = signoff/pyrope_prec.toml signoff/pyrope_prec_1125.toml signoff/pyrope_prec_eco_trial.toml
+# Sign-off configurations of the product, its speed grade, the derivative and the ECO trial, read without running a check
+SIGNOFF_CONFIGS = signoff/pyrope_prec.toml signoff/pyrope_prec_1125.toml signoff/pyrope_prec_rect.toml \
+                  signoff/pyrope_prec_eco_trial.toml
 
 test-configs:
 	for config in $(SIGNOFF_CONFIGS); do echo "validate: $$config"; signoff validate $$config || exit 1; done
@@ -486,3 +501,10 @@ test-random-start:
 
 test: test-model test-configs test-check-dropin test-function test-stall-coverage test-random-start ci-flow
 include checks.mk
+
+# Placed timing of the two known risks, the layer word into the sixteen multipliers and the stall
+placed-risks: $(WORK)/placed.def
+	RESULTS_DIR=$(abspath $(RESULTS)) LIBS="$(SYNTH_LIBS)" SDC=$(abspath $(FUNC_SDC)) \
+	  $(PNR_SCRIPT) scripts/placed_risks.tcl > $(WORK)/placed_risks.log 2>&1; \
+	  status=$$?; grep "^placed-risks" $(WORK)/placed_risks.log; \
+	  [ $$status = 0 ] && grep -q "^placed-risks: done" $(WORK)/placed_risks.log || { tail -5 $(WORK)/placed_risks.log; false; }

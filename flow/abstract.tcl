@@ -21,6 +21,8 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 write_abstract_lef -bloat_occupied_layers $out/pyrope_prec.lef
 
 # Cut each obstruction over the whole box back to the L, so that the chip can route over the notch
+# A rectangle has no notch, and its obstructions stay as written.
+set notched [expr {$notch_x < [$die xMax]}]
 set width [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
 set corner_x [expr {$notch_x / double($dbu)}]
@@ -31,7 +33,7 @@ close $channel
 set cut 0
 set result {}
 foreach line $lines {
-  if {[regexp {^(\s*)RECT\s+0\s+0\s+([0-9.]+)\s+([0-9.]+)\s*;$} $line -> indent x y] &&
+  if {$notched && [regexp {^(\s*)RECT\s+0\s+0\s+([0-9.]+)\s+([0-9.]+)\s*;$} $line -> indent x y] &&
       abs($x - $width) < 1e-6 && abs($y - $height) < 1e-6} {
     lappend result [format "%sRECT  0 0 %g %g ;" $indent $width $corner_y]
     lappend result [format "%sRECT  0 %g %g %g ;" $indent $corner_y $corner_x $height]
@@ -40,13 +42,15 @@ foreach line $lines {
     lappend result $line
   }
 }
-if {$cut == 0} {
-  error "views: no obstruction over the whole box found in the LEF"
+if {$notched} {
+  if {$cut == 0} {
+    error "views: no obstruction over the whole box found in the LEF"
+  }
+  set channel [open $out/pyrope_prec.lef w]
+  puts -nonewline $channel [join $result "\n"]
+  close $channel
+  puts "views: $cut obstructions cut back to the L"
 }
-set channel [open $out/pyrope_prec.lef w]
-puts -nonewline $channel [join $result "\n"]
-close $channel
-puts "views: $cut obstructions cut back to the L"
 
 # List every port by edge, in order along the edge
 set rows {}
@@ -63,6 +67,12 @@ foreach port [$block getBTerms] {
     set along $y
   } elseif {$y < $dbu} {
     set edge bottom
+    set along $x
+  } elseif {!$notched && abs($x - [$die xMax]) < $dbu} {
+    set edge right
+    set along $y
+  } elseif {!$notched} {
+    set edge top
     set along $x
   } elseif {abs($x - $notch_x) < $dbu} {
     set edge notch_left

@@ -69,32 +69,57 @@ proc put_macro {inst x y orientation} {
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
-# Layer banks near the left edge, pins facing one shared channel
+# The layer banks and the weight SRAMs; the even pair feeds rows 0 and 2 and the odd pair rows 1 and 3
 set layer_0 [find_macro fakeram_256x128 {u_grid_buffer.g_bank\[0\].*}]
 set layer_1 [find_macro fakeram_256x128 {u_grid_buffer.g_bank\[1\].*}]
-set layer_y [snap_up [expr {$edge + 1.0}] $y_step]
-set layer_0_x [snap_up $edge $x_step]
-set layer_1_x [snap_up [expr {$layer_0_x + [macro_width $layer_0] + $layer_channel}] $x_step]
-put_macro $layer_0 $layer_0_x $layer_y MY
-put_macro $layer_1 $layer_1_x $layer_y R0
-
-# Weight SRAMs on the bottom edge at the bottom right, placed from the right; the even pair feeds rows 0 and 2 and the odd pair rows 1 and 3
 set weight_bank0_even [find_macro fakeram_256x128 {u_weight_buffer.g_bank\[0\].g_parity\[0\].*}]
 set weight_bank1_even [find_macro fakeram_256x128 {u_weight_buffer.g_bank\[1\].g_parity\[0\].*}]
 set weight_bank0_odd [find_macro fakeram_256x128 {u_weight_buffer.g_bank\[0\].g_parity\[1\].*}]
 set weight_bank1_odd [find_macro fakeram_256x128 {u_weight_buffer.g_bank\[1\].g_parity\[1\].*}]
 set weight_width [macro_width $weight_bank0_even]
-set weight_y [snap_up $edge $y_step]
-set x [snap [expr {$die_width - $edge - $weight_width}] $x_step]
-put_macro $weight_bank1_odd $x $weight_y R0
-set x [snap [expr {$x - $shared_channel - $weight_width}] $x_step]
-put_macro $weight_bank0_odd $x $weight_y MY
-set x [snap [expr {$x - $back_gap - $weight_width}] $x_step]
-put_macro $weight_bank1_even $x $weight_y R0
-set x [snap [expr {$x - $shared_channel - $weight_width}] $x_step]
-put_macro $weight_bank0_even $x $weight_y MY
 
-# Output banks left of the notch's left edge, pins facing one shared channel, top at the edge margin
+if {$notch_x < $die_width} {
+  # Layer banks near the left edge, pins facing one shared channel
+  set layer_y [snap_up [expr {$edge + 1.0}] $y_step]
+  set layer_0_x [snap_up $edge $x_step]
+  set layer_1_x [snap_up [expr {$layer_0_x + [macro_width $layer_0] + $layer_channel}] $x_step]
+  put_macro $layer_0 $layer_0_x $layer_y MY
+  put_macro $layer_1 $layer_1_x $layer_y R0
+
+  # Weight SRAMs on the bottom edge at the bottom right, placed from the right
+  set weight_y [snap_up $edge $y_step]
+  set x [snap [expr {$die_width - $edge - $weight_width}] $x_step]
+  put_macro $weight_bank1_odd $x $weight_y R0
+  set x [snap [expr {$x - $shared_channel - $weight_width}] $x_step]
+  put_macro $weight_bank0_odd $x $weight_y MY
+  set x [snap [expr {$x - $back_gap - $weight_width}] $x_step]
+  put_macro $weight_bank1_even $x $weight_y R0
+  set x [snap [expr {$x - $shared_channel - $weight_width}] $x_step]
+  put_macro $weight_bank0_even $x $weight_y MY
+} else {
+  # The rectangle: the even weight pair at the left of the bottom tier and the odd pair at the right, each
+  # placed from its edge, and both layer banks between them facing one channel, which takes the width left over
+  set tier_y [snap_up [expr {$edge + 1.0}] $y_step]
+  set x [snap_up $edge $x_step]
+  put_macro $weight_bank0_even $x $tier_y MY
+  set x [snap_up [expr {$x + $weight_width + $shared_channel}] $x_step]
+  put_macro $weight_bank1_even $x $tier_y R0
+  set layer_0_x [snap_up [expr {$x + $weight_width + $back_gap}] $x_step]
+  set x [snap [expr {$die_width - $edge - $weight_width}] $x_step]
+  put_macro $weight_bank1_odd $x $tier_y R0
+  set x [snap [expr {$x - $shared_channel - $weight_width}] $x_step]
+  put_macro $weight_bank0_odd $x $tier_y MY
+  set layer_1_x [snap [expr {$x - $back_gap - [macro_width $layer_1]}] $x_step]
+  set channel [expr {$layer_1_x - $layer_0_x - [macro_width $layer_0]}]
+  if {$channel < $layer_channel} {
+    error "macros: layer banks' channel of $channel um is narrower than $layer_channel um"
+  }
+  puts [format "macros: layer banks' channel %.3f um wide" $channel]
+  put_macro $layer_0 $layer_0_x $tier_y MY
+  put_macro $layer_1 $layer_1_x $tier_y R0
+}
+
+# Output banks at the top, left of the notch or of the right edge, pins facing one shared channel, top at the edge margin
 set output_0 [find_macro fakeram7_256x256 {u_sender.g_bank\[0\].*}]
 set output_1 [find_macro fakeram7_256x256 {u_sender.g_bank\[1\].*}]
 set output_width [macro_width $output_0]
