@@ -2,7 +2,7 @@
 
 include tools/check_tools.mk
 
-CHECKS_DIR = build/checks$(if $(GRADE),/$(GRADE))
+CHECKS_DIR = build/checks$(LAYOUT_PATH)
 CHECK_NETLIST ?= $(WORK)/placed.v
 CHECK_LAYOUT ?= $(WORK)/placed.def
 # The chains are stitched after the first global placement and ordered again after the clock tree, so a netlist
@@ -16,7 +16,7 @@ MACRO_MODELS = $(sort $(wildcard models/*.v))
 # Checks that sign-off runs beside the sign-off command
 PROJECT_CHECKS = check-scan check-reset check-cells check-clocks check-spares check-spef check-liberty
 
-.PHONY: checks $(PROJECT_CHECKS) check-models trial-synthesis test-check-spares test-check-liberty check-dropin test-check-dropin
+.PHONY: checks $(PROJECT_CHECKS) check-models trial-synthesis test-check-spares test-check-liberty check-dropin test-check-dropin check-same-netlist test-check-floorplan
 
 checks: $(PROJECT_CHECKS)
 
@@ -62,11 +62,11 @@ trial-synthesis:
 
 # Clock arrival and skew at the port registers of a layout after the tree, at SS
 CLOCK_RUN ?= $(RUN)
-CLOCK_LAYOUT ?= build/$(CLOCK_RUN)$(if $(GRADE),/$(GRADE))/final/pyrope_prec.def
+CLOCK_LAYOUT ?= build/$(CLOCK_RUN)$(LAYOUT_PATH)/final/pyrope_prec.def
 CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_LAYOUT)).spef)
 CLOCK_BAR_PERCENT ?= 5
 CLOCK_BAR_PS ?= 30
-CLOCK_DIR = build/clocks/$(CLOCK_RUN)$(if $(GRADE),_$(GRADE))
+CLOCK_DIR = build/clocks/$(CLOCK_RUN)$(LAYOUT_SUFFIX)
 
 check-clocks:
 	@mkdir -p $(CLOCK_DIR)
@@ -214,3 +214,30 @@ test-check-dropin:
 	if $(MAKE) --no-print-directory check-dropin DROPIN_VIEWS=$(CHECKS_DIR)/dropin; then \
 	  echo "test-check-dropin: FAIL a moved pin passed"; false; \
 	else echo "test-check-dropin: pass, the moved pin failed the check"; fi
+
+# The derivative's synthesized netlist against the product's of the same build, which must be the same file
+PRODUCT_SYNTH = build/$(RUN)/synth/synth.v
+
+check-same-netlist:
+	@for netlist in $(PRODUCT_SYNTH) $(WORK)/synth/synth.v; do \
+	  test -s $$netlist || { echo "check-same-netlist: FAIL no $$netlist"; exit 1; }; \
+	  sha256sum $$netlist; \
+	done
+	@cmp $(PRODUCT_SYNTH) $(WORK)/synth/synth.v || { echo "check-same-netlist: FAIL the netlists differ"; exit 1; }
+	@echo "check-same-netlist: pass"
+
+# The floorplan check on a copy of the placed layout with one section port moved to the left edge, which it
+# must fail under the edge map of the product and of the derivative alike
+FLOORPLAN_TEST_DIR = $(CHECKS_DIR)/floorplan
+
+test-check-floorplan: $(WORK)/placed.def
+	rm -rf $(FLOORPLAN_TEST_DIR) && mkdir -p $(FLOORPLAN_TEST_DIR)
+	cp $(WORK)/placed.def $(FLOORPLAN_TEST_DIR)/placed.def
+	python3 tests/floorplan/move_port.py $(FLOORPLAN_TEST_DIR)/placed.def "sec_tdata[0]"
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_TEST_DIR)/placed.def --config $(FLOW_CONFIG) \
+	  $(if $(OUTLINE),--config $(OUTLINE_CONFIG) --outline $(OUTLINE)) > $(FLOORPLAN_TEST_DIR)/check.log; \
+	  status=$$?; grep "FAIL" $(FLOORPLAN_TEST_DIR)/check.log; \
+	  if [ $$status = 0 ]; then echo "test-check-floorplan: FAIL a port off its edge passed"; exit 1; fi; \
+	  grep -q "^FAIL port sec_tdata\[0\] .* is not on the .* edge$$" $(FLOORPLAN_TEST_DIR)/check.log || \
+	    { echo "test-check-floorplan: FAIL the check failed for another reason"; exit 1; }; \
+	  echo "test-check-floorplan: pass, the port off its edge failed the check"

@@ -16,13 +16,21 @@ MAX_PLACED_UTILIZATION = 0.70
 CORE_CHAINS = 7
 TRACK_M4 = 0.048
 
-# ports by the edge that they leave on
-PORT_EDGES = [
-    (r"(grid|desc|ahb)_", "left"),
-    (r"(core_clk|fabric_clk|core_rst_n|fabric_rst_n|scan_)", "left"),
-    (r"wgt_", "bottom"),
-    (r"sec_", "notch"),
-]
+# ports by the edge that they leave on, for the L and for the rectangle of the derivative
+PORT_EDGES = {
+    "l": [
+        (r"(grid|desc|ahb)_", "left"),
+        (r"(core_clk|fabric_clk|core_rst_n|fabric_rst_n|scan_)", "left"),
+        (r"wgt_", "bottom"),
+        (r"sec_", "notch"),
+    ],
+    "rect": [
+        (r"(grid|desc|ahb)_", "left"),
+        (r"(core_clk|fabric_clk|core_rst_n|fabric_rst_n|scan_)", "left"),
+        (r"wgt_", "bottom"),
+        (r"sec_", "right"),
+    ],
+}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
 
@@ -229,11 +237,21 @@ def gap(first, second):
     return dx, dy
 
 
-def check_outline(check, design, settings, dbu):
+def check_outline(check, design, settings, dbu, shape):
     print("outline")
     die = [(x / dbu, y / dbu) for x, y in design["die"]]
-    check.check(len(die) == 6, f"die is a polygon of {len(die)} corners, not an L")
     config_die = [float(v) for v in settings["DIE_AREA"].split()]
+    if shape == "rect":
+        check.check(len(die) in (2, 4), f"die is a polygon of {len(die)} corners, not a rectangle")
+        check.check(len(config_die) == 4, "DIE_AREA of the settings is not a rectangle")
+        corners = lambda points: {(x, y) for x in {p[0] for p in points} for y in {p[1] for p in points}}
+        check.check(corners(die) == corners(list(zip(config_die[0::2], config_die[1::2]))),
+                    "die differs from DIE_AREA of the settings")
+        width, height, _ = outline(die)
+        check.note(f"rectangle {width:.2f} x {height:.2f} um, height to width {height / width:.3f}")
+        check.check(abs(height / width - ASPECT) < 0.01, "rectangle is not 1:1.4, standing on its short side")
+        return width, height, width, height
+    check.check(len(die) == 6, f"die is a polygon of {len(die)} corners, not an L")
     config_points = list(zip(config_die[0::2], config_die[1::2]))
     check.check(sorted(die) == sorted(config_points), "die differs from DIE_AREA of the settings")
     width, height, (notch_x, notch_y) = outline(die)
@@ -255,6 +273,8 @@ def inside_l(box, width, height, notch_x, notch_y, margin):
 def check_utilization(check, design, masters, settings, dbu):
     print("utilization")
     core = [float(v) for v in settings["CORE_AREA"].split()]
+    if len(core) == 4:
+        core = [core[0], core[1], core[2], core[1], core[2], core[3], core[0], core[3]]
     core_area = polygon_area(list(zip(core[0::2], core[1::2])))
     cells = macros = 0.0
     for component in design["components"].values():
@@ -264,7 +284,7 @@ def check_utilization(check, design, masters, settings, dbu):
         else:
             cells += width * height
     placed = (cells + macros) / core_area
-    check.note(f"L core {core_area:.1f} um2, macros {macros:.1f} um2, cells and taps {cells:.1f} um2")
+    check.note(f"core {core_area:.1f} um2, macros {macros:.1f} um2, cells and taps {cells:.1f} um2")
     check.note(f"placed utilization {placed:.1%}")
     check.check(placed <= MAX_PLACED_UTILIZATION, f"placed utilization above {MAX_PLACED_UTILIZATION:.0%}")
     return core_area
@@ -397,14 +417,14 @@ def check_blocked_cells(check, design, masters, dbu):
         check.note(f"no logic cell in {len(blocked)} hard placement blockages")
 
 
-def check_pins(check, design, dbu, width, height, notch_x, notch_y):
+def check_pins(check, design, dbu, width, height, notch_x, notch_y, shape):
     print("pins")
     counts = {}
     for name, pin in design["pins"].items():
         if pin["net"] in ("VDD", "VSS") or name in ("VDD", "VSS"):
             continue
         base = name.lstrip("\\").split("[")[0]
-        edge = next((side for pattern, side in PORT_EDGES if re.match(pattern, base)), None)
+        edge = next((side for pattern, side in PORT_EDGES[shape] if re.match(pattern, base)), None)
         if not check.check(edge is not None, f"port {name} has no interface edge"):
             continue
         if not check.check(pin["place"] is not None, f"port {name} is not placed"):
@@ -415,6 +435,7 @@ def check_pins(check, design, dbu, width, height, notch_x, notch_y):
             "left": x < near,
             "bottom": y < near,
             "notch": (abs(x - notch_x) < near and y >= notch_y) or (abs(y - notch_y) < near and x >= notch_x),
+            "right": abs(x - width) < near,
         }[edge]
         check.check(on_edge, f"port {name} at {x:.2f} {y:.2f} is not on the {edge} edge")
         check.check(pin["layer"] in SIGNAL_LAYERS, f"port {name} is on {pin['layer']}, above the signal layers")
@@ -528,10 +549,13 @@ def check_chains(check, design):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append",
+                        help="flow settings; a later file replaces the settings of an earlier one")
+    parser.add_argument("--outline", choices=["l", "rect"], default="l",
+                        help="the product's L, or the rectangle of the derivative with its own edge map")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.config):
+    for path in [args.def_file] + args.config:
         if not os.path.isfile(path):
             print(f"FAIL {path} is missing")
             return 1
@@ -540,19 +564,21 @@ def main():
         "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeram_256x128.lef", "fakeram7_256x256.lef", "fakeregfile_128x64.lef")]
     masters, sites = read_lef(lefs)
-    settings = read_config(args.config)
+    settings = {}
+    for path in args.config:
+        settings.update(read_config(path))
     print(f"reading {args.def_file}")
     design = read_def(args.def_file)
     dbu = design["dbu"]
 
     check = Checker()
-    width, height, notch_x, notch_y = check_outline(check, design, settings, dbu)
+    width, height, notch_x, notch_y = check_outline(check, design, settings, dbu, args.outline)
     check_utilization(check, design, masters, settings, dbu)
     check_macros(check, design, masters, dbu, width, height, notch_x, notch_y)
     check_notch(check, design, masters, dbu, width, height, notch_x, notch_y)
     check_row_pieces(check, design, sites, settings, dbu)
     check_blocked_cells(check, design, masters, dbu)
-    check_pins(check, design, dbu, width, height, notch_x, notch_y)
+    check_pins(check, design, dbu, width, height, notch_x, notch_y, args.outline)
     check_layers(check, design, settings)
     check_chains(check, design)
 
