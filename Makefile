@@ -246,7 +246,7 @@ $(WORK)/final/pyrope_prec.gds: $(STAMPS)/final.hash
 
 final gds: $(WORK)/final/pyrope_prec.gds
 
-# Hand-off views: GDS, LEF, netlist, SPEF, SS and FF Liberty, constraints and pin order
+# Hand-off views: GDS, LEF, netlist, SPEF, SS and FF Liberty of each mode, constraints and pin order
 # The constraints views carry the port delays that sign-off resolves against the tree, as numbers for each corner.
 VIEWS := $(WORK)/views
 VIEW_MODES := func shift
@@ -254,16 +254,22 @@ SDC_VIEWS := $(foreach mode,$(VIEW_MODES),pyrope_prec.$(mode).slow.sdc pyrope_pr
 VIEW_LIBS_slow := $(SYNTH_LIBS)
 VIEW_LIBS_fast := $(subst _SS_,_FF_,$(SYNTH_LIBS))
 
+# Liberty model of mode $(1) at corner $(2), whose name is also its library's: the functional one keeps its release name
+view_model = pyrope_prec_$(if $(filter-out func,$(1)),$(1)_)$(2)
+LIB_VIEWS := $(foreach mode,$(VIEW_MODES),$(call view_model,$(mode),slow).lib $(call view_model,$(mode),fast).lib)
+
 $(VIEWS)/pyrope_prec.pins.csv: $(WORK)/final/pyrope_prec.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for view in gds v spef; do cp $(WORK)/final/pyrope_prec.$$view $(VIEWS)/; done
-	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS)/views.sdc
-	$(foreach corner,slow fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_SDC=$(abspath $(VIEWS)/views.sdc) \
+	$(foreach mode,$(VIEW_MODES),grep -v "^set_driving_cell" constraints/$(mode).sdc > $(VIEWS)/views_$(mode).sdc;)
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,VIEW_MODEL=$(call view_model,$(mode),$(corner)) \
+	  VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_SDC=$(abspath $(VIEWS)/views_$(mode).sdc) \
 	  RESULTS_DIR=$(abspath $(RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_SPEF=$(abspath $(WORK)/final/pyrope_prec.spef) \
-	  $(PNR_SCRIPT) flow/views.tcl > $(VIEWS)/$(corner).log 2>&1 || { tail -20 $(VIEWS)/$(corner).log; exit 1; };)
-	rm $(VIEWS)/views.sdc
-	$(foreach corner,slow fast,python3 scripts/liberty_shift.py --lib $(VIEWS)/pyrope_prec_$(corner).lib \
-	  --shifts $(VIEWS)/pyrope_prec_$(corner).shifts || exit 1;)
+	  $(PNR_SCRIPT) flow/views.tcl > $(VIEWS)/$(call view_model,$(mode),$(corner)).log 2>&1 \
+	  || { tail -20 $(VIEWS)/$(call view_model,$(mode),$(corner)).log; exit 1; };))
+	rm $(VIEWS)/views_*.sdc
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,python3 scripts/liberty_shift.py \
+	  --lib $(VIEWS)/$(call view_model,$(mode),$(corner)).lib --shifts $(VIEWS)/$(call view_model,$(mode),$(corner)).shifts || exit 1;))
 	rm $(VIEWS)/*.shifts
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
 	  VIEW_SDC=$(abspath constraints/$(mode).sdc) VIEW_ARRIVALS=$(abspath $(VIEWS)/$(mode)_$(corner).arrivals) \
@@ -277,7 +283,7 @@ $(VIEWS)/pyrope_prec.pins.csv: $(WORK)/final/pyrope_prec.gds
 	rm $(VIEWS)/*.arrivals
 	RESULTS_DIR=$(abspath $(RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) \
 	  $(PNR_SCRIPT) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 || (tail -20 $(VIEWS)/abstract.log; false)
-	sed -i '/generated-by: /d' $(VIEWS)/pyrope_prec.lef $(VIEWS)/pyrope_prec_slow.lib $(VIEWS)/pyrope_prec_fast.lib
+	sed -i '/generated-by: /d' $(VIEWS)/pyrope_prec.lef $(addprefix $(VIEWS)/,$(LIB_VIEWS))
 	cd $(VIEWS) && sha256sum $(HANDOFF_VIEWS) $(BUILT_VIEWS) > SHA256SUMS
 	@echo "views: $$(ls $(VIEWS) | grep -v log | tr '\n' ' ')"
 	@cat $(VIEWS)/SHA256SUMS
@@ -285,11 +291,11 @@ $(VIEWS)/pyrope_prec.pins.csv: $(WORK)/final/pyrope_prec.gds
 views: $(VIEWS)/pyrope_prec.pins.csv
 
 # Copy the hand-off views of a signed-off run into views/, where the sign-off command compares them with each rebuild
-HANDOFF_VIEWS = pyrope_prec.lef pyrope_prec_slow.lib pyrope_prec_fast.lib pyrope_prec.pins.csv $(SDC_VIEWS)
+HANDOFF_VIEWS = pyrope_prec.lef $(LIB_VIEWS) pyrope_prec.pins.csv $(SDC_VIEWS)
 BUILT_VIEWS = pyrope_prec.v pyrope_prec.gds pyrope_prec.spef
 
 # A grade's own views are its timing models and constraints, since its LEF and pin order are the product's.
-GRADE_VIEWS = pyrope_prec_slow.lib pyrope_prec_fast.lib $(SDC_VIEWS)
+GRADE_VIEWS = $(LIB_VIEWS) $(SDC_VIEWS)
 RELEASE_VIEWS_DIR = views$(if $(GRADE),/$(GRADE))
 RELEASE_VIEWS = $(if $(GRADE),$(GRADE_VIEWS),$(HANDOFF_VIEWS))
 

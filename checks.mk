@@ -119,16 +119,17 @@ check-spares:
 test-check-spares:
 	python3 tests/spares/test_check_spares.py --def $(SPARES_LAYOUT) --lef-dir $(SPARES_LEF_DIR) --out $(CHECKS_DIR)/spares_faults
 
-# Hand-off Liberty models against flat timing of the final layout, port by port at SS and FF in the functional mode
+# Hand-off Liberty models against flat timing of the final layout, port by port at SS and FF in each mode
 # Another layout of the run, such as a speed grade, is checked with LIBERTY_LAYOUT=build/$(RUN)/NAME, which holds its
 # own views/ and final/.
 LIBERTY_LAYOUT ?= $(WORK)
 LIBERTY_VIEWS ?= $(LIBERTY_LAYOUT)/views
 LIBERTY_NETLIST ?= $(LIBERTY_LAYOUT)/final/pyrope_prec.v
 LIBERTY_SPEF ?= $(LIBERTY_LAYOUT)/final/pyrope_prec.spef
-LIBERTY_MODEL_slow ?= $(LIBERTY_VIEWS)/pyrope_prec_slow.lib
-LIBERTY_MODEL_fast ?= $(LIBERTY_VIEWS)/pyrope_prec_fast.lib
+LIBERTY_MODES ?= $(VIEW_MODES)
 LIBERTY_CORNERS ?= slow fast
+$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(eval LIBERTY_MODEL_$(mode)_$(corner) ?= \
+  $$(LIBERTY_VIEWS)/$(call view_model,$(mode),$(corner)).lib)))
 LIBERTY_LIMIT_PS ?= 5
 LIBERTY_LOAD_FACTOR ?= 4
 LIBERTY_THREADS ?= 4
@@ -137,60 +138,70 @@ LIBERTY_DIR ?= $(CHECKS_DIR)/liberty
 CORNER_NAME_slow = SS
 CORNER_NAME_fast = FF
 
-# Time the model in a wrapper (model) or the final netlist with its SPEF (flat), $(1), at corner $(2), in the background
+# Time the model in a wrapper (model) or the final netlist with its SPEF (flat), $(1), in mode $(2) at corner $(3),
+# in the background
 define liberty_session
-	MODEL_SIDE=$(1) MODEL_LIBS="$(VIEW_LIBS_$(2))" MODEL_SDC=$(abspath $(LIBERTY_VIEWS)/pyrope_prec.func.$(2).sdc) \
-	  MODEL_LIBERTY=$(abspath $(LIBERTY_MODEL_$(2))) MODEL_LEF=$(abspath $(LIBERTY_VIEWS)/pyrope_prec.lef) \
+	MODEL_SIDE=$(1) MODEL_LIBS="$(VIEW_LIBS_$(3))" MODEL_SDC=$(abspath $(LIBERTY_VIEWS)/pyrope_prec.$(2).$(3).sdc) \
+	  MODEL_LIBERTY=$(abspath $(LIBERTY_MODEL_$(2)_$(3))) MODEL_LEF=$(abspath $(LIBERTY_VIEWS)/pyrope_prec.lef) \
 	  MODEL_NETLIST=$(abspath $(LIBERTY_NETLIST)) MODEL_SPEF=$(abspath $(LIBERTY_SPEF)) \
-	  MODEL_LOAD_FACTOR=$(LIBERTY_LOAD_FACTOR) MODEL_REPORT=$(abspath $(LIBERTY_DIR)/$(1)_$(2).csv) \
-	  timeout $(LIBERTY_SECONDS) $(PNR_SCRIPT) -threads $(LIBERTY_THREADS) scripts/model_slacks.tcl > $(LIBERTY_DIR)/$(1)_$(2).log 2>&1 &
+	  MODEL_LOAD_FACTOR=$(LIBERTY_LOAD_FACTOR) MODEL_REPORT=$(abspath $(LIBERTY_DIR)/$(1)_$(2)_$(3).csv) \
+	  timeout $(LIBERTY_SECONDS) $(PNR_SCRIPT) -threads $(LIBERTY_THREADS) scripts/model_slacks.tcl \
+	  > $(LIBERTY_DIR)/$(1)_$(2)_$(3).log 2>&1 &
 endef
 
-# Time both sides of corner $(1) and compare them, adding what fails to $$reasons
+# Time both sides of mode $(1) at corner $(2) and compare them, adding what fails to $$reasons
 define liberty_corner
 	start=$$(date +%s); \
-	$(call liberty_session,model,$(1)) \
-	$(call liberty_session,flat,$(1)) \
+	$(call liberty_session,model,$(1),$(2)) \
+	$(call liberty_session,flat,$(1),$(2)) \
 	wait; \
 	timed=yes; \
 	for side in model flat; do \
-	  if ! grep -q "^model-slacks: done" $(LIBERTY_DIR)/$${side}_$(1).log; then \
-	    timed=no; grep "^model-slacks: FAIL" $(LIBERTY_DIR)/$${side}_$(1).log || tail -3 $(LIBERTY_DIR)/$${side}_$(1).log; \
-	    reasons="$$reasons; $(CORNER_NAME_$(1)) $$side timing did not finish"; \
+	  if ! grep -q "^model-slacks: done" $(LIBERTY_DIR)/$${side}_$(1)_$(2).log; then \
+	    timed=no; grep "^model-slacks: FAIL" $(LIBERTY_DIR)/$${side}_$(1)_$(2).log || tail -3 $(LIBERTY_DIR)/$${side}_$(1)_$(2).log; \
+	    reasons="$$reasons; $(CORNER_NAME_$(2)) $(1) $$side timing did not finish"; \
 	  fi; \
 	done; \
-	echo "check-liberty: $(CORNER_NAME_$(1)) timed in $$(( $$(date +%s) - start )) s"; \
+	echo "check-liberty: $(CORNER_NAME_$(2)) $(1) timed in $$(( $$(date +%s) - start )) s"; \
 	if [ $$timed = yes ]; then \
-	  python3 scripts/compare_slacks.py --name $(CORNER_NAME_$(1)) --limit $(LIBERTY_LIMIT_PS) \
+	  python3 scripts/compare_slacks.py --name "$(CORNER_NAME_$(2)) $(1)" --limit $(LIBERTY_LIMIT_PS) \
 	    --load-factor $(LIBERTY_LOAD_FACTOR) $$header \
-	    --ports judged=$(LIBERTY_DIR)/flat_$(1)_1x.csv,$(LIBERTY_DIR)/model_$(1)_1x.csv \
-	    --ports information=$(LIBERTY_DIR)/flat_$(1)_$(LIBERTY_LOAD_FACTOR)x.csv,$(LIBERTY_DIR)/model_$(1)_$(LIBERTY_LOAD_FACTOR)x.csv \
-	    > $(LIBERTY_DIR)/compare_$(1).txt 2>&1; \
-	  status=$$?; cat $(LIBERTY_DIR)/compare_$(1).txt; header=; \
+	    --ports judged=$(LIBERTY_DIR)/flat_$(1)_$(2)_1x.csv,$(LIBERTY_DIR)/model_$(1)_$(2)_1x.csv \
+	    --ports information=$(LIBERTY_DIR)/flat_$(1)_$(2)_$(LIBERTY_LOAD_FACTOR)x.csv,$(LIBERTY_DIR)/model_$(1)_$(2)_$(LIBERTY_LOAD_FACTOR)x.csv \
+	    > $(LIBERTY_DIR)/compare_$(1)_$(2).txt 2>&1; \
+	  status=$$?; cat $(LIBERTY_DIR)/compare_$(1)_$(2).txt; header=; \
 	  if [ $$status != 0 ]; then \
-	    found=$$(sed -n 's/^compare-slacks: FAIL //p' $(LIBERTY_DIR)/compare_$(1).txt | paste -sd ';' | sed 's/;/; /g'); \
-	    reasons="$$reasons; $${found:-$(CORNER_NAME_$(1)) comparison failed (exit $$status)}"; \
+	    found=$$(sed -n 's/^compare-slacks: FAIL //p' $(LIBERTY_DIR)/compare_$(1)_$(2).txt | paste -sd ';' | sed 's/;/; /g'); \
+	    reasons="$$reasons; $${found:-$(CORNER_NAME_$(2)) $(1) comparison failed (exit $$status)}"; \
 	  fi; \
 	fi;
 endef
 
 check-liberty:
 	@rm -rf $(LIBERTY_DIR) && mkdir -p $(LIBERTY_DIR)
-	@echo "check-liberty: $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_MODEL_$(corner))) against $(LIBERTY_NETLIST)"
+	@echo "check-liberty: $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_MODEL_$(mode)_$(corner)))) against $(LIBERTY_NETLIST)"
 	@reasons=; header=--header; \
-	$(foreach corner,$(LIBERTY_CORNERS),$(call liberty_corner,$(corner))) \
+	$(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(LIBERTY_CORNERS),$(call liberty_corner,$(mode),$(corner)))) \
 	if [ -z "$$reasons" ]; then echo "check-liberty: pass"; else echo "check-liberty: FAIL $${reasons#; }"; false; fi
 
-# The Liberty check on a bad input, the FF model timed as the SS model, which it must fail on a hold difference
-# A hold difference is asked for because the resets, which have no hold check, already differ in setup.
+# The Liberty check on a bad input in each mode, the FF model timed as the SS model, which it must fail on a hold
+# difference. A hold difference is asked for because the resets, which have no hold check, already differ in setup.
+define liberty_swapped
+	echo "test-check-liberty: the FF $(1) model timed as SS"; \
+	if $(MAKE) --no-print-directory check-liberty LIBERTY_MODES=$(1) LIBERTY_CORNERS=slow \
+	    LIBERTY_MODEL_$(1)_slow=$(LIBERTY_MODEL_$(1)_fast) LIBERTY_DIR=$(CHECKS_DIR)/liberty_swapped_$(1) \
+	    | tee $(CHECKS_DIR)/liberty_swapped_$(1).txt; then \
+	  echo "test-check-liberty: FAIL the check passed the FF $(1) model timed as SS"; status=1; \
+	elif grep -q "^check-liberty: FAIL .*hold of .* differs by" $(CHECKS_DIR)/liberty_swapped_$(1).txt; then \
+	  echo "test-check-liberty: the check failed on the FF $(1) model timed as SS"; \
+	else echo "test-check-liberty: FAIL the check failed on the $(1) model without a hold difference"; status=1; fi;
+endef
+
 test-check-liberty:
 	@mkdir -p $(CHECKS_DIR)
-	@if $(MAKE) --no-print-directory check-liberty LIBERTY_CORNERS=slow LIBERTY_MODEL_slow=$(LIBERTY_MODEL_fast) \
-	    LIBERTY_DIR=$(CHECKS_DIR)/liberty_swapped | tee $(CHECKS_DIR)/liberty_swapped.txt; then \
-	  echo "test-check-liberty: FAIL the check passed the FF model timed as SS"; false; \
-	elif grep -q "^check-liberty: FAIL .*hold of .* differs by" $(CHECKS_DIR)/liberty_swapped.txt; then \
-	  echo "test-check-liberty: pass, the check failed on the FF model timed as SS"; \
-	else echo "test-check-liberty: FAIL the check failed without a hold difference"; false; fi
+	@status=0; \
+	$(foreach mode,$(VIEW_MODES),$(call liberty_swapped,$(mode))) \
+	if [ $$status = 0 ]; then echo "test-check-liberty: pass, the check failed on every bad input"; else false; fi
 
 # A grade's LEF and pin order against the product's in views/, byte for byte, so that it drops into the same place
 DROPIN_VIEWS ?= $(VIEWS)

@@ -1,4 +1,4 @@
-# Timing view of one corner
+# Timing view of one mode and corner
 
 # Load the libraries of this corner alone, because with several loaded every view gets the slow clock-to-output
 foreach lib $::env(VIEW_LIBS) {
@@ -15,9 +15,9 @@ set_propagated_clock [all_clocks]
 # List the inputs bounded by a path delay, with the clock arrival at their capture register
 # The model takes that arrival, without derates, off each input's setup arc, but a bound set with
 # -ignore_clock_latency (the resets) gives no such credit, so make views adds it back to those arcs alone.
-set corner $::env(VIEW_CORNER)
+set model $::env(VIEW_MODEL)
 unset_timing_derate
-set shifts [open $::env(VIEWS_DIR)/pyrope_prec_$corner.shifts w]
+set shifts [open $::env(VIEWS_DIR)/$model.shifts w]
 foreach port [all_inputs] {
   if {[sta::is_clock_src [sta::get_port_pin $port]]} {
     continue
@@ -49,6 +49,6 @@ foreach line [split [read $source] "\n"] {
 close $source
 
 # Write the Liberty model
-write_timing_model -library_name pyrope_prec_$corner -cell_name pyrope_prec $::env(VIEWS_DIR)/pyrope_prec_$corner.lib
-puts "views: pyrope_prec_$corner.lib written"
+write_timing_model -library_name $model -cell_name pyrope_prec $::env(VIEWS_DIR)/$model.lib
+puts "views: $model.lib written"
 

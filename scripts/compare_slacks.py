@@ -127,7 +127,7 @@ def report_ports(args):
     if "judged" not in files:
         fail("no --ports judged=FLAT.csv,MODEL.csv given")
     if args.header:
-        print(f"{'Corner':<7} {'Ports':>5}  {'Largest setup difference':<38} {'Largest hold difference':<38} "
+        print(f"{'Corner':<9} {'Ports':>5}  {'Largest setup difference':<38} {'Largest hold difference':<38} "
               f"At {args.load_factor:g}x load, setup and hold (information)")
     results = {}
     faults = []
@@ -144,7 +144,7 @@ def report_ports(args):
         count, worst = judged
         information = results.get("information")
         extra = f"{shown(information[1]['setup'])}, {shown(information[1]['hold'])}" if information else "-"
-        print(f"{args.name:<7} {count:>5}  {shown(worst['setup']):<38} {shown(worst['hold']):<38} {extra}")
+        print(f"{args.name:<9} {count:>5}  {shown(worst['setup']):<38} {shown(worst['hold']):<38} {extra}")
         for label, (value, pin, over) in worst.items():
             if not math.isinf(value) and value > args.limit:
                 faults.append(f"{args.name}: {label} of {pin} differs by {value:.2f} ps, over {args.limit:g} ps, "
@@ -168,7 +168,7 @@ def main():
     parser.add_argument("--ports", action="append",
                         help="judged=FLAT.csv,MODEL.csv and information=FLAT.csv,MODEL.csv, port slacks of one corner "
                              "at the load of the constraints and at a heavier load")
-    parser.add_argument("--name", default="", help="corner of --ports")
+    parser.add_argument("--name", default="", help="corner and mode of --ports")
     parser.add_argument("--load-factor", type=float, default=4.0, help="heavier load of --ports, as a multiple")
     parser.add_argument("--header", action="store_true", help="print the table heading ahead of the --ports row")
     args = parser.parse_args()
