@@ -271,6 +271,8 @@ $(VIEWS)/pyrope_prec.pins.csv: $(WORK)/final/pyrope_prec.gds
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,python3 scripts/liberty_shift.py \
 	  --lib $(VIEWS)/$(call view_model,$(mode),$(corner)).lib --shifts $(VIEWS)/$(call view_model,$(mode),$(corner)).shifts || exit 1;))
 	rm $(VIEWS)/*.shifts
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,python3 scripts/liberty_derate.py \
+	  --lib $(VIEWS)/$(call view_model,$(mode),$(corner)).lib --sdc constraints/$(mode).sdc || exit 1;))
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
 	  VIEW_SDC=$(abspath constraints/$(mode).sdc) VIEW_ARRIVALS=$(abspath $(VIEWS)/$(mode)_$(corner).arrivals) \
 	  RESULTS_DIR=$(abspath $(RESULTS)) VIEW_SPEF=$(abspath $(WORK)/final/pyrope_prec.spef) \

@@ -108,6 +108,13 @@ if {[catch {read_sdc $::env(MODEL_SDC)} message]} {
 }
 puts "$name: constraints [file tail $::env(MODEL_SDC)], core_clk period [get_property [get_clocks core_clk] period] ps"
 
+# Take the view's derates off the model, because its arcs already hold the block's own
+if {$side eq "model"} {
+  set_timing_derate -early -cell_delay 1.0 [get_cells u_block]
+  set_timing_derate -late -cell_delay 1.0 [get_cells u_block]
+  puts "$name: no derate on the model instance"
+}
+
 # Find the output load of the constraints, which the second pass multiplies
 set channel [open $::env(MODEL_SDC)]
 set loads [regexp -all -inline -line {^set_load ([0-9.]+) \[all_outputs\]$} [read $channel]]
