@@ -37,7 +37,10 @@ every view from that one run.
      - Abstract with the bounding box, the signal pins, the VDD and VSS pins
        on M9 and the obstructions
    * - ``pyrope_prec_slow.lib``, ``pyrope_prec_fast.lib``
-     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - Timing models of the functional mode at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C)
+   * - ``pyrope_prec_shift_slow.lib``, ``pyrope_prec_shift_fast.lib``
+     - Timing models of the scan shift mode at SS and FF
    * - ``pyrope_prec.pins.csv``
      - Pin order, one row per signal pin
    * - ``pyrope_prec.func.slow.sdc``, ``pyrope_prec.func.fast.sdc``,
@@ -545,9 +548,12 @@ on the crossings and resets differ.
    * - Hold buffers
      - 2,873
      - 2,829
-   * - Largest model difference at SS and FF
+   * - Largest model difference at SS and FF, functional mode (r18_release)
      - 4.33 ps, 3.71 ps
      - 3.09 ps, 3.65 ps
+   * - Largest model difference at SS and FF, scan shift mode (r18_release)
+     - 4.33 ps, 2.54 ps
+     - 3.09 ps, 2.69 ps
 
 The grade closes with the product's flow settings. Its repair at the shorter
 period uses more SLVT cells and larger cells, which cost power and leakage,
@@ -597,20 +603,121 @@ core cycles per resource element, against the requirement of 8.
 Timing models
 -------------
 
-``make views`` writes one Liberty model per corner from the routed database
-and its extracted parasitics, with propagated clocks and the functional
-constraints less their driving cells. Both describe the cell ``pyrope_prec``.
-Use ``pyrope_prec_slow.lib`` in your SS corner and ``pyrope_prec_fast.lib``
-in your FF corner. Because no driver was
-set, the input arcs are tables over the input transition, and your own
-drivers and wires decide where on them the block works. The setup and hold
-arcs of the inputs already hold the derates of the block's constraints (5%
-on cells and nets and 10% on the SRAMs), but the clock-to-output arcs do
-not. Derate the cell delays of every instance by 0.95 early and 1.05 late, as
-the SDC views do, or the output slacks come out too high (see Models against
-flat timing below).
+``make views`` writes four Liberty models from the routed database and its
+extracted parasitics, one for each mode and corner, with propagated clocks
+and the constraints of the mode less their driving cells. Each is written in
+a session of its own, because with both corners loaded the FF model would get
+SS delays. All four describe the cell ``pyrope_prec``, and each has its own
+library name, which is the file name without ``.lib``.
 
-The models leave out or approximate the following:
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Model
+     - Corner
+     - Mode, and the SDC view to read with it
+   * - ``pyrope_prec_slow.lib``
+     - SS
+     - Functional, ``pyrope_prec.func.slow.sdc``
+   * - ``pyrope_prec_fast.lib``
+     - FF
+     - Functional, ``pyrope_prec.func.fast.sdc``
+   * - ``pyrope_prec_shift_slow.lib``
+     - SS
+     - Scan shift, ``pyrope_prec.shift.slow.sdc``
+   * - ``pyrope_prec_shift_fast.lib``
+     - FF
+     - Scan shift, ``pyrope_prec.shift.fast.sdc``
+
+Use each model only in the mode and corner that it was written for. Your
+constraints of that mode must hold the test pins and resets as the SDC view
+does, because the model has no arcs from the pins that its mode holds
+constant. Because no driver was set, the input arcs are tables over the
+input transition, and your own drivers and wires decide where on them the
+block works.
+
+Derates
+~~~~~~~
+
+Every model holds the block's derates (5% early and late on cells and nets,
+and 10% on the SRAMs), so the instance needs no derate of its own. The setup
+and hold arcs of the inputs are written with the derates in force. Each
+output has two clock-to-output arcs, an early one (the group with an
+``sdf_cond``) and a late one, and the timer takes the smaller for hold and
+the larger for setup. ``make views`` multiplies the early arcs by 0.95 and
+the late arcs by 1.05 (``scripts/liberty_derate.py``). This is exact because
+the block's cell and net derates are equal and act on the whole path from the
+clock pin to the output. A comment at the top of each model gives the
+factors.
+
+A design-wide derate of yours reaches the instance as well, so set the
+instance back to 1.0 after your own derates, for example:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_prec_0]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_prec_0]
+
+A cell delay derate acts on the clock-to-output arcs of the model, never on
+its setup and hold arcs. Without these lines your derate therefore comes on
+top of the block's at the outputs, and their slacks come out pessimistic,
+while the inputs do not change. With 0.95 and 1.05 on the instance, the
+r18_release models gave output slacks lower than flat timing by up to the
+following, and by about half of that at the AHB-Lite read data. A derate of
+another size scales these figures.
+
+.. list-table:: Output slack lost to a second derate of 0.95 and 1.05 on the instance (r18_release)
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Layout
+     - Mode
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - Product
+     - Functional
+     - 35.7 ps (``grid_tready``)
+     - 24.8 ps (``scan_out[1]``)
+     - 20.3 ps (``desc_tready``)
+     - 13.4 ps (``scan_out[1]``)
+   * - Product
+     - Scan shift
+     - 34.2 ps (``scan_out[0]``)
+     - 24.8 ps (``scan_out[1]``)
+     - 19.8 ps (``scan_out[1]``)
+     - 13.4 ps (``scan_out[1]``)
+   * - Grade
+     - Functional
+     - 33.4 ps (``desc_tready``)
+     - 23.6 ps (``scan_out[0]``)
+     - 19.1 ps (``grid_tready``)
+     - 11.6 ps (``scan_out[6]``)
+   * - Grade
+     - Scan shift
+     - 33.4 ps (``grid_tready``)
+     - 23.6 ps (``scan_out[0]``)
+     - 18.4 ps (``grid_tready``)
+     - 11.6 ps (``scan_out[6]``)
+
+The models of release 1.3 and earlier held no derate in their
+clock-to-output arcs and asked for 0.95 and 1.05 on the instance. Timed with
+no derate on the instance, their output slacks came out up to 29.4 ps (SS)
+and 17.0 ps (FF) too high. If you still use such a model, keep its instance
+derate at exactly the block's 0.95 and 1.05.
+
+Liberty also has on-chip variation groups (``ocv_derate``, with
+``default_ocv_derate_group`` and ``ocv_derate_group``) that could carry the
+derates beside the arcs. The models do not use them, because neither timer
+at hand applies them. The layout tool warns that it does not read them, and
+OpenROAD's timer reads them and times the model as if they were absent, at
+the setup and hold arcs and at the clock-to-output arcs alike (run
+n01_shift_models).
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -623,10 +730,16 @@ The models leave out or approximate the following:
        derate. Port arcs start or end at registers and pass through no
        SRAM, but the minimum period and every SRAM path inside rest on these
        views and are estimates.
-   * - Scan shift
-     - Not modelled. ``scan_en`` and ``scan_mode`` are held at 0 and have no
-       arcs. Time the shift mode with the netlist, its parasitics and
-       ``pyrope_prec.shift.slow.sdc`` or ``pyrope_prec.shift.fast.sdc``.
+   * - Test pins and resets
+     - The functional models hold ``scan_en`` and ``scan_mode`` at 0, and the
+       shift models hold ``scan_en``, ``scan_mode``, ``core_rst_n`` and
+       ``fabric_rst_n`` at 1. A pin held in a mode has no arcs in its
+       models.
+   * - Scan chains
+     - Only their ends are modelled, as the setup and hold of each
+       ``scan_in[i]`` and the clock-to-output arcs of each ``scan_out[i]``.
+       The shift models keep the arcs of the data ports as well, which flat
+       timing also times in shift.
    * - Paths inside the block
      - Not modelled, apart from the minimum period. Flat timing of the chip
        needs the netlist and its parasitics.
@@ -634,7 +747,7 @@ The models leave out or approximate the following:
      - Left out, like every exception given with ``-through`` or ``-to``.
        No port path crosses between the clocks, so no port arc depends on
        them.
-   * - Resets
+   * - Resets in the functional mode
      - A setup arc from the one-period bound, and no hold arc. ``make views``
        adds the clock arrival at the first synchronizer flip-flop back to the
        arc, so that it agrees with the SDC views' bound, which is set with
@@ -644,12 +757,11 @@ The models leave out or approximate the following:
      - Inside the model. The arcs count from the clock pin and already hold
        the block's insertion delay, which each clock pin also carries as its
        minimum and maximum clock tree path for your clock tree. Set no
-       latency of your own on the instance's clock pins.
+       latency of your own on the instance's clock pins. ``make views``
+       does not scale the clock tree paths, which do not enter the port
+       timing.
    * - Derates
-     - In the input setup and hold arcs, not in the clock-to-output arcs.
-       A cell delay derate on the instance acts on the clock-to-output arcs
-       alone, so it derates the outputs once and leaves the inputs as they
-       are.
+     - In every arc (section Derates). Set no derate on the instance.
    * - Output load
      - Tables up to 23.04 fF on 122 of the 135 outputs, which is also their
        maximum capacitance, and up to 92.16 fF or 184.32 fF on the others.
@@ -664,12 +776,12 @@ Models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-liberty`` times each model as you would use it and compares it
-with flat timing of the layout that it was written from. At SS and at FF, in
-the functional mode, it times two designs with that corner's SDC view:
+with flat timing of the layout that it was written from. In each mode, at SS
+and at FF, it times two designs with the SDC view of that mode and corner:
 
 * a wrapper netlist, written by the check, with one instance of the model's
   cell ``pyrope_prec`` whose every pin is connected to a top port of the same
-  name, and
+  name, and with no derate on that instance, and
 * the final netlist with the hand-off SPEF, the kit libraries of the corner
   and the SRAM views.
 
@@ -685,58 +797,91 @@ The check reads the views and the final layout of ``build/RUN/`` by default.
 Set ``LIBERTY_LAYOUT`` to check another layout, for example
 ``make check-liberty LIBERTY_LAYOUT=build/RUN/1125`` for a speed grade whose
 views are in ``build/RUN/1125/views/``. ``LIBERTY_VIEWS``,
-``LIBERTY_NETLIST`` and ``LIBERTY_SPEF`` set the three inputs one by one.
-``make test-check-liberty`` reads the FF model in the SS session and
-requires the check to fail on a hold difference. Each corner takes about
-4 s, with the two timings side by side on four threads each.
+``LIBERTY_NETLIST`` and ``LIBERTY_SPEF`` set the three inputs one by one, and
+``LIBERTY_MODES`` and ``LIBERTY_CORNERS`` narrow the check to some modes or
+corners. ``make test-check-liberty`` reads the FF model of each mode in the
+SS session and requires the check to fail on a hold difference both times.
+Each mode and corner takes about 4 s, with the two timings side by side.
 
-The reset inputs need one correction. The layout tool writes each input's
-setup arc with the clock arrival at the capturing flip-flop taken off, which
-is right for a port timed against its clock. The resets are bounded with
-``set_max_delay -ignore_clock_latency`` instead, which gives no such credit,
-so a model written as it comes is optimistic there by that arrival (203.5 ps
-at ``core_rst_n`` and 88.4 ps at ``fabric_rst_n`` at SS on the layout of
-r16_release). ``make views`` therefore finds every input bounded by a path
-delay, takes the clock arrival without derates at its capturing flip-flop,
-and adds it to the input's setup arcs (``scripts/liberty_shift.py``). No
-other arc changes.
+The reset inputs of the functional models need one correction. The layout
+tool writes each input's setup arc with the clock arrival at the capturing
+flip-flop taken off, which is right for a port timed against its clock. The
+resets are bounded with ``set_max_delay -ignore_clock_latency`` instead,
+which gives no such credit, so a model written as it comes is optimistic
+there by that arrival (203.5 ps at ``core_rst_n`` and 88.4 ps at
+``fabric_rst_n`` at SS on the layout of r16_release). ``make views``
+therefore finds every input bounded by a path delay, takes the clock arrival
+without derates at its capturing flip-flop, and adds it to the input's setup
+arcs (``scripts/liberty_shift.py``). No other arc changes. The shift mode
+bounds no input in this way.
 
-With that correction the models of the r16_release layout agree with flat
-timing within 3.9 ps at every port. The models in ``views/`` of release 1.2
-were written before the correction.
-
-.. list-table:: Model against flat timing, port slacks in the functional mode (``make check-liberty``, models of the r16_release layout written by the current ``make views``)
+.. list-table:: Model against flat timing, port slacks (``make check-liberty``, models of the r18_release layouts)
    :header-rows: 1
-   :widths: 10 12 26 26 26
+   :widths: 12 14 10 8 28 28
 
-   * - Corner
+   * - Layout
+     - Mode
+     - Corner
      - Ports
      - Largest setup difference
      - Largest hold difference
-     - At 20 fF, for information
-   * - SS
+   * - Product
+     - Functional
+     - SS
      - 526
-     - 3.24 ps (``desc_tready``)
-     - 2.71 ps (``desc_tdata[43]``)
-     - 3.26 ps setup and 2.71 ps hold
-   * - FF
+     - 4.33 ps (``scan_in[1]``)
+     - 3.13 ps (``scan_in[1]``)
+   * - Product
+     - Functional
+     - FF
      - 526
-     - 3.87 ps (``core_rst_n``)
-     - 2.56 ps (``grid_tdata[15]``)
-     - 3.87 ps setup and 2.56 ps hold
+     - 3.71 ps (``core_rst_n``)
+     - 2.13 ps (``grid_tdata[118]``)
+   * - Product
+     - Scan shift
+     - SS
+     - 526
+     - 4.33 ps (``scan_in[1]``)
+     - 3.13 ps (``scan_in[1]``)
+   * - Product
+     - Scan shift
+     - FF
+     - 526
+     - 2.54 ps (``scan_in[1]``)
+     - 2.13 ps (``grid_tdata[118]``)
+   * - Grade
+     - Functional
+     - SS
+     - 526
+     - 3.09 ps (``scan_out[0]``)
+     - 2.62 ps (``scan_in[3]``)
+   * - Grade
+     - Functional
+     - FF
+     - 526
+     - 3.65 ps (``core_rst_n``)
+     - 2.39 ps (``grid_tdata[97]``)
+   * - Grade
+     - Scan shift
+     - SS
+     - 526
+     - 3.09 ps (``scan_out[0]``)
+     - 2.62 ps (``scan_in[3]``)
+   * - Grade
+     - Scan shift
+     - FF
+     - 526
+     - 2.69 ps (``desc_tready``)
+     - 2.39 ps (``grid_tdata[97]``)
 
-Both timings leave the same 36 inputs without a setup path (``scan_en`` and
-``scan_mode``, which are held at 0, and 34 data bits that no register reads)
-and the resets without a hold path. At 20 fF the flat timing misses setup at
-SS by 22.4 ps at ``grid_tready``, and the model follows it within the same
-3.3 ps. No port path passes through an SRAM, so none of these figures rests on
-the typical-only SRAM views.
-
-The derates were checked by timing the wrapper at SS once more with the
-derate lines taken out of the view. Its output slacks then came out up to
-30.2 ps (setup, ``grid_tready``) and 29.9 ps (hold, ``scan_out[2]``) above
-the flat timing with the derates, while its input slacks moved by less than
-2 ps, which is the derate of the driving cell.
+In the functional mode both timings leave the same 36 inputs without a setup
+path (``scan_en``, ``scan_mode`` and 34 data bits that no register reads) and
+the resets without a hold path. In the shift mode they leave the four held
+pins and the same 34 bits without either. At 20 fF the flat timing misses
+setup at SS in the functional mode by 43.5 ps at ``desc_tready`` on the
+product and 45.5 ps on the grade, and the models follow it within the same
+4.4 ps. No port path passes through an SRAM, so none of these figures rests
+on the typical-only SRAM views.
 
 Scan
 ----
@@ -748,7 +893,8 @@ and chain 7 by ``fabric_clk``, and each chain runs from ``scan_in[i]`` to
 Hold ``scan_mode`` high for the whole test. It bypasses the reset
 synchronizers, so ``core_rst_n`` and ``fabric_rst_n`` act directly on the
 flip-flops. ``scan_en`` selects shift and drives the test enable of every
-clock gate. In functional mode both are held low.
+clock gate. In functional mode both are held low. Time the shift mode with
+the shift models and SDC views (section Timing models).
 
 The ASAP7 scan flip-flops have only an inverted output, and each passes that
 output to the next, so a bit shifted along a chain is inverted once per
