@@ -705,7 +705,7 @@ another size scales these figures.
 The models of release 1.3 and earlier held no derate in their
 clock-to-output arcs and asked for 0.95 and 1.05 on the instance. Timed with
 no derate on the instance, their output slacks came out up to 29.4 ps (SS)
-and 17.0 ps (FF) too high. If you still use such a model, keep its instance
+and 17.0 ps (FF) too high on the product. If you still use such a model, keep its instance
 derate at exactly the block's 0.95 and 1.05.
 
 Liberty also has on-chip variation groups (``ocv_derate``, with
