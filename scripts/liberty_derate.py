@@ -84,6 +84,8 @@ def groups(lines):
 
 
 def derate(lines, factors):
+    if any("Delay arcs hold the block's derates" in line for line in lines):
+        raise DerateError("the model holds derates already")
     arcs = {}
     out = list(lines)
     for start, end, pin, related, kind, early in groups(lines):
