@@ -156,13 +156,17 @@ and saw the check fail both times:
    test-check-liberty: the check failed on the FF shift model timed as SS
    test-check-liberty: pass, the check failed on every bad input
 
+On the grade it failed alike, by 294.04 ps in setup and 244.78 ps in hold at
+``scan_out[0]`` in both modes. A model that lost its derates would fail the
+check itself, as the second row of the derate table shows.
+
 Not checked
 -----------
 
 The sign-off command did not run, so its ``rebuilt`` check has not compared
 the new models in ``views/`` with a rebuild. The new file names fall under
 its ``views/pyrope_prec_*.lib`` and ``views/1125/pyrope_prec_*.lib`` globs.
-``make test-check-liberty`` ran on the product only. The models were timed
+The models were timed
 in the layout tool and, at three ports, in OpenROAD's timer, and in no
 commercial timer, which may read the on-chip variation group and the early
 arcs differently. No model was written for the rectangular layout.
