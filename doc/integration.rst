@@ -662,7 +662,8 @@ instance back to 1.0 after your own derates, for example:
 A cell delay derate acts on the clock-to-output arcs of the model, never on
 its setup and hold arcs. Without these lines your derate therefore comes on
 top of the block's at the outputs, and their slacks come out pessimistic,
-while the inputs do not change. With 0.95 and 1.05 on the instance, the
+while the inputs do not change. For the same reason set no cell check derate
+on the instance, which would scale its setup and hold arcs. With 0.95 and 1.05 on the instance, the
 r18_release models gave output slacks lower than flat timing by up to the
 following, and by about half of that at the AHB-Lite read data. A derate of
 another size scales these figures.
@@ -704,9 +705,9 @@ another size scales these figures.
 
 The models of release 1.3 and earlier held no derate in their
 clock-to-output arcs and asked for 0.95 and 1.05 on the instance. Timed with
-no derate on the instance, their output slacks came out up to 29.4 ps (SS)
-and 17.0 ps (FF) too high on the product. If you still use such a model, keep its instance
-derate at exactly the block's 0.95 and 1.05.
+no derate on the instance, their output slacks on the product came out up to
+29.4 ps (SS) and 17.0 ps (FF) too high. If you still use such a model, keep
+its instance derate at exactly the block's 0.95 and 1.05.
 
 Liberty also has on-chip variation groups (``ocv_derate``, with
 ``default_ocv_derate_group`` and ``ocv_derate_group``) that could carry the
