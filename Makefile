@@ -254,7 +254,7 @@ SDC_VIEWS := $(foreach mode,$(VIEW_MODES),pyrope_prec.$(mode).slow.sdc pyrope_pr
 VIEW_LIBS_slow := $(SYNTH_LIBS)
 VIEW_LIBS_fast := $(subst _SS_,_FF_,$(SYNTH_LIBS))
 
-# Liberty model of mode $(1) at corner $(2), whose name is also its library's: the functional one keeps its release name
+# Name of the Liberty model and library of mode $(1) at corner $(2), where the functional models keep their release names
 view_model = pyrope_prec_$(if $(filter-out func,$(1)),$(1)_)$(2)
 LIB_VIEWS := $(foreach mode,$(VIEW_MODES),$(call view_model,$(mode),slow).lib $(call view_model,$(mode),fast).lib)
 
