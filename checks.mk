@@ -126,6 +126,7 @@ LIBERTY_LAYOUT ?= $(WORK)
 LIBERTY_VIEWS ?= $(LIBERTY_LAYOUT)/views
 LIBERTY_NETLIST ?= $(LIBERTY_LAYOUT)/final/pyrope_prec.v
 LIBERTY_SPEF ?= $(LIBERTY_LAYOUT)/final/pyrope_prec.spef
+LIBERTY_LEF ?= $(LIBERTY_VIEWS)/pyrope_prec.lef
 LIBERTY_MODES ?= $(VIEW_MODES)
 LIBERTY_CORNERS ?= slow fast
 $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(eval LIBERTY_MODEL_$(mode)_$(corner) ?= \
@@ -142,7 +143,7 @@ CORNER_NAME_fast = FF
 # in the background
 define liberty_session
 	MODEL_SIDE=$(1) MODEL_LIBS="$(VIEW_LIBS_$(3))" MODEL_SDC=$(abspath $(LIBERTY_VIEWS)/pyrope_prec.$(2).$(3).sdc) \
-	  MODEL_LIBERTY=$(abspath $(LIBERTY_MODEL_$(2)_$(3))) MODEL_LEF=$(abspath $(LIBERTY_VIEWS)/pyrope_prec.lef) \
+	  MODEL_LIBERTY=$(abspath $(LIBERTY_MODEL_$(2)_$(3))) MODEL_LEF=$(abspath $(LIBERTY_LEF)) \
 	  MODEL_NETLIST=$(abspath $(LIBERTY_NETLIST)) MODEL_SPEF=$(abspath $(LIBERTY_SPEF)) \
 	  MODEL_LOAD_FACTOR=$(LIBERTY_LOAD_FACTOR) MODEL_REPORT=$(abspath $(LIBERTY_DIR)/$(1)_$(2)_$(3).csv) \
 	  timeout $(LIBERTY_SECONDS) $(PNR_SCRIPT) -threads $(LIBERTY_THREADS) scripts/model_slacks.tcl \

@@ -798,7 +798,8 @@ The check reads the views and the final layout of ``build/RUN/`` by default.
 Set ``LIBERTY_LAYOUT`` to check another layout, for example
 ``make check-liberty LIBERTY_LAYOUT=build/RUN/1125`` for a speed grade whose
 views are in ``build/RUN/1125/views/``. ``LIBERTY_VIEWS``,
-``LIBERTY_NETLIST`` and ``LIBERTY_SPEF`` set the three inputs one by one, and
+``LIBERTY_NETLIST``, ``LIBERTY_SPEF`` and ``LIBERTY_LEF`` set the inputs one
+by one (the LEF of ``views/1125/`` is that of ``views/``), and
 ``LIBERTY_MODES`` and ``LIBERTY_CORNERS`` narrow the check to some modes or
 corners. ``make test-check-liberty`` reads the FF model of each mode in the
 SS session and requires the check to fail on a hold difference both times.

@@ -105,6 +105,9 @@ threads per timing:
    FF shift    526  2.69 ps at desc_tready                 2.39 ps at grid_tdata[97]
    check-liberty: pass
 
+The committed copies in ``views/`` and ``views/1125/``, timed against the
+same netlists and SPEF, gave the same figures.
+
 .. list-table:: Largest difference from flat timing, setup and hold
    :header-rows: 1
    :widths: 28 18 18 18 18
