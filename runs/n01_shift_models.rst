@@ -13,7 +13,8 @@ No layout was built. The final layouts of r18_release, product and grade
 (``6_final.odb``, ``final/`` and the stamps), were copied into the build
 folder ``r18c``, and ``make views RUN=r18c`` and ``make views RUN=r18c
 GRADE=1125`` ran with the scripts of a07ec5f and ``-o`` on the final GDS,
-so that only the views were written. They took 2.5 and 2.1 minutes. The LEF, the pin order and
+so that only the views were written. They took 2.5 and 2.1 minutes. Run
+again at 756d323, they wrote every view byte for byte the same. The LEF, the pin order and
 the eight SDC views came out byte for byte as in ``views/``.
 
 Shift models
