@@ -157,12 +157,13 @@ foreach inst $macros {
   }
 }
 
-# Save the whole die at a fixed width
+# Save the whole die with its longer side 1400 pixels long
 set die [$block getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
                [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set image_width [expr {min(1400, round(1400.0 * [$die dx] / [$die dy]))}]
 file delete $::env(IMAGE)
-save_image -area $area -width 1400 $::env(IMAGE)
+save_image -area $area -width $image_width $::env(IMAGE)
 if {![file exists $::env(IMAGE)]} {
   error "picture: no image written to $::env(IMAGE)"
 }
