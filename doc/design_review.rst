@@ -10,7 +10,9 @@ the built design, its testbench and its flow while they were taken to four
 rows. Cases G1 to G7 were found in the signed-off four-row design, its flow,
 its records and its hand-off, and K1 to K4 in release 1.2. The third revision
 of the plan, which adds the 1.125 GHz speed grade, was read once more (L1 to
-L5), and M1 to M3 are the grade's own hazards.
+L5), and M1 to M3 are the grade's own hazards. Cases N1 to N4 were found in
+release 1.3, and the fourth revision, which adds the rectangular derivative,
+was read once more (P1 to P5).
 Every case but V3 failed as written, and the fix is now part of the
 Pyrope-PREC specification or of the flow. For S1 to S5 the specification
 departs from the first plan. No requirement was eased. The last column names
@@ -580,3 +582,75 @@ runs go to runs/.
        its LEF and pin order byte for byte to ``views/``.
      - ``frozen`` and ``check-dropin`` in the grade's release run,
        ``make test-check-dropin``
+   * - N1
+     - A chip's test team closes shift timing over six instances, and the block
+       had no timing model of the scan shift mode.
+     - Serious
+     - SS and FF Liberty models of the shift mode, written from the shift
+       constraints of each corner, for every layout.
+     - ``make check-liberty`` in both modes on all three layouts (run
+       n01_shift_models and the release runs)
+   * - N2
+     - The models held the block's derates in the input arcs only, so a chip
+       that sets its own derates on the instance timed the outputs wrongly
+       without a warning.
+     - Moderate
+     - The clock-to-output arcs hold the 0.95 early and 1.05 late derates, the
+       instance takes none, and ``check-liberty`` times the model without one.
+       The timers tried ignore an on-chip variation group in a model.
+     - ``make check-liberty`` (run n01_shift_models)
+   * - N3
+     - The project's closure timing read a port path 7.6 ps worse than the
+       sign-off command did on the same extraction.
+     - Minor
+     - The closure timer agrees with the sign-off command on the worst path of
+       each group, or each figure names the remaining difference.
+     - Run n03_closure_timing
+   * - N4
+     - The hand-off GDS carries the time at which it was written, so no
+       rebuild reproduces its SHA-256.
+     - Minor
+     - The GDS is written without time stamps.
+     - SHA-256 of the GDS in the release record
+   * - P1
+     - Instances side by side with each framer to the right put every left
+       edge but the first beside the previous framer, not a layer mapper.
+     - Serious
+     - The slot is defined by its neighbours: mapper on the left, framer on
+       the right, weight bus along the bottom. The pins follow those edges.
+     - The derivative's edge map in ``make check-floorplan OUTLINE=rect``;
+       the integration notes
+   * - P2
+     - The sender between the middle band and the output banks had 1.1 um of
+       room, and the stall would have run about 290 um.
+     - Moderate
+     - The sender, its port FIFO and the stall register stand at the right end
+       of the middle band, level with the section pins.
+     - Placed and signed-off stall timing in the derivative's record
+       (runs/d01_rect.rst)
+   * - P3
+     - A goal on the area alone passes the rectangle on its side, and the
+       product's pin rule puts the sections on notch edges that the
+       rectangle lacks.
+     - Moderate
+     - The locked limits hold width and height to the slot, and the floorplan
+       check takes the derivative's outline and edge map.
+     - ``goals`` of the derivative's sign-off run; ``make
+       test-check-floorplan``, which moves a port off its edge and must fail
+   * - P4
+     - The sizing rule counts hold buffers that are placed only after the
+       tree, so the core is a little larger than placement needs.
+     - Moderate
+     - None in the rule, so that both outlines compare like for like. The
+       utilization at placement is given beside the product's.
+     - Floorplan check of layout d1 (53.7%) against r18_release (53.6%)
+   * - P5
+     - A landing register for the layer word is an RTL change, and with the
+       array above the weight SRAMs the word would climb out of the channel
+       to rows up to 190 um away.
+     - Moderate
+     - No RTL change. The layer banks stand in the centre of the bottom tier
+       between the weight pairs, and the array spreads both ways above their
+       channel.
+     - ``make placed-risks``, the layer word into each of the sixteen
+       multipliers at placement, in the derivative's record

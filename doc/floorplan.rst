@@ -977,3 +977,161 @@ passed ``frozen``, ``equiv``, the timing checks, ``routing``, ``lvs`` and
 ``drc`` with no cell added, removed, moved or resized and the worst slacks
 unchanged. You run the trial again whenever the release layout is rebuilt,
 because the spares nearest the register then change.
+
+Rectangular derivative
+----------------------
+
+A second chip gives each instance a tall rectangular slot, with its layer
+mapper on the left, its framer on the right and the weight bus from the
+beam-weight engine in a channel along the bottom. The derivative is the same
+RTL, clocks, modes and port budgets laid out on that rectangle. You build it
+with ``OUTLINE=rect`` on any make target, which reads ``flow/outline_rect.mk``
+after ``flow/config.mk`` and works in ``build/RUN/rect``. The macro, pin,
+tap, grid, port buffer, spare and scan scripts are the product's. Each finds
+the outline by query and takes the branch for a rectangle where the L has a
+notch, so the L is built exactly as before.
+
+Outline
+~~~~~~~
+
+The rectangle stands on its short side, 1:1.4, and is sized by the product's
+rule so that the two outlines compare like for like. The area is that of the
+synthesis which sized the L (run s02_four_rows, 23,457.5 um2 with scan growth,
+hold buffers and macros), 54% of the core, a core margin of 1.08 um and the
+long side rounded up to the 0.54 um grid::
+
+   $ python3 scripts/size_outline.py --shape rect CELLS.rpt
+   total 23457.5 um2, core target 43439.9 um2 at 54%
+   die 178.20 x 249.48 um (ratio 1.400), 44457.3 um2
+   core area 43538.2 um2, utilization 53.9%
+
+The synthesis of the frozen RTL is 0.6% smaller and would give 177.66 um by
+248.94 um by the same rule. The slot is fixed at 178.20 um by 249.48 um,
+which the derivative's sign-off limits hold. At placement the floorplan check
+reads 53.7% (layout d1), against 53.6% for the L (layout r18_release),
+because hold buffers are counted in the rule but placed only after the tree.
+
+Regions
+~~~~~~~
+
+Inside the 5.2 um edge margins the rectangle is 167.8 um wide and 239.1 um
+tall. Two 84 um macros fit one above the other with a middle band of about
+69 um between them, and the L's bottom row of six 256x128 macros does not fit
+with the L's channels beside the layer banks. The bottom tier therefore
+holds the layer banks in the centre and a weight pair on each side, so that
+the layer word rises from the centre of the bottom tier into an array that
+spreads both ways above it.
+
+.. list-table:: Macro placement of the derivative
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left (um)
+   * - Weight bank 0, even antennas
+     - MY
+     - 5.616, 6.480
+   * - Weight bank 1, even antennas
+     - R0
+     - 36.720, 6.480
+   * - Layer bank 0
+     - MY
+     - 57.888, 6.480
+   * - Layer bank 1
+     - R0
+     - 103.680, 6.480
+   * - Weight bank 0, odd antennas
+     - MY
+     - 124.848, 6.480
+   * - Weight bank 1, odd antennas
+     - R0
+     - 155.952, 6.480
+   * - Output bank 0
+     - MY
+     - 92.016, 159.840
+   * - Output bank 1
+     - R0
+     - 139.536, 159.840
+   * - Compressor SRAM 0
+     - MY
+     - 116.640, 114.480
+   * - Compressor SRAM 1
+     - R0
+     - 139.560, 114.480
+
+``flow/macros.tcl`` places each weight pair from its own edge with the L's
+14 um pair channel and 4.4 um back gap, and the layer banks between them.
+Their channel takes the width left over, 29.1 um, which is 9.1 um more than
+in the L. It holds the grid input register, the bank select and the hold
+buffers of both banks, and the layer word starts there on its way to the
+sixteen multipliers. The output banks stand at the top right with their
+channel opening downward, and the compressor SRAMs under that channel, by
+the same rules as in the L, with the right edge in place of the notch edge.
+
+.. list-table:: Regions of the derivative
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - Bottom tier, y 6.5 to 90.5 um
+     - Both weight pairs and both layer banks, the grid and weight input registers
+   * - Middle band, y 90.5 to 159.8 um
+     - The array, spread both ways above the layer banks' channel; the
+       compressors and the packer at its right under the output channel;
+       the sender, its port FIFO and the stall register at its right end
+   * - Top tier, right
+     - Both output banks and the ring multiplexers in their channel
+   * - Top tier, left
+     - Sequencer, descriptor input, AHB slave, configuration and counters
+
+The placer arranges the array inside the middle band itself. The plan's
+grouping of rows 0 and 2 above the even pair and rows 1 and 3 above the odd
+pair was not imposed, because placed timing of the layer word and the stall
+came out about 100 ps better than in the L without it (run d01_rect).
+
+The taps step blocks both 4.4 um back gaps, as in the L, and the floorplan
+check finds no placeable row piece under 2 um and no logic under a blockage.
+
+Pins
+~~~~
+
+The pins follow the neighbours of the slot. Each interface keeps the
+product's order along its edge, upwards on the vertical edges and to the
+right on the bottom edge.
+
+.. list-table:: Pins of the derivative
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Span (um)
+   * - Layer grids (``grid_*``)
+     - Left, level with the bottom tier
+     - M4
+     - y 7.98 to 82.86
+   * - Clocks, resets and scan
+     - Left
+     - M4
+     - y 84.44 to 94.52
+   * - Descriptors (``desc_*``)
+     - Left, level with the control units
+     - M4
+     - y 167.05 to 198.73
+   * - AHB-Lite (``ahb_*``)
+     - Left, up to 8 um below the top
+     - M4
+     - y 200.22 to 241.02
+   * - Weights (``wgt_*``)
+     - Bottom, spread over the width inside the edge margins
+     - M5
+     - x 5.82 to 172.38
+   * - Sections (``sec_*``)
+     - Right, centred on mid-height
+     - M4
+     - y 103.16 to 146.32
+
+All pins end on the die edge. ``make check-floorplan OUTLINE=rect`` checks
+them against the derivative's edge map, and ``make test-check-floorplan``
+moves ``sec_tdata[0]`` to the left edge in a copy of the placed layout and
+must see the check fail.
