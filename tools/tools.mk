@@ -30,6 +30,9 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(TOOL_THREADS)
 PNR_SCRIPT = $(PNR_TOOL) -exit -no_init
 OPENROAD_SCRIPT = QT_QPA_PLATFORM=offscreen $(OPENROAD_TOOL) -exit -no_init
 
+# Timer of the closure reports and the headroom, which is the one that the sign-off command runs
+CLOSURE_SCRIPT = $(OPENROAD_SCRIPT)
+
 # Messages of the layout tool's timer for a constraint that matches nothing
 CONSTRAINT_MESSAGES = STA-03[0-9][0-9]
 
