@@ -365,7 +365,7 @@ define closure_timing
 	@rm -f $(CLOSURE_DIR)/$(3).txt
 	@echo "$(1): $(3)"
 	@$(CLOSURE_LAYOUT) CLOSURE_LIBS="$(2)" CLOSURE_REPORT=$(CLOSURE_DIR)/$(3).txt $(4) \
-	  $(PNR_SCRIPT) -threads $(TOOL_THREADS) scripts/$(1).tcl > $(CLOSURE_DIR)/$(3).log 2>&1; \
+	  $(CLOSURE_SCRIPT) -threads $(TOOL_THREADS) scripts/$(1).tcl > $(CLOSURE_DIR)/$(3).log 2>&1; \
 	  status=$$?; grep "^closure-" $(CLOSURE_DIR)/$(3).log; \
 	  [ $$status = 0 ] && grep -q "^closure-.*: wrote" $(CLOSURE_DIR)/$(3).log || { tail -5 $(CLOSURE_DIR)/$(3).log; false; }
 endef
@@ -420,13 +420,15 @@ closure-headroom-at:
 
 # Loss of slack from the global-route estimates, on which the last repairs aim, to the extraction of the final layout,
 # over the 1,000 worst setup and hold endpoints of the estimate at SS and FF. The hold margin of the flow must cover it.
+# The estimates are timed as the repairs see them, and the extraction as sign-off times it.
 CLOSURE_GRT_DB = $(CLOSURE_WORK)/results/asap7/pyrope_prec/base/5_1_grt.odb
 
 # Write the slacks of corner $(1) with libraries $(2) from the estimates (estimate) or the extraction (extracted)
 define closure_slacks
 	CLOSURE_SDC=$(abspath $(FUNC_SDC)) CLOSURE_LIBS="$(2)" CLOSURE_REPORT=$(abspath $(CLOSURE_DIR)/$(3)_$(1).csv) \
 	  $(if $(filter estimate,$(3)),SLACKS_ESTIMATE_DB=$(abspath $(CLOSURE_GRT_DB)),CLOSURE_LAYOUT=$(abspath $(CLOSURE_WORK)/final/pyrope_prec.def) \
-	  CLOSURE_SPEF=$(abspath $(CLOSURE_SPEF))) $(PNR_SCRIPT) -threads 1 scripts/endpoint_slacks.tcl > $(CLOSURE_DIR)/$(3)_$(1).log 2>&1 &
+	  CLOSURE_SPEF=$(abspath $(CLOSURE_SPEF))) $(if $(filter estimate,$(3)),$(PNR_SCRIPT),$(CLOSURE_SCRIPT)) -threads 1 \
+	  scripts/endpoint_slacks.tcl > $(CLOSURE_DIR)/$(3)_$(1).log 2>&1 &
 endef
 
 closure-step:

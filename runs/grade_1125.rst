@@ -55,9 +55,11 @@ closure timing on sign-off's extraction of r16_release
      - -0.0
      - -0.0
 
-This timer reads the ``sec_tready`` path 7.6 ps worse than sign-off did on
-the same extraction (+20.7 against +28.3 ps at 941 ps), since its libraries
-are the kit's as they come. The path carried three hold buffers (120 ps)
+This timer read the ``sec_tready`` path 7.6 ps worse than sign-off did on
+the same extraction (+20.7 against +28.3 ps at 941 ps), because the layout
+tool's timer adds a delay where two inputs of a gate switch together. Run
+n03_closure_timing found that cause and moved the closure timing to the timer
+that sign-off runs. The path carried three hold buffers (120 ps)
 behind an input buffer that global placement had put 37 um from the pin,
 and then a fan-out tree into 64 registers.
 
@@ -167,7 +169,9 @@ sign-off's extraction (``make check-spef``), it gave:
    closure-headroom: shortest period 861.8 ps (0.08 ps), 27.08 ps at 888.8 ps
 
 The grade's layout therefore passes setup at SS down to 861.8 ps
-(1.160 GHz), limited by the compressor readback of ``g_compressor[0]``. The
+(1.160 GHz), limited by the compressor readback of ``g_compressor[0]``. On
+the timer that sign-off runs the same layout passes down to 861.5 ps
+(run n03_closure_timing). The
 port budgets stay in ps at every period, so the figure also holds for the
 input and output paths. Hold does not depend on the period.
 

@@ -330,6 +330,7 @@ Not checked
 * The SRAM timing, power and IR figures rest on the typical-only macro views
   and are estimates.
 * The Liberty models are compared in the functional mode only.
-* ``make closure-headroom`` uses the kit's libraries as they come, which read
-  the port paths of release 1.2 7.6 ps worse than sign-off did.
+* ``make closure-headroom`` ran in the layout tool, whose timer read the port
+  paths of release 1.2 7.6 ps worse than sign-off did. Run n03_closure_timing
+  moved it to sign-off's timer, which gives the grade 861.5 ps.
 * The IR check feeds each supply at its M9 pin shapes, not at bumps.

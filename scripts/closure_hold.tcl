@@ -96,7 +96,7 @@ proc start_is_port {pin} {
   if {![llength $found]} {
     return ""
   }
-  set start [[lindex [[lindex $found 0] points] 0] pin]
+  set start [path_start [lindex $found 0]]
   expr {[$start is_top_level_port] ? 1 : 0}
 }
 proc register_class {pin} {
@@ -265,7 +265,7 @@ if {![llength $found]} {
 }
 set worst_path [lindex $found 0]
 say ""
-say "Worst hold slack [ps [$worst_path slack]] ps, [get_full_name [[lindex [$worst_path points] 0] pin]] -> [get_full_name [$worst_path pin]]"
+say "Worst hold slack [ps [$worst_path slack]] ps, [get_full_name [path_start $worst_path]] -> [get_full_name [$worst_path pin]]"
 
 # Give the worst hold of the paths that the integration notes promise a margin on: from the input ports, to the
 # output ports and into the SRAMs' data, mask, address and enable pins
@@ -287,14 +287,14 @@ say ""
 say "Worst hold of the paths with the integration margin, at least $integration_floor ps"
 set integration_worst ""
 foreach {label option objects} [list "from input ports" -from [get_ports $inputs] "to output ports" -to [all_outputs] \
-                                   "into SRAM inputs" -to [get_pins $sram_pins]] {
+                                   "into SRAM inputs" -to [lmap name $sram_pins {get_pins $name}]] {
   set found [find_timing_paths -path_delay min $option $objects -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
   if {![llength $found]} {
     closure_stop "no timed hold path $label"
   }
   set path [lindex [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : [$a slack] > [$b slack]}}}} $found] 0]
   set slack [ps [$path slack]]
-  say [format "  %-18s %8.1f ps  %s -> %s" $label $slack [get_full_name [[lindex [$path points] 0] pin]] [get_full_name [$path pin]]]
+  say [format "  %-18s %8.1f ps  %s -> %s" $label $slack [get_full_name [path_start $path]] [get_full_name [$path pin]]]
   if {$integration_worst eq "" || $slack < $integration_worst} {
     set integration_worst $slack
   }

@@ -66,3 +66,35 @@ proc write_report {} {
 proc ps {seconds} {
   format %.1f [expr {$seconds * 1e12}]
 }
+
+# Start pin of a path
+proc path_start {path_end} {
+  get_property $path_end startpoint
+}
+
+# Pins of a path with their arrivals in seconds
+proc path_points {path_end} {
+  lmap point [get_property $path_end points] {
+    list [get_property $point pin] [sta::time_ui_sta [get_property $point arrival]]
+  }
+}
+
+# Launch clock latency, clock reconvergence pessimism and uncertainty of a path in seconds, as its report gives them
+# The report is read because a query of a pin's arrival drops the paths that find_timing_paths returned.
+# A path under set_max_delay -ignore_clock_latency has no uncertainty or pessimism line.
+proc path_clock_terms {path_end} {
+  sta::set_report_path_format full
+  sta::set_report_path_digits 4
+  sta::redirect_string_begin
+  sta::report_path_end $path_end
+  set text [sta::redirect_string_end]
+  set terms {launch "" crpr 0.0 uncertainty 0.0}
+  foreach {key label} {launch "clock network delay" crpr "clock reconvergence pessimism" uncertainty "clock uncertainty"} {
+    if {[regexp "(-?\[0-9.\]+)\\s+-?\[0-9.\]+\\s+$label" $text -> value]} {
+      dict set terms $key [sta::time_ui_sta $value]
+    } elseif {$key ne "launch" && ![$path_end is_path_delay]} {
+      closure_stop "no $label in the report of the path to [get_full_name [$path_end pin]]"
+    }
+  }
+  return $terms
+}

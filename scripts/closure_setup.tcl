@@ -47,29 +47,26 @@ proc classify {start end} {
 }
 
 # Split a path into launch and capture clock, cell and wire delay and the check
-# The clock pin of the launching register or macro gives the launch arrival. A path from a port has none.
+# The clock network delay of the launching register or macro gives the launch arrival. A path from a port has none.
 # Skew is launch minus capture arrival less the common path pessimism, and the check is setup time and uncertainty,
 # so that the slack is the period less skew, cell and wire delay and check.
 proc split_path {path_end} {
-  set points [$path_end points]
-  set start_pin [[lindex $points 0] pin]
-  set launch ""
-  if {![$start_pin is_top_level_port]} {
-    foreach pin [get_pins -of_objects [$start_pin instance] -filter "direction == input"] {
-      if {[sta::is_clock $pin] && [llength [get_timing_edges -from $pin -to $start_pin]]} {
-        set launch [expr {[get_property $pin arrival_max_rise] * 1e-12}]
-      }
-    }
+  set points [path_points $path_end]
+  set start_pin [lindex $points 0 0]
+  set terms [path_clock_terms $path_end]
+  set launch [expr {[$start_pin is_top_level_port] ? "" : [dict get $terms launch]}]
+  if {![$start_pin is_top_level_port] && $launch eq ""} {
+    closure_stop "no launch clock latency in the report of the path to [get_full_name [$path_end pin]]"
   }
   set cell 0.0
   set wire 0.0
   set external 0.0
   set previous $launch
   foreach point $points {
-    set arrival [$point arrival]
+    lassign $point pin arrival
     if {$previous eq ""} {
       set external $arrival
-    } elseif {[[$point pin] is_driver]} {
+    } elseif {[$pin is_driver]} {
       set cell [expr {$cell + $arrival - $previous}]
     } else {
       set wire [expr {$wire + $arrival - $previous}]
@@ -77,8 +74,8 @@ proc split_path {path_end} {
     set previous $arrival
   }
   set capture [$path_end target_clk_delay]
-  set crpr [$path_end check_crpr]
-  set check [expr {[$path_end target_clk_arrival] - [$path_end data_required_time] + $crpr}]
+  set crpr [dict get $terms crpr]
+  set check [expr {[$path_end margin] - [dict get $terms uncertainty]}]
   set skew [expr {$launch eq "" || [$path_end is_output_delay] ? "" : $launch - $capture - $crpr}]
   dict create slack [$path_end slack] launch $launch capture $capture crpr $crpr skew $skew \
     cell $cell wire $wire external $external check $check \
@@ -101,7 +98,7 @@ if {![llength $path_ends]} {
 }
 set worst_end [lindex $path_ends 0]
 puts "$closure_name: worst slack [format %.2f [expr {[$worst_end slack] * 1e12}]] ps at a core_clk period of $period ps,\
- [get_full_name [[lindex [$worst_end points] 0] pin]] -> [get_full_name [$worst_end pin]]"
+ [get_full_name [path_start $worst_end]] -> [get_full_name [$worst_end pin]]"
 
 # Report the worst endpoints with the split of each path
 say ""
@@ -150,7 +147,7 @@ say [format "%-42s %8s %8s %8s %10s  %s" Class Endpoints Failing "Worst" "TNS" "
 set tally {}
 set unclassified {}
 foreach path_end $path_ends {
-  set start [get_full_name [[lindex [$path_end points] 0] pin]]
+  set start [get_full_name [path_start $path_end]]
   set end [get_full_name [$path_end pin]]
   set name [classify $start $end]
   if {$name eq "other"} {
