@@ -182,6 +182,9 @@ define extract_layout
 	@grep "^extract: " $(2).log
 endef
 
+# Python with the klayout module, for the GDS and the pictures
+PYTHON_EXE ?= python3
+
 # Metal-only ECO on the final database of a release: spare gates rewired by a patch file, only the touched nets
 # routed again, and a new final database, DEF, netlist and GDS in a folder of its own
 METAL_RELEASE ?= $(WORK)
@@ -205,7 +208,8 @@ eco-metal:
 	  [ $$status = 0 ] && grep -q "^eco-metal: wrote" $(METAL_DIR)/eco_metal.log || { tail -5 $(METAL_DIR)/eco_metal.log; false; }
 	cp $(METAL_RELEASE)/final/pyrope_prec.sdc $(METAL_RESULTS)/6_final.sdc
 	$(METAL_FLOW) do-gds > $(METAL_DIR)/gds.log 2>&1 || (tail -20 $(METAL_DIR)/gds.log; false)
-	for view in def v sdc gds; do cp $(METAL_RESULTS)/6_final.$$view $(METAL_DIR)/final/pyrope_prec.$$view; done
+	for view in def v sdc; do cp $(METAL_RESULTS)/6_final.$$view $(METAL_DIR)/final/pyrope_prec.$$view; done
+	$(PYTHON_EXE) scripts/gds_rewrite.py --input $(METAL_RESULTS)/6_final.gds --output $(METAL_DIR)/final/pyrope_prec.gds
 	@echo "eco-metal: final database, DEF, netlist and GDS in $(METAL_DIR)"
 
 # Functional change by metal-only ECO: the RTL patch applied to a copy and synthesized, the cone file mapped onto
@@ -236,13 +240,14 @@ eco-metal-trial:
 $(STAMPS)/final.hash: $(ECO_DIR)/done FORCE
 	$(call stamp,$(STAMPS)/eco.hash $(RESULTS)/5_route.odb $(FINAL_SCRIPTS),$(ORFS_TOOLS))
 
+# The GDS is written again without time stamps, so that a rebuild of the same layout gives the same SHA-256.
 $(WORK)/final/pyrope_prec.gds: $(STAMPS)/final.hash
 	$(FLOW) do-finish
 	$(FLOW) do-gds
 	mkdir -p $(WORK)/final
 	for view in def v sdc; do cp $(RESULTS)/6_final.$$view $(WORK)/final/pyrope_prec.$$view; done
 	$(call extract_layout,$(WORK)/final/pyrope_prec.def,$(WORK)/final/pyrope_prec.spef)
-	cp $(RESULTS)/6_final.gds $@
+	$(PYTHON_EXE) scripts/gds_rewrite.py --input $(RESULTS)/6_final.gds --output $@
 
 final gds: $(WORK)/final/pyrope_prec.gds
 
@@ -332,8 +337,6 @@ check-floorplan: $(WORK)/placed.def
 	python3 scripts/check_floorplan.py --def $(WORK)/placed.def --config $(FLOW_CONFIG)
 
 # Pictures of the placed and the routed layout, reduced to a small palette
-PYTHON_EXE ?= python3
-
 define draw_picture
 	DEF=$(abspath $(1)) IMAGE=$(abspath $(2)) $(OPENROAD_GUI_SCRIPT) flow/picture.tcl > $(3) 2>&1 || (tail -5 $(3); false)
 	$(PYTHON_EXE) scripts/picture_palette.py $(2) $(2) >> $(3)
