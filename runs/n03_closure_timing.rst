@@ -141,7 +141,10 @@ estimates to the extraction moved by 0.1 ps at most (FF hold: loss largest
 8.2 ps at ``u_sequencer.window_matrix[12]``, 99th percentile 2.3 ps, as
 before).
 
-Setup at FF and hold at SS agreed alike after the fix. Before it, the largest
+Setup at FF and hold at SS agreed alike after the fix. So did the product's
+final layout of r18_release at 941 ps against its own sign-off run, at SS and
+FF, every endpoint within 0.0005 ps (setup at SS +29.20 ps on a register
+path and +50.50 ps at ``sec_tready``, hold at FF +10.78 ps). Before it, the largest
 differences there were 16.9 ps (outputs) and 30.1 ps (outputs, 27.8 ps on a
 register path).
 
@@ -164,8 +167,9 @@ too low, stay out of the way at every period in the bracket.
 Not checked
 -----------
 
-Only the functional mode of the grade was compared endpoint by endpoint, and
-release 1.2 only on its input ports at SS. The scan shift mode and the
+Only the functional mode was compared endpoint by endpoint, on the grade
+before and after the fix and on the product after it. Release 1.2 was timed
+only in the layout tool, and compared at SS. The scan shift mode and the
 typical corner were not compared. The SRAM figures rest on the typical-only
 views and are estimates. The joint-input delay and the output reference are
 the layout tool's own readings, and its repairs still aim at them, so the
