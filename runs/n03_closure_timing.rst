@@ -35,15 +35,12 @@ Cause
 The layout tool's timer differs from OpenROAD's in three ways.
 
 Where two inputs of one gate carry the same signal, it adds a delay for the
-inputs switching together. On the worst ``sec_tready`` path this costs 5.9 ps
-(``OA331x1`` and ``AO32x1`` gates of the sender's ready logic), and on other
-paths up to 16.8 ps at setup and 27.8 ps at hold at SS. From the arc report of
-``_078645_`` (``AO32x1``, A3 rising, same input slew and load in both)::
-
-   layout tool:  Table value = 90.4055   Inputs that switch together: delay 15.6638
-                 7.0886  118.0077  111.3727  704.5585 ^ _078645_/Y (AO32x1_ASAP7_75t_R)
-   OpenROAD:     Table value = 90.4062
-                 7.0886  116.3873   94.9265  687.9688 ^ _078645_/Y (AO32x1_ASAP7_75t_R)
+inputs switching together. On the worst ``sec_tready`` path this costs 5.8 ps,
+and on other paths up to 16.8 ps at setup and 27.8 ps at hold at SS. At
+``_078645_`` (``AO32x1``, A3 rising, the same input slew and load in both
+timers) both read 90.41 ps from the table, and the layout tool adds 15.66 ps
+to it, so that the stage reads 111.37 ps with the 5% derate against sign-off's
+94.93 ps (the arc reports are kept in the tools' log excerpts).
 
 It times an output delay that is given against a reference pin at that pin's
 early clock arrival, with reconvergence credit, where OpenROAD and sign-off
@@ -67,7 +64,8 @@ What remains after these three is the delay calculation itself, at most
 On release 1.2 (r16_release at 941 ps, sign-off's SS extraction) the layout
 tool again read the ``sec_tready`` path at +20.71 ps against sign-off's
 +28.27 ps. With the joint-input delay turned off it read +29.17 ps, the
-remaining 0.9 ps being the reference register. The 7.6 ps of the grade's
+remaining 0.9 ps coming from the reference register and the delay
+calculation. The 7.6 ps of the grade's
 record came from the joint-input delay, and not from the libraries.
 
 Fix
