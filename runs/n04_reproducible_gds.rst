@@ -71,7 +71,7 @@ the same final DEF as e04's.
 
 The rewritten file has the same size as the flow's (87,877,902 bytes for the
 product), and its header carries zeros where the dates stood. A rewrite takes
-about 30 s, the comparison included.
+about 20 s, the comparison included.
 
 The SHA-256 of the GDS is written to ``SHA256SUMS`` of the views folder by
 ``make views``, as before, and from the next release on it is the same for
