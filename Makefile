@@ -194,6 +194,9 @@ define extract_layout
 	@grep "^extract: " $(2).log
 endef
 
+# Python with the klayout module, for the GDS and the pictures
+PYTHON_EXE ?= python3
+
 # Metal-only ECO on the final database of a release: spare gates rewired by a patch file, only the touched nets
 # routed again, and a new final database, DEF, netlist and GDS in a folder of its own
 METAL_RELEASE ?= $(WORK)
@@ -217,7 +220,8 @@ eco-metal:
 	  [ $$status = 0 ] && grep -q "^eco-metal: wrote" $(METAL_DIR)/eco_metal.log || { tail -5 $(METAL_DIR)/eco_metal.log; false; }
 	cp $(METAL_RELEASE)/final/pyrope_prec.sdc $(METAL_RESULTS)/6_final.sdc
 	$(METAL_FLOW) do-gds > $(METAL_DIR)/gds.log 2>&1 || (tail -20 $(METAL_DIR)/gds.log; false)
-	for view in def v sdc gds; do cp $(METAL_RESULTS)/6_final.$$view $(METAL_DIR)/final/pyrope_prec.$$view; done
+	for view in def v sdc; do cp $(METAL_RESULTS)/6_final.$$view $(METAL_DIR)/final/pyrope_prec.$$view; done
+	$(PYTHON_EXE) scripts/gds_rewrite.py --input $(METAL_RESULTS)/6_final.gds --output $(METAL_DIR)/final/pyrope_prec.gds
 	@echo "eco-metal: final database, DEF, netlist and GDS in $(METAL_DIR)"
 
 # Functional change by metal-only ECO: the RTL patch applied to a copy and synthesized, the cone file mapped onto
@@ -248,13 +252,14 @@ eco-metal-trial:
 $(STAMPS)/final.hash: $(ECO_DIR)/done FORCE
 	$(call stamp,$(STAMPS)/eco.hash $(RESULTS)/5_route.odb $(FINAL_SCRIPTS),$(ORFS_TOOLS))
 
+# The GDS is written again without time stamps, so that a rebuild of the same layout gives the same SHA-256.
 $(WORK)/final/pyrope_prec.gds: $(STAMPS)/final.hash
 	$(FLOW) do-finish
 	$(FLOW) do-gds
 	mkdir -p $(WORK)/final
 	for view in def v sdc; do cp $(RESULTS)/6_final.$$view $(WORK)/final/pyrope_prec.$$view; done
 	$(call extract_layout,$(WORK)/final/pyrope_prec.def,$(WORK)/final/pyrope_prec.spef)
-	cp $(RESULTS)/6_final.gds $@
+	$(PYTHON_EXE) scripts/gds_rewrite.py --input $(RESULTS)/6_final.gds --output $@
 
 final gds: $(WORK)/final/pyrope_prec.gds
 
@@ -353,8 +358,6 @@ check-floorplan: $(WORK)/placed.def
 	  $(if $(OUTLINE),--config $(OUTLINE_CONFIG) --outline $(OUTLINE))
 
 # Pictures of the placed and the routed layout, reduced to a small palette
-PYTHON_EXE ?= python3
-
 define draw_picture
 	DEF=$(abspath $(1)) IMAGE=$(abspath $(2)) $(OPENROAD_GUI_SCRIPT) flow/picture.tcl > $(3) 2>&1 || (tail -5 $(3); false)
 	$(PYTHON_EXE) scripts/picture_palette.py $(2) $(2) >> $(3)
@@ -386,7 +389,7 @@ define closure_timing
 	@rm -f $(CLOSURE_DIR)/$(3).txt
 	@echo "$(1): $(3)"
 	@$(CLOSURE_LAYOUT) CLOSURE_LIBS="$(2)" CLOSURE_REPORT=$(CLOSURE_DIR)/$(3).txt $(4) \
-	  $(PNR_SCRIPT) -threads $(TOOL_THREADS) scripts/$(1).tcl > $(CLOSURE_DIR)/$(3).log 2>&1; \
+	  $(CLOSURE_SCRIPT) -threads $(TOOL_THREADS) scripts/$(1).tcl > $(CLOSURE_DIR)/$(3).log 2>&1; \
 	  status=$$?; grep "^closure-" $(CLOSURE_DIR)/$(3).log; \
 	  [ $$status = 0 ] && grep -q "^closure-.*: wrote" $(CLOSURE_DIR)/$(3).log || { tail -5 $(CLOSURE_DIR)/$(3).log; false; }
 endef
@@ -441,13 +444,15 @@ closure-headroom-at:
 
 # Loss of slack from the global-route estimates, on which the last repairs aim, to the extraction of the final layout,
 # over the 1,000 worst setup and hold endpoints of the estimate at SS and FF. The hold margin of the flow must cover it.
+# The estimates are timed as the repairs see them, and the extraction as sign-off times it.
 CLOSURE_GRT_DB = $(CLOSURE_WORK)/results/asap7/pyrope_prec/base/5_1_grt.odb
 
 # Write the slacks of corner $(1) with libraries $(2) from the estimates (estimate) or the extraction (extracted)
 define closure_slacks
 	CLOSURE_SDC=$(abspath $(FUNC_SDC)) CLOSURE_LIBS="$(2)" CLOSURE_REPORT=$(abspath $(CLOSURE_DIR)/$(3)_$(1).csv) \
 	  $(if $(filter estimate,$(3)),SLACKS_ESTIMATE_DB=$(abspath $(CLOSURE_GRT_DB)),CLOSURE_LAYOUT=$(abspath $(CLOSURE_WORK)/final/pyrope_prec.def) \
-	  CLOSURE_SPEF=$(abspath $(CLOSURE_SPEF))) $(PNR_SCRIPT) -threads 1 scripts/endpoint_slacks.tcl > $(CLOSURE_DIR)/$(3)_$(1).log 2>&1 &
+	  CLOSURE_SPEF=$(abspath $(CLOSURE_SPEF))) $(if $(filter estimate,$(3)),$(PNR_SCRIPT),$(CLOSURE_SCRIPT)) -threads 1 \
+	  scripts/endpoint_slacks.tcl > $(CLOSURE_DIR)/$(3)_$(1).log 2>&1 &
 endef
 
 closure-step:
