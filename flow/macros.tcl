@@ -148,3 +148,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# Array rows by region, where the settings ask for it
+if {[info exists ::env(ARRAY_LEFT_ROWS)]} {
+  source $::env(FLOW_DIR)/array_regions.tcl
+}
