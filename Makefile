@@ -286,8 +286,8 @@ $(VIEWS)/pyrope_prec.pins.csv: $(WORK)/final/pyrope_prec.gds
 	  || { tail -20 $(VIEWS)/$(call view_model,$(mode),$(corner)).log; exit 1; };))
 	rm $(VIEWS)/views_*.sdc
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,python3 scripts/liberty_shift.py \
-	  --lib $(VIEWS)/$(call view_model,$(mode),$(corner)).lib --shifts $(VIEWS)/$(call view_model,$(mode),$(corner)).shifts || exit 1;))
-	rm $(VIEWS)/*.shifts
+	  --lib $(VIEWS)/$(call view_model,$(mode),$(corner)).lib --arcs $(VIEWS)/$(call view_model,$(mode),$(corner)).arcs || exit 1;))
+	rm $(VIEWS)/*.arcs
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,python3 scripts/liberty_derate.py \
 	  --lib $(VIEWS)/$(call view_model,$(mode),$(corner)).lib --sdc constraints/$(mode).sdc || exit 1;))
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
