@@ -749,11 +749,11 @@ What the models leave out
        No port path crosses between the clocks, so no port arc depends on
        them.
    * - Resets in the functional mode
-     - A setup arc from the one-period bound, and no hold arc. ``make views``
-       adds the clock arrival at the first synchronizer flip-flop back to the
-       arc, so that it agrees with the SDC views' bound, which is set with
-       ``-ignore_clock_latency``. The reset's path to the scan bypass of its
-       synchronizer, which the functional mode holds off, has no arc.
+     - A setup arc from the one-period bound, and no hold arc. The bound is
+       set with ``-ignore_clock_latency``, so the arc holds no clock latency
+       at any clock slew of its table, as in the SDC views. The reset's path
+       to the scan bypass of its synchronizer, which the functional mode
+       holds off, has no arc.
    * - Clock latency
      - Inside the model. The arcs count from the clock pin and already hold
        the block's insertion delay, which each clock pin also carries as its
@@ -805,17 +805,22 @@ corners. ``make test-check-liberty`` reads the FF model of each mode in the
 SS session and requires the check to fail on a hold difference both times.
 Each mode and corner takes about 4 s, with the two timings side by side.
 
-The reset inputs of the functional models need one correction. The layout
-tool writes each input's setup arc with the clock arrival at the capturing
-flip-flop taken off, which is right for a port timed against its clock. The
-resets are bounded with ``set_max_delay -ignore_clock_latency`` instead,
-which gives no such credit, so a model written as it comes is optimistic
-there by that arrival (203.5 ps at ``core_rst_n`` and 88.4 ps at
-``fabric_rst_n`` at SS on the layout of r16_release). ``make views``
-therefore finds every input bounded by a path delay, takes the clock arrival
-without derates at its capturing flip-flop, and adds it to the input's setup
-arcs (``scripts/liberty_shift.py``). No other arc changes. The shift mode
-bounds no input in this way.
+``make views`` sets the setup and hold arcs of every model to flat timing
+of the same session. For each input, capture clock, check and input edge it
+times the worst clocked path from the port at zero input slew and moves the
+model's table so that its entry at zero slews agrees
+(``scripts/liberty_shift.py``). Two kinds of arc need it. The layout tool
+takes the derated clock latency at the capturing flip-flop off each setup
+arc, which is right for a port timed against its clock but not for the
+resets, whose ``set_max_delay -ignore_clock_latency`` bound gives no such
+credit. A model written as it comes is optimistic there by that latency
+(203.5 ps at ``core_rst_n`` and 88.4 ps at ``fabric_rst_n`` at SS on the
+layout of r16_release), and by more at a slower clock transition, so each
+row of a reset's table is moved by its own amount. With ``scan_en`` held at 1 the
+layout tool also wrote hold arcs up to 6.3 ps above flat timing for some
+scan flip-flops, which on the rectangular derivative made the shift model
+pessimistic at ``ahb_haddr[2]``. Every other arc moves by less than 0.8 ps,
+and arcs within 0.05 ps are left as written.
 
 .. list-table:: Model against flat timing, port slacks (``make check-liberty``, models of the r18_release layouts)
    :header-rows: 1
@@ -837,7 +842,7 @@ bounds no input in this way.
      - Functional
      - FF
      - 526
-     - 3.71 ps (``core_rst_n``)
+     - 2.55 ps (``scan_in[1]``)
      - 2.13 ps (``grid_tdata[118]``)
    * - Product
      - Scan shift
@@ -861,7 +866,7 @@ bounds no input in this way.
      - Functional
      - FF
      - 526
-     - 3.65 ps (``core_rst_n``)
+     - 2.83 ps (``grid_tready``)
      - 2.39 ps (``grid_tdata[97]``)
    * - Grade
      - Scan shift

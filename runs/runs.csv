@@ -64,3 +64,4 @@ r18_release_1125,GDS and full sign-off of the 1.125 GHz grade in the same build 
 e04_metal_eco,Metal-only ECO trial on the r18_release product (SIGNOFF PARTIAL; frozen equiv timing routing lvs drc pass),29.2,0.0,10.8,,0,
 n03_closure_timing,closure timing of r18_release's grade against sign-off's slacks (moved to sign-off's timer: every endpoint within 0.0005 ps; headroom 861.5 ps),27.4,0.0,10.7,1,,9032.0
 n04_reproducible_gds,GDS of p2 and t3 and t4 and r18_release and e04 written again without time stamps (one SHA-256 for each layout; layouts unchanged),,,,,,
+n05_model_endpoints,Liberty models of d1 (rectangular) and of r18_release product and grade written again on unchanged layouts (check-liberty pass on all three; largest difference 4.78 ps),,,,,,
