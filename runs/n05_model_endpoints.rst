@@ -101,7 +101,8 @@ setup arcs of ``ahb_haddr``, ``ahb_hwdata[1]``, ``ahb_hwdata[6]`` and
 script failed as it should (``hold arc to fabric_clk (fall) has no flat
 arc`` and ``no model arc for ahb_haddr[2] hold to core_clk (rise)``). Only
 the moved tables changed in each model. The LEF, the pin order and
-the SDC views of all three layouts came out byte for byte as committed.
+the SDC views of all three layouts came out byte for byte as committed, and
+a second ``make views`` on d1 wrote every view byte for byte the same.
 
 Results
 -------
