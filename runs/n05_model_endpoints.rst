@@ -95,14 +95,14 @@ has no flat arc or the reverse. On d1 the views printed:
 
 The SS shift model of d1 also had its rise hold arc of ``ahb_haddr[2]``
 moved, by 5.36 ps, where the fall arc sets the port's slack. Apart from
-these and the resets, every move in the twelve models was 0.8 ps or less, on
-setup arcs of ``ahb_haddr``, ``ahb_hwdata[1]``, ``ahb_hwdata[6]`` and
-``grid_tvalid`` and on one hold arc of ``ahb_hwdata[6]``. With a tampered list the
-script failed as it should (``hold arc to fabric_clk (fall) has no flat
-arc`` and ``no model arc for ahb_haddr[2] hold to core_clk (rise)``). Only
-the moved tables changed in each model. The LEF, the pin order and
-the SDC views of all three layouts came out byte for byte as committed, and
-a second ``make views`` on d1 wrote every view byte for byte the same.
+these and the resets, every move in the twelve models was 0.8 ps or less,
+on setup arcs of ``ahb_haddr``, ``ahb_hwdata[1]``, ``ahb_hwdata[6]`` and
+``grid_tvalid`` and on one hold arc of ``ahb_hwdata[6]``. With a tampered
+list the script failed as it should (``hold arc to fabric_clk (fall) has no
+flat arc`` and ``no model arc for ahb_haddr[2] hold to core_clk (rise)``).
+Only the moved tables changed in each model. The LEF, the pin order and the
+SDC views of all three layouts came out byte for byte as committed, and a
+second ``make views`` on d1 wrote every view byte for byte the same.
 
 Results
 -------
