@@ -35,10 +35,6 @@ export GDS_ALLOW_EMPTY = fake.*
 # The L outline is derived in the floorplan document from the synthesis of the four-row design
 export DIE_AREA = 0 0 275.94 0 275.94 108.54 165.78 108.54 165.78 197.1 0 197.1
 export CORE_AREA = 1.08 1.08 274.86 1.08 274.86 107.46 164.7 107.46 164.7 196.02 1.08 196.02
-# The rectangular derivative replaces the L with its own outline
-ifneq ($(OUTLINE),)
-include $(FLOW_DIR)/outline_$(OUTLINE).mk
-endif
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
 export REMOVE_ABC_BUFFERS = 0
@@ -79,4 +75,9 @@ include $(FLOW_DIR)/route.mk
 # Speed grade, whose settings replace the product's above
 ifneq ($(GRADE),)
 include $(FLOW_DIR)/grade_$(GRADE).mk
+endif
+
+# Rectangular derivative, whose outline and settings replace the product's above
+ifneq ($(OUTLINE),)
+include $(FLOW_DIR)/outline_$(OUTLINE).mk
 endif
