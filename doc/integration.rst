@@ -8,7 +8,8 @@ carrier. Each instance takes descriptors and layer grids from the layer
 mapper, weight sets from the beam-weight engine and configuration from the
 fabric over AHB-Lite, and sends U-plane sections to the fronthaul framer. The
 block has ten SRAM macros and an L-shaped outline, and the framer sits in the
-notch at its top right.
+notch at its top right. A derivative of the same RTL on a tall rectangle
+serves a second chip (section Rectangular derivative).
 
 The figures in these notes come from the release run r16_release of
 release 1.2 (commit 4253af4) unless a sentence or table names another source.
@@ -559,6 +560,115 @@ The grade closes with the product's flow settings. Its repair at the shorter
 period uses more SLVT cells and larger cells, which cost power and leakage,
 while the clock tree and its insertion delay stay as they were, so the port
 timing that you see differs by a few ps only.
+
+Rectangular derivative
+----------------------
+
+A second chip gives each instance a tall rectangular slot, 178.20 um wide and
+249.48 um tall, with the layer mapper on its left, the framer on its right and
+the weight bus from the beam-weight engine in a channel along its bottom. The
+derivative is the same RTL and netlist at the same clocks, modes, port budgets
+and derates, laid out on that rectangle by ``make final views OUTLINE=rect``
+from the same commit and scripts as the product. Its views are its own and do
+not drop into the product's place.
+
+.. list-table:: Views of the derivative
+   :header-rows: 1
+   :widths: 40 60
+
+   * - View
+     - Where
+   * - LEF, pin order, SS and FF Liberty of both modes, SDC of each mode and corner
+     - ``views/rect/``
+   * - Netlist, GDS, SPEF
+     - ``build/RUN/rect/views/``, with their SHA-256 in the release record
+
+The pins follow the neighbours of the slot, and each interface keeps the
+product's bit order along its edge, upwards on the left and right edges and to
+the right on the bottom edge. ``views/rect/pyrope_prec.pins.csv`` gives every
+pin, with the edges named ``left``, ``bottom`` and ``right``.
+
+.. list-table:: Pin edges of the derivative
+   :header-rows: 1
+   :widths: 40 15 10 35
+
+   * - Interface
+     - Edge
+     - Layer
+     - From, to (um)
+   * - Layer grids
+     - Left
+     - M4
+     - y 7.98 to 82.86
+   * - Clocks, resets and scan
+     - Left
+     - M4
+     - y 84.44 to 94.52
+   * - Descriptors
+     - Left
+     - M4
+     - y 167.05 to 198.73
+   * - AHB-Lite
+     - Left
+     - M4
+     - y 200.22 to 241.02
+   * - Weights
+     - Bottom
+     - M5
+     - x 5.82 to 172.38
+   * - Sections, ``sec_tready`` first, ``sec_tdata[63]`` last
+     - Right
+     - M4
+     - y 103.16 to 146.32
+
+Every pin ends on the die edge. The LEF obstructs the whole rectangle on every
+layer, and the supply pins are the M9 straps as in the product, on the same
+21.6 um pitch from the same offsets. The block's share of the 2% IR limit is
+the product's 1.45%, which the derivative's sign-off holds it to, so your grid
+keeps 0.55% here too.
+
+The same netlist on another floorplan changes the figures below. The
+derivative's grid input bus runs about 80 um from the left edge to the layer
+banks in the centre of the bottom tier, and its clock tree spans a taller
+die, so its insertion delay is about 16 ps longer at SS than the product's.
+Balance your launch and capture clocks to the derivative's own Liberty
+models, which carry that insertion delay.
+
+.. list-table:: Product and derivative compared (estimates where marked)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Product (r18_release)
+     - Derivative (layout d1)
+   * - Utilization at placement (floorplan check)
+     - 53.6%
+     - 53.7%
+   * - Setup slack at SS, hold slack at FF
+     - +29.2 ps, +10.8 ps
+     - +30.1 ps, +12.6 ps
+   * - Mean insertion delay of ``core_clk`` at SS
+     - 238.2 ps
+     - 253.8 ps
+   * - Power on the workload (estimate)
+     - 72.121 mW
+     - 72.345 mW
+   * - Static IR drop, worst rail (estimate)
+     - 1.35%
+     - 1.29%
+   * - SLVT share of cells
+     - 4.9%
+     - 4.8%
+   * - Hold buffers
+     - 2,873
+     - 2,366
+   * - Standard cell area
+     - 8,844.9 um2
+     - 8,831.7 um2
+
+Layout d1 is the derivative's first full layout, at the product's placement
+density. It misses the power goal of 72.2 mW, and the derivative is not yet
+signed off (see the README for its status).
 
 Stream ports
 ------------
