@@ -1,0 +1,187 @@
+d01_rect
+========
+
+The rectangular derivative's first layouts. Each is the frozen netlist
+(``check-same-netlist``: the same SHA-256 as the product's synthesis,
+05ec15d4...) built with ``OUTLINE=rect`` on the rectangle of 178.20 um by
+249.48 um. d1 was built with ``make final views`` on 8 threads at fec93e0 and
+signed off on 4 threads with ``make signoff RUN=d1 OUTLINE=rect`` at 41a77ba
+(the sign-off run rebuilt the same layout, and its rebuilt views equalled
+those of the 8-thread build). The trials were built on 4 threads with one
+setting given on the command line: a1 at 04b318b with
+``PLACE_DENSITY=0.65``, d2 and d3 with ``ARRAY_LEFT_ROWS`` and
+``ARRAY_RIGHT_ROWS`` and the region script as committed in 5b35e00. Their
+power was read with the sign-off command's power check alone
+(``--only power``).
+
+Outline
+-------
+
+``scripts/size_outline.py --shape rect`` on the cell report of the synthesis
+that sized the L (s02_four_rows, commit c6149dc, synthesized again here):
+
+.. code-block:: text
+
+   total 23457.5 um2, core target 43439.9 um2 at 54%
+   die 178.20 x 249.48 um (ratio 1.400), 44457.3 um2
+   core area 43538.2 um2, utilization 53.9%
+   DIE_AREA  = 0 0 178.2 249.48
+   CORE_AREA = 1.08 1.08 177.12 248.4
+
+The synthesis of the frozen RTL (dcd52fa) is 0.6% smaller and gives 177.66 um
+by 248.94 um by the same rule. The slot is the locked 178.20 um by 249.48 um.
+The floorplan check reads 53.7% at placement on d1, against 53.6% for the L on
+r18_release, because the rule counts hold buffers that come only after the
+tree.
+
+Floorplan d1
+------------
+
+The plan's first floorplan, with the array left to global placement: the
+layer banks in the centre of the bottom tier facing a 29.1 um channel, a
+weight pair on each side, the output banks and compressor SRAMs at the top
+right, pins on the mapper's, weight bus's and framer's edges (doc/floorplan.rst,
+section Rectangular derivative). The picture is runs/d01_rect_placed.png.
+
+``make placed-risks`` times the layer word from both layer banks into the
+layer operand registers of each of the sixteen multipliers, and the stall
+register to every endpoint, on the placed layout at SS. The same script on the
+product's placed layout of r18_release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed layout
+     - Layer word, worst of 16 multipliers
+     - Stall
+     - Setup WNS
+   * - Product, r18_release
+     - +230.7 ps
+     - +93.4 ps
+     - 
+   * - d1
+     - +328.6 ps (row 2, layer 1)
+     - +195.7 ps
+     - +18.1 ps
+
+Both risks came out about 100 ps better than in the L, so the array was left
+where the placer put it. At sign-off the worst setup path of d1 was +30.1 ps
+at SS and its worst hold +12.6 ps at FF.
+
+Sign-off of d1
+--------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL pyrope_prec_rect (not signed off): 29 passed; failed: goals, record; not applicable: frozen, antenna, levels
+   FAIL  goals        9 of 10 items passed, 0 s
+           fail power_mw: 72.345 (at most 72.2)
+   figures: ... die_area_um2=44457 core_area_um2=43538 cell_area_um2=8831.7 wire_length_um=4.674e+05 power_mw=72.345 ... setup_slack_ns=0.030114 hold_slack_ns=0.012578
+
+``record`` failed because runs/signoff.csv had no row of the derivative yet,
+which only a ``--record`` run writes. Every other check passed, the width,
+height and area goals included. Of the project's checks, the floorplan, scan,
+reset, cell, clock, spare, SPEF, same-netlist and edge-map checks passed.
+``check-liberty`` failed on three ports (``core_rst_n`` setup by 8.32 ps at SS
+and 5.83 ps at FF, ``ahb_haddr[2]`` hold in shift by 6.08 ps at FF), which
+run n05_model_endpoints traced to the model writing and fixed for all three
+layouts. IR drop was 1.29% (VSS) and 1.24% (VDD), SLVT 4.8%, 2,366 hold
+buffers, the farthest logic cell 22.3 um from a spare cluster, and the port
+registers within 12.5 ps of the mean clock arrival (47.1 ps allowed).
+
+Power
+-----
+
+The sign-off power check writes the power of every instance. Grouped, d1
+against the product (r18_release), both on the same workload:
+
+.. list-table:: Power by group, mW (estimates)
+   :header-rows: 1
+
+   * - Group
+     - Product
+     - d1
+     - a1
+   * - Repair buffers (rebuffer)
+     - 2.013
+     - 2.143
+     - 2.017
+   * - Synthesized cells
+     - 8.833
+     - 8.905
+     - 8.831
+   * - Clock tree
+     - 3.189
+     - 3.244
+     - 3.347
+   * - Macros
+     - 13.227
+     - 13.246
+     - 13.254
+   * - Total
+     - 72.121
+     - 72.345
+     - 72.265
+
+The synthesized cells that both layouts share drew 0.225 mW less switching
+power in d1, so the nets of the netlist are no longer. The excess sits in the
+cells that repair and the tree add: 475 more repair buffers, mostly on the
+layer operand registers' fan-out into the multipliers, the row sums into the
+compressors and the weight write data to both weight pairs, and 75 more
+clock buffers. The array spreads over the whole middle band, 167 um wide, and
+some multipliers of one row lie 130 um apart.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change from d1
+     - Placed setup WNS, layer word, stall
+     - Setup SS, hold FF after the ECO
+     - Power
+   * - d2
+     - Rows 0 and 2 in the left half of the middle band, rows 1 and 3 in the
+       right half (the plan's grouping by weight pair)
+     - -38.4, +231.6, +68.0 ps
+     - +24.6, +3.1 ps, 3 router markers left
+     - not measured
+   * - d3
+     - Rows 0 and 1 left, rows 2 and 3 right (grouped by compressor)
+     - -0.4, +271.5, +155.8 ps
+     - +31.6, +7.6 ps
+     - 73.745 mW
+   * - a1
+     - Placement density 0.65 in place of 0.55
+     - -2.7 ps
+     - +32.6 ps before the ECO
+     - 72.265 mW
+
+For d2 and d3, ``flow/array_regions.tcl`` puts each row's registers, the
+logic that feeds only that row and the rounding registers that only it feeds
+into a region of one half of the band. With the registers alone in the
+regions, the multipliers' logic stayed outside and placed setup fell to
+-544 ps (d2) and -394 ps (d3), so the first version was discarded. With the
+cones, the regions packed the array into the band, the layer word then had to
+reach both halves from the centre, and repair added buffers: d3 drew 1.4 mW
+more than d1 (0.66 mW more in the clock tree and 0.55 mW more in repair
+buffers). d2's ECO stopped with three router markers and +24.6 ps of setup.
+The pictures are runs/d01_rect_regions_weights.png (d2, after the tree) and
+runs/d01_rect_regions_compressors.png (d3, after the tree).
+
+a1 kept d1's floorplan and placed at 0.65. Its repair buffers and synthesized
+cells drew the L's power again, and only the clock tree stayed above the
+product's (+0.158 mW, with 170 BUFx12f where the product has 127). 0.65 is
+now the derivative's setting in ``flow/outline_rect.mk``. The first commit of
+that setting stood ahead of the product's own line in the layout settings and
+did not take effect; the derivative's settings are now read last.
+
+Not checked
+-----------
+
+The regions were not tried with the layer operand registers held toward the
+channel, as the plan describes, because both groupings already cost power.
+The sign-off runs of d2 and d3 stopped at the power check. The power figures
+rest on the typical-only SRAM views and are estimates.
