@@ -95,9 +95,13 @@ if {$notch_x < $die_width} {
 } else {
   # The rectangle: the mapper's interfaces on the left edge, weights on the bottom edge, sections on the right edge
 
-  # Layer grids, clocks, resets and scan on the lower left edge, level with the layer banks' tier
+  # Layer grids on the lower left edge, level with the layer banks' tier
   set next [place_row $grid_ports M4 vertical 0 8.0 0.576 1]
-  set next [place_row $control_ports M4 vertical 0 [expr {$next + 1.0}] 0.48 1]
+
+  # Clocks, resets and scan centred on mid-height, level with the array's band
+  # With core_clk beside the grid pins, 40 um lower, the top of the clock tree drew 0.33 mW more.
+  set control_start [expr {$die_height / 2 - 0.48 * ([llength $control_ports] - 1) / 2}]
+  set next [place_row $control_ports M4 vertical 0 $control_start 0.48 1]
 
   # Descriptors and AHB-Lite on the upper left edge, ending 8 um below the top beside the control units
   set upper_start [expr {$die_height - 8.0 - 0.48 * ([llength $descriptor_ports] + [llength $ahb_ports]) - 1.0}]
