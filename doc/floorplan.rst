@@ -1084,10 +1084,15 @@ the same rules as in the L, with the right edge in place of the notch edge.
    * - Top tier, left
      - Sequencer, descriptor input, AHB slave, configuration and counters
 
-The placer arranges the array inside the middle band itself. The plan's
-grouping of rows 0 and 2 above the even pair and rows 1 and 3 above the odd
-pair was not imposed, because placed timing of the layer word and the stall
-came out about 100 ps better than in the L without it (run d01_rect).
+The placer arranges the array inside the middle band itself, at a
+placement density of 0.65 (``PLACE_DENSITY`` in ``flow/outline_rect.mk``)
+where the L takes 0.55. Placed timing of the layer word and the stall came
+out about 100 ps better than in the L. The plan's grouping of rows 0 and 2
+above the even pair and rows 1 and 3 above the odd pair was tried with
+regions (``flow/array_regions.tcl``, selected by ``ARRAY_LEFT_ROWS`` and
+``ARRAY_RIGHT_ROWS``) and is not used: it cost setup, and a grouping by
+compressor cost 1.4 mW (run d01_rect). The clock, reset and scan pins stand
+at mid-height of the left edge, where the clock tree's top is shortest.
 
 The taps step blocks both 4.4 um back gaps, as in the L, and the floorplan
 check finds no placeable row piece under 2 um and no logic under a blockage.
@@ -1111,9 +1116,9 @@ right on the bottom edge.
      - M4
      - y 7.98 to 82.86
    * - Clocks, resets and scan
-     - Left
+     - Left, centred on mid-height, level with the array's band
      - M4
-     - y 84.44 to 94.52
+     - y 119.68 to 129.76
    * - Descriptors (``desc_*``)
      - Left, level with the control units
      - M4

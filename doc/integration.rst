@@ -603,7 +603,7 @@ pin, with the edges named ``left``, ``bottom`` and ``right``.
    * - Clocks, resets and scan
      - Left
      - M4
-     - y 84.44 to 94.52
+     - y 119.68 to 129.76
    * - Descriptors
      - Left
      - M4
