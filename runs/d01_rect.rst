@@ -10,7 +10,9 @@ signed off on 4 threads with ``make signoff RUN=d1 OUTLINE=rect`` at 41a77ba
 those of the 8-thread build). The trials were built on 4 threads with one
 setting given on the command line: a1 at 04b318b with
 ``PLACE_DENSITY=0.65``, d2 and d3 with ``ARRAY_LEFT_ROWS`` and
-``ARRAY_RIGHT_ROWS`` and the region script as committed in 5b35e00. Their
+``ARRAY_RIGHT_ROWS`` and the region script as committed in 5b35e00, a2 with
+``PLACE_DENSITY=0.75``, and c1 with a copy of the pin script that the next
+commit made the derivative's (``FOOTPRINT_TCL`` on the command line). Their
 power was read with the sign-off command's power check alone
 (``--only power``).
 
@@ -158,6 +160,17 @@ Trials
      - -2.7 ps
      - +32.6 ps before the ECO
      - 72.265 mW
+   * - a2
+     - Placement density 0.75
+     - -8.1 ps
+     - +34.6, +5.7 ps
+     - 72.090 mW
+   * - c1
+     - Density 0.65, and the clock, reset and scan pins centred on the left
+       edge's mid-height in place of beside the grid pins
+     - -13.4 ps
+     - +35.5, +2.6 ps
+     - 71.967 mW
 
 For d2 and d3, ``flow/array_regions.tcl`` puts each row's registers, the
 logic that feeds only that row and the rounding registers that only it feeds
@@ -177,6 +190,22 @@ product's (+0.158 mW, with 170 BUFx12f where the product has 127). 0.65 is
 now the derivative's setting in ``flow/outline_rect.mk``. The first commit of
 that setting stood ahead of the product's own line in the layout settings and
 did not take effect; the derivative's settings are now read last.
+
+The upper levels of the clock tree made up a1's excess: 37 buffers of the
+second level where the product has 27, and 13 of the third where it has 2,
+0.153 mW between them. ``core_clk`` entered beside the grid pins at
+y = 84.4 um, 40 um below the middle of the array's band, and the tree's top
+climbed from there. c1 centres the clock, reset and scan pins on the edge's
+mid-height (y = 119.7 um), and its clock tree drew 0.176 mW less than the
+product's, so the derivative came to 71.967 mW against the goal of 72.2 mW.
+a2 met the goal too (72.090 mW) by packing the placement further, but its
+repair buffers drew 0.18 mW more than the product's, and c1 keeps the
+product's density margin for routing. c1 is the derivative's layout; the pin
+rule is in ``flow/pins.tcl``.
+
+c1's hold at FF after the ECO was +2.6 ps, against +12.6 ps on d1, because
+the ECO repairs hold to a 6 ps margin on the estimate of the tree, not to the
+d1 figure. It is above zero and is judged by the sign-off run of c1.
 
 Not checked
 -----------

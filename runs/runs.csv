@@ -68,6 +68,8 @@ n05_model_endpoints,Liberty models of d1 (rectangular) and of r18_release produc
 d1_rect,GDS and full sign-off of the rectangular derivative's first layout (SIGNOFF FAIL: power_mw 72.345 over 72.2; record),30.1,0.0,12.6,,0,8831.7
 d2_rect_regions,ECO of the derivative with rows 0 and 2 and rows 1 and 3 in region halves (stopped: 3 router markers after the ECO),24.6,,3.1,,,
 d3_rect_regions,GDS of the derivative with rows 0 and 1 and rows 2 and 3 in region halves (power 73.745 mW),31.6,,7.6,,,
-a1_rect_density,GDS of the derivative placed at 0.65 (power 72.265 mW),,,,,,
+a1_rect_density,GDS of the derivative placed at 0.65 (power 72.265 mW),32.6,,3.7,,,
+a2_rect_density,GDS of the derivative placed at 0.75 (power 72.090 mW),34.6,,5.7,,,
+c1_rect_clock_pins,GDS of the derivative placed at 0.65 with the clock pins at mid-height (power 71.967 mW),35.5,,2.6,,,
 r19_release,GDS and full sign-off of the product at 04b318b (SIGNOFF PASS; release 1.4 candidate; layout identical to release 1.3),29.2,0.0,10.8,1,0,8844.9
 r19_release_1125,GDS and full sign-off of the grade at 04b318b in the same build (SIGNOFF PASS; release 1.4 candidate),27.4,0.0,10.7,1,0,9032.0
