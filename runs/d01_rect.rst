@@ -158,7 +158,7 @@ Trials
    * - a1
      - Placement density 0.65 in place of 0.55
      - -2.7 ps
-     - +32.6 ps before the ECO
+     - +32.6, +3.7 ps
      - 72.265 mW
    * - a2
      - Placement density 0.75
