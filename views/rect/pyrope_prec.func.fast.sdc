@@ -33,60 +33,60 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # The port budgets count from the clock arrival at the register nearest the mean insertion delay of each
 # clock. Every input delay adds the late arrival of that register (-max) or its early arrival (-min) to its
 # budget, and every output delay subtracts it, so the clocks must be propagated.
-# Clock        Mean insertion delay SS, FF (ps)   Register at FF                          Early, late (ps)
-# core_clk     253.78, 154.70                     u_array.g_row[1].sum_i[3]$_DFF_P_/CLK   142.457, 166.947
-# fabric_clk   154.57, 95.96                      u_ahb_regs.ahb_hrdata[10]$_DFF_P_/CLK   89.593, 104.138
+# Clock        Mean insertion delay SS, FF (ps)   Register at FF                           Early, late (ps)
+# core_clk     244.15, 144.60                     u_array.g_row[1].sum_q[29]$_DFF_P_/CLK   133.326, 155.866
+# fabric_clk   119.61, 69.56                      u_ahb_regs.scratch[16]$_SDFF_PP0_/CLK    64.175, 75.039
 set_propagated_clock [all_clocks]
 
 # Descriptors and layer grids
 set mapper_inputs [get_ports {desc_tdata[*] desc_tvalid desc_tlast grid_tdata[*] grid_tvalid grid_tlast}]
 set mapper_outputs [get_ports {desc_tready grid_tready}]
-set_input_delay -clock core_clk -max 546.947 $mapper_inputs
-set_input_delay -clock core_clk -min 142.457 $mapper_inputs
-set_output_delay -clock core_clk -max 213.053 $mapper_outputs
-set_output_delay -clock core_clk -min -142.457 $mapper_outputs
+set_input_delay -clock core_clk -max 535.866 $mapper_inputs
+set_input_delay -clock core_clk -min 133.326 $mapper_inputs
+set_output_delay -clock core_clk -max 224.134 $mapper_outputs
+set_output_delay -clock core_clk -min -133.326 $mapper_outputs
 
 # Weights
 set weight_inputs [get_ports {wgt_tdata[*] wgt_tvalid wgt_tlast}]
 set weight_outputs [get_ports wgt_tready]
-set_input_delay -clock core_clk -max 636.947 $weight_inputs
-set_input_delay -clock core_clk -min 142.457 $weight_inputs
-set_output_delay -clock core_clk -max 303.053 $weight_outputs
-set_output_delay -clock core_clk -min -142.457 $weight_outputs
+set_input_delay -clock core_clk -max 625.866 $weight_inputs
+set_input_delay -clock core_clk -min 133.326 $weight_inputs
+set_output_delay -clock core_clk -max 314.134 $weight_outputs
+set_output_delay -clock core_clk -min -133.326 $weight_outputs
 
 # Sections
 set section_inputs [get_ports sec_tready]
 set section_outputs [get_ports {sec_tdata[*] sec_tkeep[*] sec_tuser[*] sec_tlast sec_tvalid}]
-set_input_delay -clock core_clk -max 586.947 $section_inputs
-set_input_delay -clock core_clk -min 142.457 $section_inputs
-set_output_delay -clock core_clk -max 253.053 $section_outputs
-set_output_delay -clock core_clk -min -142.457 $section_outputs
+set_input_delay -clock core_clk -max 575.866 $section_inputs
+set_input_delay -clock core_clk -min 133.326 $section_inputs
+set_output_delay -clock core_clk -max 264.134 $section_outputs
+set_output_delay -clock core_clk -min -133.326 $section_outputs
 
 # AHB-Lite
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
-set_input_delay -clock fabric_clk -max 1304.138 $ahb_inputs
-set_input_delay -clock fabric_clk -min 89.593 $ahb_inputs
-set_output_delay -clock fabric_clk -max 1095.862 $ahb_outputs
-set_output_delay -clock fabric_clk -min -89.593 $ahb_outputs
+set_input_delay -clock fabric_clk -max 1275.039 $ahb_inputs
+set_input_delay -clock fabric_clk -min 64.175 $ahb_inputs
+set_output_delay -clock fabric_clk -max 1124.961 $ahb_outputs
+set_output_delay -clock fabric_clk -min -64.175 $ahb_outputs
 
 # Scan, at 40% of the product's period of each chain's clock
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en scan_mode}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock core_clk -max 543.347 $core_scan_inputs
-set_input_delay -clock core_clk -min 142.457 $core_scan_inputs
-set_output_delay -clock core_clk -max 209.453 $core_scan_outputs
-set_output_delay -clock core_clk -min -142.457 $core_scan_outputs
-set_input_delay -clock fabric_clk -max 1104.138 [get_ports {scan_in[7]}]
-set_input_delay -clock fabric_clk -min 89.593 [get_ports {scan_in[7]}]
-set_output_delay -clock fabric_clk -max 895.862 [get_ports {scan_out[7]}]
-set_output_delay -clock fabric_clk -min -89.593 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 532.266 $core_scan_inputs
+set_input_delay -clock core_clk -min 133.326 $core_scan_inputs
+set_output_delay -clock core_clk -max 220.534 $core_scan_outputs
+set_output_delay -clock core_clk -min -133.326 $core_scan_outputs
+set_input_delay -clock fabric_clk -max 1075.039 [get_ports {scan_in[7]}]
+set_input_delay -clock fabric_clk -min 64.175 [get_ports {scan_in[7]}]
+set_output_delay -clock fabric_clk -max 924.961 [get_ports {scan_out[7]}]
+set_output_delay -clock fabric_clk -min -64.175 [get_ports {scan_out[7]}]
 
 # Resets
-set_input_delay -clock core_clk -max 166.947 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 142.457 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk -max 104.138 [get_ports fabric_rst_n]
-set_input_delay -clock fabric_clk -min 89.593 [get_ports fabric_rst_n]
+set_input_delay -clock core_clk -max 155.866 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 133.326 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 75.039 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 64.175 [get_ports fabric_rst_n]
 # The resets are asynchronous and reach only the first stage of their synchronizers. Bound them to one core period so that a change settles within a cycle.
 set_max_delay -ignore_clock_latency 941.0 -from [get_ports {core_rst_n fabric_rst_n}]
 # Drop hold on the resets, because they have no phase to either clock.

@@ -33,60 +33,60 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # The port budgets count from the clock arrival at the register nearest the mean insertion delay of each
 # clock. Every input delay adds the late arrival of that register (-max) or its early arrival (-min) to its
 # budget, and every output delay subtracts it, so the clocks must be propagated.
-# Clock        Mean insertion delay SS, FF (ps)   Register at SS                           Early, late (ps)
-# core_clk     253.78, 154.70                     u_sequencer.win_eaxc[38]$_DFFE_PP_/CLK   232.618, 274.931
-# fabric_clk   154.57, 95.96                      u_ahb_regs.ahb_hrdata[10]$_DFF_P_/CLK    143.914, 169.319
+# Clock        Mean insertion delay SS, FF (ps)   Register at SS                                                    Early, late (ps)
+# core_clk     244.15, 144.60                     u_array.g_row[1].g_layer[1].u_cmac.partial_q_low[3]$_DFF_P_/CLK   224.952, 263.356
+# fabric_clk   119.61, 69.56                      u_ahb_regs.scratch[14]$_SDFF_PP0_/CLK                             110.384, 130.509
 set_propagated_clock [all_clocks]
 
 # Descriptors and layer grids
 set mapper_inputs [get_ports {desc_tdata[*] desc_tvalid desc_tlast grid_tdata[*] grid_tvalid grid_tlast}]
 set mapper_outputs [get_ports {desc_tready grid_tready}]
-set_input_delay -clock core_clk -max 654.931 $mapper_inputs
-set_input_delay -clock core_clk -min 232.618 $mapper_inputs
-set_output_delay -clock core_clk -max 105.069 $mapper_outputs
-set_output_delay -clock core_clk -min -232.618 $mapper_outputs
+set_input_delay -clock core_clk -max 643.356 $mapper_inputs
+set_input_delay -clock core_clk -min 224.952 $mapper_inputs
+set_output_delay -clock core_clk -max 116.644 $mapper_outputs
+set_output_delay -clock core_clk -min -224.952 $mapper_outputs
 
 # Weights
 set weight_inputs [get_ports {wgt_tdata[*] wgt_tvalid wgt_tlast}]
 set weight_outputs [get_ports wgt_tready]
-set_input_delay -clock core_clk -max 744.931 $weight_inputs
-set_input_delay -clock core_clk -min 232.618 $weight_inputs
-set_output_delay -clock core_clk -max 195.069 $weight_outputs
-set_output_delay -clock core_clk -min -232.618 $weight_outputs
+set_input_delay -clock core_clk -max 733.356 $weight_inputs
+set_input_delay -clock core_clk -min 224.952 $weight_inputs
+set_output_delay -clock core_clk -max 206.644 $weight_outputs
+set_output_delay -clock core_clk -min -224.952 $weight_outputs
 
 # Sections
 set section_inputs [get_ports sec_tready]
 set section_outputs [get_ports {sec_tdata[*] sec_tkeep[*] sec_tuser[*] sec_tlast sec_tvalid}]
-set_input_delay -clock core_clk -max 694.931 $section_inputs
-set_input_delay -clock core_clk -min 232.618 $section_inputs
-set_output_delay -clock core_clk -max 145.069 $section_outputs
-set_output_delay -clock core_clk -min -232.618 $section_outputs
+set_input_delay -clock core_clk -max 683.356 $section_inputs
+set_input_delay -clock core_clk -min 224.952 $section_inputs
+set_output_delay -clock core_clk -max 156.644 $section_outputs
+set_output_delay -clock core_clk -min -224.952 $section_outputs
 
 # AHB-Lite
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
-set_input_delay -clock fabric_clk -max 1369.319 $ahb_inputs
-set_input_delay -clock fabric_clk -min 143.914 $ahb_inputs
-set_output_delay -clock fabric_clk -max 1030.681 $ahb_outputs
-set_output_delay -clock fabric_clk -min -143.914 $ahb_outputs
+set_input_delay -clock fabric_clk -max 1330.509 $ahb_inputs
+set_input_delay -clock fabric_clk -min 110.384 $ahb_inputs
+set_output_delay -clock fabric_clk -max 1069.491 $ahb_outputs
+set_output_delay -clock fabric_clk -min -110.384 $ahb_outputs
 
 # Scan, at 40% of the product's period of each chain's clock
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en scan_mode}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock core_clk -max 651.331 $core_scan_inputs
-set_input_delay -clock core_clk -min 232.618 $core_scan_inputs
-set_output_delay -clock core_clk -max 101.469 $core_scan_outputs
-set_output_delay -clock core_clk -min -232.618 $core_scan_outputs
-set_input_delay -clock fabric_clk -max 1169.319 [get_ports {scan_in[7]}]
-set_input_delay -clock fabric_clk -min 143.914 [get_ports {scan_in[7]}]
-set_output_delay -clock fabric_clk -max 830.681 [get_ports {scan_out[7]}]
-set_output_delay -clock fabric_clk -min -143.914 [get_ports {scan_out[7]}]
+set_input_delay -clock core_clk -max 639.756 $core_scan_inputs
+set_input_delay -clock core_clk -min 224.952 $core_scan_inputs
+set_output_delay -clock core_clk -max 113.044 $core_scan_outputs
+set_output_delay -clock core_clk -min -224.952 $core_scan_outputs
+set_input_delay -clock fabric_clk -max 1130.509 [get_ports {scan_in[7]}]
+set_input_delay -clock fabric_clk -min 110.384 [get_ports {scan_in[7]}]
+set_output_delay -clock fabric_clk -max 869.491 [get_ports {scan_out[7]}]
+set_output_delay -clock fabric_clk -min -110.384 [get_ports {scan_out[7]}]
 
 # Resets
-set_input_delay -clock core_clk -max 274.931 [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 232.618 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk -max 169.319 [get_ports fabric_rst_n]
-set_input_delay -clock fabric_clk -min 143.914 [get_ports fabric_rst_n]
+set_input_delay -clock core_clk -max 263.356 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 224.952 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 130.509 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 110.384 [get_ports fabric_rst_n]
 # The resets are asynchronous and reach only the first stage of their synchronizers. Bound them to one core period so that a change settles within a cycle.
 set_max_delay -ignore_clock_latency 941.0 -from [get_ports {core_rst_n fabric_rst_n}]
 # Drop hold on the resets, because they have no phase to either clock.

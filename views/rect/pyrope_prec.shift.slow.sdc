@@ -35,26 +35,26 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # The port budgets count from the clock arrival at the register nearest the mean insertion delay of each
 # clock. Every input delay adds the late arrival of that register (-max) or its early arrival (-min) to its
 # budget, and every output delay subtracts it, so the clocks must be propagated.
-# Clock        Mean insertion delay SS, FF (ps)   Register at SS                           Early, late (ps)
-# core_clk     253.78, 154.70                     u_sequencer.win_eaxc[38]$_DFFE_PP_/CLK   232.618, 274.931
-# fabric_clk   154.57, 95.96                      u_ahb_regs.ahb_hrdata[10]$_DFF_P_/CLK    143.914, 169.319
+# Clock        Mean insertion delay SS, FF (ps)   Register at SS                                                    Early, late (ps)
+# core_clk     244.15, 144.60                     u_array.g_row[1].g_layer[1].u_cmac.partial_q_low[3]$_DFF_P_/CLK   224.952, 263.356
+# fabric_clk   119.61, 69.56                      u_ahb_regs.scratch[14]$_SDFF_PP0_/CLK                             110.384, 130.509
 set_propagated_clock [all_clocks]
 
 # Core ports, at 40% of the shift period
 set core_inputs [get_ports {desc_tdata[*] desc_tvalid desc_tlast grid_tdata[*] grid_tvalid grid_tlast wgt_tdata[*] wgt_tvalid wgt_tlast sec_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en scan_mode core_rst_n}]
 set core_outputs [get_ports {desc_tready grid_tready wgt_tready sec_tdata[*] sec_tkeep[*] sec_tuser[*] sec_tlast sec_tvalid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock core_clk -max 4274.931 $core_inputs
-set_input_delay -clock core_clk -min 232.618 $core_inputs
-set_output_delay -clock core_clk -max 3725.069 $core_outputs
-set_output_delay -clock core_clk -min -232.618 $core_outputs
+set_input_delay -clock core_clk -max 4263.356 $core_inputs
+set_input_delay -clock core_clk -min 224.952 $core_inputs
+set_output_delay -clock core_clk -max 3736.644 $core_outputs
+set_output_delay -clock core_clk -min -224.952 $core_outputs
 
 # Fabric ports, at 40% of the shift period
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[7] fabric_rst_n}]
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp scan_out[7]}]
-set_input_delay -clock fabric_clk -max 4169.319 $fabric_inputs
-set_input_delay -clock fabric_clk -min 143.914 $fabric_inputs
-set_output_delay -clock fabric_clk -max 3830.681 $fabric_outputs
-set_output_delay -clock fabric_clk -min -143.914 $fabric_outputs
+set_input_delay -clock fabric_clk -max 4130.509 $fabric_inputs
+set_input_delay -clock fabric_clk -min 110.384 $fabric_inputs
+set_output_delay -clock fabric_clk -max 3869.491 $fabric_outputs
+set_output_delay -clock fabric_clk -min -110.384 $fabric_outputs
 
 # Clock crossings
 # No chain crosses between the clocks, which stay asynchronous in shift. Bound each direction to one core period as in the functional mode, so that the crossings keep one limit in both modes.
