@@ -643,7 +643,8 @@ runs go to runs/.
      - Moderate
      - None in the rule, so that both outlines compare like for like. The
        utilization at placement is given beside the product's.
-     - Floorplan check of layout d1 (53.7%) against r18_release (53.6%)
+     - Floorplan check of layouts d1 (53.7%) and c1 (53.6%) against
+       r18_release (53.6%)
    * - P5
      - A landing register for the layer word is an RTL change, and with the
        array above the weight SRAMs the word would climb out of the channel

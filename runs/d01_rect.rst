@@ -32,9 +32,9 @@ that sized the L (s02_four_rows, commit c6149dc, synthesized again here):
 
 The synthesis of the frozen RTL (dcd52fa) is 0.6% smaller and gives 177.66 um
 by 248.94 um by the same rule. The slot is the locked 178.20 um by 249.48 um.
-The floorplan check reads 53.7% at placement on d1, against 53.6% for the L on
-r18_release, because the rule counts hold buffers that come only after the
-tree.
+The floorplan check reads 53.7% at placement on d1 and 53.6% on c1, against
+53.6% for the L on r18_release, because the rule counts hold buffers that come
+only after the tree.
 
 Floorplan d1
 ------------
@@ -65,6 +65,10 @@ product's placed layout of r18_release:
      - +328.6 ps (row 2, layer 1)
      - +195.7 ps
      - +18.1 ps
+   * - c1 (chosen, see Trials)
+     - +311.9 ps
+     - +221.4 ps
+     - -13.4 ps
 
 Both risks came out about 100 ps better than in the L, so the array was left
 where the placer put it. At sign-off the worst setup path of d1 was +30.1 ps
