@@ -1008,8 +1008,9 @@ long side rounded up to the 0.54 um grid::
 The synthesis of the frozen RTL is 0.6% smaller and would give 177.66 um by
 248.94 um by the same rule. The slot is fixed at 178.20 um by 249.48 um,
 which the derivative's sign-off limits hold. At placement the floorplan check
-reads 53.6% (layout c1), as for the L (layout r18_release),
-because hold buffers are counted in the rule but placed only after the tree.
+reads 53.6% (layout c1), as for the L (layout r18_release). Both are below
+the rule's 53.9% and 53.8%, because the rule counts hold buffers that are
+placed only after the tree.
 
 Regions
 ~~~~~~~
