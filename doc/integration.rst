@@ -630,9 +630,9 @@ keeps 0.55% here too.
 The same netlist on another floorplan changes the figures below. The
 derivative's grid input bus runs about 80 um from the left edge to the layer
 banks in the centre of the bottom tier, and its clock tree spans a taller
-die, so its insertion delay is about 16 ps longer at SS than the product's.
-Balance your launch and capture clocks to the derivative's own Liberty
-models, which carry that insertion delay.
+die, so its mean insertion delay is about 6 ps longer at SS than the
+product's. Balance your launch and capture clocks to the derivative's own
+Liberty models, which carry that insertion delay.
 
 .. list-table:: Product and derivative compared (estimates where marked)
    :header-rows: 1
@@ -640,35 +640,41 @@ models, which carry that insertion delay.
 
    * - Figure
      - Product (r18_release)
-     - Derivative (layout d1)
+     - Derivative (c1)
    * - Utilization at placement (floorplan check)
      - 53.6%
-     - 53.7%
+     - 53.6%
    * - Setup slack at SS, hold slack at FF
      - +29.2 ps, +10.8 ps
-     - +30.1 ps, +12.6 ps
+     - +36.3 ps, +10.2 ps
    * - Mean insertion delay of ``core_clk`` at SS
      - 238.2 ps
-     - 253.8 ps
+     - 244.1 ps
    * - Power on the workload (estimate)
      - 72.121 mW
-     - 72.345 mW
+     - 71.967 mW
    * - Static IR drop, worst rail (estimate)
      - 1.35%
-     - 1.29%
+     - 1.30%
    * - SLVT share of cells
      - 4.9%
-     - 4.8%
+     - 4.6%
    * - Hold buffers
      - 2,873
-     - 2,366
+     - 2,326
    * - Standard cell area
      - 8,844.9 um2
-     - 8,831.7 um2
+     - 8,808.0 um2
+   * - Largest model difference at SS and FF, both modes
+     - 4.33 ps, 2.55 ps
+     - 3.20 ps, 3.06 ps
+   * - Shortest period with setup passing at SS, no repair
+     - 
+     - 904.8 ps, in the array's partial products
 
-Layout d1 is the derivative's first full layout, at the product's placement
-density. It misses the power goal of 72.2 mW, and the derivative is not yet
-signed off (see the README for its status).
+The derivative's figures come from its sign-off run of layout c1, which gave
+SIGNOFF PASS with its own locked limits and goals. That run was a development
+run, not yet the release run that the README names.
 
 Stream ports
 ------------

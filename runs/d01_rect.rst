@@ -211,6 +211,33 @@ c1's hold at FF after the ECO was +2.6 ps, against +12.6 ps on d1, because
 the ECO repairs hold to a 6 ps margin on the estimate of the tree, not to the
 d1 figure. It is above zero and is judged by the sign-off run of c1.
 
+Sign-off of c1
+--------------
+
+c1 was built again from the committed settings with ``make final views
+RUN=c1 OUTLINE=rect`` on 8 threads at c83c57b (the same layout as the trial),
+its views were committed at fc6819b, and ``make signoff RUN=c1 OUTLINE=rect
+TOOL_THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` ran in 38 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS pyrope_prec_rect: 30 passed; not applicable: frozen, antenna, levels, record
+   figures: ... die_width_um=178.2 die_height_um=249.48 die_area_um2=44457.336 cell_area_um2=8808.04
+            power_mw=71.967 ir_drop_pct=1.298 setup_slack_ns=0.036257 hold_slack_ns=0.010177
+            clock_slew_ps=38.575 clock_skew_ns=0.027988 port_skew_ns=0.007459 router_violations=0
+
+Every project check passed: check_floorplan, SCAN PASS, RESET PASS,
+check_cells (SLVT 4.6%, 2,326 hold buffers), check-clocks (port registers
+within 7.2 ps of the mean arrival of 242.9 ps, 47.1 ps allowed), check_spares
+(22.6 um, 1.06%), check-spef (0.00 ps), check-liberty (largest differences
+3.20 ps at SS and 3.06 ps at FF in both modes, at ``sec_tuser``) and
+test-check-floorplan. ``check-same-netlist`` failed in that run because the
+build held no synthesis of the product; after ``make synth RUN=c1`` in the
+same build it passed with both netlists at 05ec15d4.... Global routing ended
+with an overflow of 1. ``make closure-headroom RUN=c1 OUTLINE=rect`` gives
+904.8 ps as the shortest period with setup passing at SS without repair
+(+0.06 ps), limited by ``u_cmac.weight_i`` to ``partial_i_low`` in row 0.
+
 Not checked
 -----------
 

@@ -73,3 +73,4 @@ a2_rect_density,GDS of the derivative placed at 0.75 (power 72.090 mW),34.6,,5.7
 c1_rect_clock_pins,GDS of the derivative placed at 0.65 with the clock pins at mid-height (power 71.967 mW),35.5,,2.6,,,
 r19_release,GDS and full sign-off of the product at 04b318b (SIGNOFF PASS; release 1.4 candidate; layout identical to release 1.3),29.2,0.0,10.8,1,0,8844.9
 r19_release_1125,GDS and full sign-off of the grade at 04b318b in the same build (SIGNOFF PASS; release 1.4 candidate),27.4,0.0,10.7,1,0,9032.0
+c1_rect,GDS and full sign-off of the derivative with the clock pins at mid-height (SIGNOFF PASS with its own locked limits and goals; development run),36.3,0.0,10.2,1,0,8808.0

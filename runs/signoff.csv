@@ -27,3 +27,17 @@ pyrope_prec_1125,setup_slack_ns,0.027383
 pyrope_prec_1125,synth_cells,52239
 pyrope_prec_1125,timed_endpoints,38739
 pyrope_prec_1125,wire_length_um,451146
+pyrope_prec_rect,bench_cycles_per_re,4.752
+pyrope_prec_rect,cell_area_um2,8808.04
+pyrope_prec_rect,core_area_um2,43538.2
+pyrope_prec_rect,die_area_um2,44457.3
+pyrope_prec_rect,excepted_endpoints,180
+pyrope_prec_rect,exceptions,15
+pyrope_prec_rect,hold_slack_ns,0.010177
+pyrope_prec_rect,max_delays_ns,0.941
+pyrope_prec_rect,period_ns,0.941
+pyrope_prec_rect,power_mw,71.9673
+pyrope_prec_rect,setup_slack_ns,0.036257
+pyrope_prec_rect,synth_cells,50753
+pyrope_prec_rect,timed_endpoints,38739
+pyrope_prec_rect,wire_length_um,438318
