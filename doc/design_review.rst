@@ -626,7 +626,8 @@ runs go to runs/.
      - Moderate
      - The sender, its port FIFO and the stall register stand at the right end
        of the middle band, level with the section pins.
-     - Placed and signed-off stall timing in the derivative's record
+     - ``make placed-risks`` on layouts d1 and c1 (stall +195.7 and
+       +221.4 ps, against +93.4 ps in the product) and the sign-off of c1
        (runs/d01_rect.rst)
    * - P3
      - A goal on the area alone passes the rectangle on its side, and the
