@@ -647,6 +647,9 @@ Liberty models, which carry that insertion delay.
    * - Setup slack at SS, hold slack at FF
      - +29.2 ps, +10.8 ps
      - +36.3 ps, +10.2 ps
+   * - Hold at FF from input ports, to output ports, into SRAM pins
+     - +21.2, +54.5, +21.3 ps (estimate)
+     - +19.9, +67.6, +16.7 ps (estimate)
    * - Mean insertion delay of ``core_clk`` at SS
      - 238.2 ps
      - 244.1 ps

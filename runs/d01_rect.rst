@@ -237,6 +237,9 @@ same build it passed with both netlists at 05ec15d4.... Global routing ended
 with an overflow of 1. ``make closure-headroom RUN=c1 OUTLINE=rect`` gives
 904.8 ps as the shortest period with setup passing at SS without repair
 (+0.06 ps), limited by ``u_cmac.weight_i`` to ``partial_i_low`` in row 0.
+``make closure-report`` gives the hold at FF for the chip's flat timing:
++19.9 ps from the input ports, +67.6 ps to the output ports and +16.7 ps into
+the SRAM data pins (at least 14 ps), on 2,326 hold buffers.
 
 Not checked
 -----------
