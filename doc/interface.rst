@@ -310,22 +310,34 @@ while the core is enabled and out of reset.
    * - Output
      - Low while
    * - ``desc_tready``
-     - The core is in reset or not enabled, or the descriptor queue holds two
-       descriptors. An entry is freed when its window is admitted or dropped.
+     - The core is in reset or not enabled, or the descriptor queue is full.
+       ``desc_tready`` stays high for one cycle after the ``core_clk`` edge
+       that takes the beat completing the second queued descriptor and falls
+       at the next edge, so the block can take one more beat, which it holds
+       until an entry is freed. An entry is freed when its window is admitted
+       or dropped.
    * - ``grid_tready``
      - The core is in reset or not enabled, or no queued descriptor with a
        PRB count of 1 or more is still waiting for its grid packet, or the next
-       packet needs a layer bank and neither bank is free. A packet that will
-       be discarded (DESC_RANGE) is taken without a bank.
+       packet needs a layer bank and the bank whose turn it is still holds a
+       window. The two layer banks are filled in turn. After a dropped window
+       the next packet can therefore wait for the bank of the window ahead,
+       even though the other bank is free. A packet that will be discarded
+       (DESC_RANGE) is taken without a bank and takes no turn.
    * - ``wgt_tready``
      - The core is in reset or not enabled, or a complete set waits in the
-       reload bank for its swap, or the reload bank is still read by a window
-       in issue. A set is swapped in when the window that uses it (the next
+       reload bank for its swap, or a window in issue still uses the reload
+       bank. A set is swapped in when the window that uses it (the next
        window with the swap flag, in order) is admitted or dropped. From then
        on the reload bank is the bank of the previous set, and ``wgt_tready``
-       stays low until the last window in issue that uses that set has made
-       its last weight read, with the second slot of its last pass but one.
-       With no such window the bank opens at once.
+       stays low until the last window in issue that uses that set has issued
+       its last slot. With no such window the bank opens at once. When a
+       later swap has made the bank of a window of n PRBs the reload bank,
+       and that window entered an idle block and met no stall,
+       ``wgt_tready`` rises 48n + 9 ``core_clk`` edges after the window's last
+       input beat (see `Latency of an idle block`_). This is the edge at which
+       ``grid_tready`` rises for a grid packet that waits for the window's
+       layer bank.
 
 A ``tready`` can fall in the middle of a packet. The packet then continues
 from the next beat once ``tready`` rises again, and nothing is lost or
@@ -661,9 +673,9 @@ the block sends.
    * - Stall in the cycle of a weight swap
      - The swap takes place when its window is admitted or dropped, in window
        order, and is not held by the stall. The window in issue keeps reading
-       its own bank, which is released for the next set only after its last
-       weight read. Held SRAM reads repeat, and no sample is lost, repeated
-       or reordered.
+       its own bank, which is released for the next set only after the window
+       has issued its last slot. Held SRAM reads repeat, and no sample is
+       lost, repeated or reordered.
    * - Stall in any cycle of a pass, including the two cycles of a window's
        first weight fetch
      - The issue state and the I and R stages hold, and held layer and weight
@@ -681,23 +693,29 @@ the block sends.
    * - Grid write and array read of the layer banks
      - Never the same bank, because a bank is released for writing only after
        the M1 stage has loaded the last slot of its window. The order is free.
-   * - Weight set arriving while the reload bank is still being read
-     - ``wgt_tready`` stays low until the last weight read of that bank.
+   * - Weight set arriving while a window in issue still uses the reload
+       bank
+     - ``wgt_tready`` stays low until the last window that uses that bank
+       has issued its last slot.
    * - Window with the swap flag dropped while an earlier window issues
      - The swap takes place at the drop. The earlier window runs to its end
        on its own set, later windows use the new set, and the reload bank
-       opens for the next set after the earlier window's last weight read.
-       Nothing hangs.
+       opens for the next set after the earlier window has issued its last
+       slot. Nothing hangs.
    * - Window with the swap flag whose set is not yet complete
      - The window waits at the head of the queue, and the windows behind it
-       wait too. ``desc_tready`` falls once the queue is full.
+       wait too. ``desc_tready`` falls at the edge after the one that takes
+       the last beat of the second queued descriptor.
    * - Swap flag of a dropped window (any cause)
      - The swap still uses up exactly one set, in order.
    * - Bad weight set (WGT_LENGTH) reaching its swap
      - It is swapped in as a bad set. Windows that use it are dropped
        (WGT_INVALID) until the next swap.
-   * - Descriptor arriving while the queue holds two descriptors
-     - ``desc_tready`` is low until the head window is admitted or dropped.
+   * - Descriptor arriving while the queue is full
+     - Its first beat can still be taken, as given in `When an input tready
+       is low`_. ``desc_tready`` is then low until the head window is
+       admitted or dropped, and the descriptor completes once an entry is
+       free.
    * - ``CTRL.ENABLE`` cleared in the middle of a descriptor, grid packet or
        weight set
      - The input ``tready`` falls within four core cycles of the write and the

@@ -288,7 +288,7 @@ so the macro repeats the read, as for a layer read. Weight writes of a reload
 are never held, and the bank that is being written is never driven with
 ``hold``. The reload bank opens for writing only when the I stage no longer
 issues or prefetches from it and no held R-stage prefetch read of it remains,
-that is once the next-weight register has taken its last read of that bank.
+that is once the last window that uses it has issued its last slot.
 
 Pipeline
 --------
@@ -558,8 +558,8 @@ that is being written is never held, because weight writes go on during a
 stall. The output banks are not held, because the sender never is.
 
 A layer bank is released for writing only after the M1 stage has loaded the
-last slot of its window, and a weight bank only after the next-weight register
-has taken the last prefetch read of it.
+last slot of its window, and a weight bank only after the last window that
+uses it has issued its last slot.
 
 Descriptor intake and checks
 ----------------------------
@@ -586,8 +586,8 @@ Grid windows
 ------------
 
 Grid packets belong to queued descriptors in order, except those with n = 0.
-The grid buffer fills a free layer bank (the two banks alternate) with the
-packet of the oldest descriptor whose packet has not yet arrived.
+The grid buffer fills the two layer banks in turn with the packet of the
+oldest descriptor whose packet has not yet arrived.
 
 .. list-table::
    :header-rows: 1
@@ -596,13 +596,17 @@ packet of the oldest descriptor whose packet has not yet arrived.
    * - Output
      - Low while
    * - ``grid_tready``
-     - No such descriptor is queued, or the next packet needs a bank and none
-       is free, or the core is not enabled, or the core is in reset
+     - No such descriptor is queued, or the next packet needs a bank and the
+       bank whose turn it is still holds a window, or the core is not
+       enabled, or the core is in reset
    * - ``desc_tready``
-     - The queue is full, or the core is not enabled, or the core is in reset
+     - The queue is full, from the edge after the one that takes the beat
+       completing the second queued descriptor, or the core is not enabled,
+       or the core is in reset. The one beat taken at that edge waits in the
+       descriptor input register until an entry is free.
    * - ``wgt_tready``
      - The reload bank is not free (a set waits there for its swap, or a
-       window in issue still reads it), or the core is not enabled, or the
+       window in issue still uses it), or the core is not enabled, or the
        core is in reset
 
 When ``CTRL.ENABLE`` falls, the three ready signals fall within four core
@@ -631,10 +635,10 @@ dropped, in queue order. After it, the set is active with its size and its
 good or bad state, and later windows are checked against it and read it. A
 window that was admitted before the swap keeps reading the bank that it was
 admitted with to its end, so swaps take effect in issue order. The old bank
-is released, as the Weight prefetch section gives, after that window's last
-prefetch read. A window that is dropped while an earlier window issues
+is released, as the Weight prefetch section gives, after that window has
+issued its last slot. A window that is dropped while an earlier window issues
 therefore swaps at once, and the reload bank stays closed until the earlier
-window has read its last weights. Until the first swap after a reset there is
+window has issued its last slot. Until the first swap after a reset there is
 no valid set.
 
 Admission
