@@ -437,8 +437,10 @@ section stream.
 
 The workload run measures ``cycles_per_re`` at the ports as the number of
 cycles from the first section beat of window 2 to the first section beat of
-window K+2, divided by 192K. Fill and drain are not counted. The limit is 8.0,
-and the figure is expected near 4.75.
+window K+2, divided by 192K. Fill and drain are not counted. The limit is 8.0.
+The figure is near 4.75 when each full window fills one output bank, and up to
+about 4.85 when the full windows span both banks, because gaps of one or two
+cycles then remain within a window.
 
 Latency of an idle block
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -687,9 +689,8 @@ the block sends.
        drained. The output data does not depend on earlier matrices.
    * - Packer write and sender read at one output bank in the same cycle
      - The write goes first and the read waits. The four writes of a pass can
-       delay four reads in a row. The sender holds two ring words ahead of
-       its port for this, and at most the timing of ``sec_tvalid`` within a
-       window changes.
+       delay four reads in a row. At most the timing of ``sec_tvalid`` within
+       a window changes, as given in `Throughput`_.
    * - Grid write and array read of the layer banks
      - Never the same bank, because a bank is released for writing only after
        the M1 stage has loaded the last slot of its window. The order is free.
@@ -722,9 +723,11 @@ the block sends.
        packet stops there. No new window is admitted. Admitted windows run to
        the end and their sections are sent. The packet resumes from its next
        beat when ``CTRL.ENABLE`` is set again.
-   * - ``CTRL.ENABLE`` written to 1 while STATUS.CORE_IN_RESET is 1, or in
-       the cycle in which it rises
-     - OKAY, and ENABLE stays 0.
+   * - ``CTRL.ENABLE`` written to 1 during or close to a core reset
+     - A write to CTRL takes effect at the ``fabric_clk`` edge that ends its
+       data phase. When CORE_IN_RESET is 1 in that data phase, that is when
+       a read of STATUS taken at that edge would return 1, the write ends
+       with OKAY and ENABLE stays 0.
    * - ERRORS clear and a new event for the same bit in one core cycle
      - The event is kept and the bit stays 1.
    * - Snapshot copy and a counted event in one core cycle
@@ -831,7 +834,9 @@ only slave of its bus segment, so the master holds its address phase while
        of the fabric registers, and STATUS reads CORE_IN_RESET as 1. A
        transfer to ERRORS or COUNT i gets ERROR with no wait state, even
        though the core runs. A transfer taken at the fifth edge or later sees
-       CORE_IN_RESET at 0 if the core runs.
+       CORE_IN_RESET at 0 if the core runs. A write of 1 to CTRL taken at the
+       fourth edge sets ENABLE if the core runs, because its data phase ends
+       at the fifth.
    * - AHB transfer after ``core_rst_n`` rises
      - A transfer to ERRORS or COUNT i taken at the first or second
        ``fabric_clk`` edge gets ERROR with no wait state, and a read of

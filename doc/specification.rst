@@ -62,11 +62,13 @@ that the requirements allow.
      - 17 full windows and one 1-PRB window
      - 15,568 cycles, 41% of a symbol
 
-The constraints use a period of 941 ps, slightly shorter than 1/1.0625 GHz, so
-a symbol holds a few more cycles than the table shows. Because the array is
-faster than the port, the output ring fills, admission waits for ring space
-and the array idles between windows. Back-pressure from the framer therefore
-costs throughput directly.
+The table counts one beat a cycle. Gaps within windows that span both output
+banks raise the rate to about 4.85 cycles per resource element (section Output
+ring and sender). The constraints use a period of 941 ps, slightly shorter
+than 1/1.0625 GHz, so a symbol holds a few more cycles than the table shows.
+Because the array is faster than the port, the output ring fills, admission
+waits for ring space and the array idles between windows. Back-pressure from
+the framer therefore costs throughput directly.
 
 Antenna rows
 ------------
@@ -681,8 +683,13 @@ section of a window. The sender is never held by the stall.
 
 Packer writes have priority at the banks, so a pass whose four words fall in
 the bank that the sender reads costs the sender four reads in a row. The
-sender holds two ring words ahead of its port, about seven beats, which is
-sized to cover those four cycles and the read latency.
+sender holds two ring words ahead of its port, about seven beats. They cover
+the read latency, so the port runs without gaps while the window being
+written and the window being sent lie in different banks, where no packer
+write delays a read. When full windows span both banks, the writes delay
+reads for longer, gaps of one or two cycles remain within a window, and the
+rate rises to about 4.85 cycles per resource element. The first section of
+the first window after an idle block can show gaps of the same length.
 
 Because the array is faster than the port, the ring fills and a window waits
 at admission for its 16n words, which the ring frees as older windows are
