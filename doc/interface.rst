@@ -374,8 +374,9 @@ of the section stream. Its data is the same with or without them.
 Input checks
 ~~~~~~~~~~~~
 
-A malformed input is dropped where it enters, counted, and sets its sticky
-error bit. The windows that follow it come out unchanged.
+A malformed input counts its event and sets its sticky error bit, at the
+moments given in `Events`_. Except after DESC_FORMAT, the windows that follow
+it come out unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +388,11 @@ error bit. The windows that follow it come out unchanged.
    * - Descriptor packet of other than two beats
      - DESC_FORMAT
      - Dropped whole. It is not a window, takes no grid packet and performs
-       no swap.
+       no swap. The grid packet that the sources sent for it is taken by the
+       next window, and its weight set by the next window with the swap flag,
+       so later windows are paired with data sent for earlier ones. After
+       DESC_FORMAT you must apply a core reset and restart the sources at a
+       window boundary.
    * - PRB count n of 0
      - DESC_COUNT_ZERO
      - No grid packet. The window is dropped at admission and its swap, if
@@ -417,7 +422,8 @@ The set a window uses is the set that it swaps in when its descriptor has the
 swap flag, and the active set otherwise. Until the first swap after a core
 reset there is no valid set. A dropped window counts WINDOW_DROPPED and one
 cause, the first that applies in the order of the table, so the index check
-is made only against a good set.
+is made only against a good set. DESC_COUNT_ZERO, DESC_RANGE and GRID_LENGTH
+are counted at intake and the other causes at the drop.
 
 Throughput
 ~~~~~~~~~~
@@ -429,7 +435,7 @@ needs 4 cycles per resource element and idles while the output ring is full.
 
 Take a run of full windows with ``sec_tready`` held high and each window's
 descriptor, grid packet and weight set complete before the previous window
-has been issued. From the second window of the run on, ``sec_tvalid`` then
+has been issued. From the first window of the run on, ``sec_tvalid`` then
 never falls between the last beat of one window and the first beat of the
 next. This also holds when a short window comes before the full ones, so that
 they span both output banks. Gaps within a window are allowed, as for any
@@ -447,12 +453,17 @@ Latency of an idle block
 
 A window enters an idle block when every earlier window has been sent in full
 or dropped before the window's last input beat is taken. That beat is the
-``grid_tlast`` beat of its grid packet, or the last beat of its weight set
-when the window has the swap flag and the set ends later. The descriptor
-never ends later, because a grid packet is taken only after its descriptor.
-Count the ``core_clk`` edges from the edge that takes the last input beat to
-the edge after which ``sec_tvalid`` is high with the window's first section
-beat. The framer can take that beat at the next edge.
+``grid_tlast`` beat of its grid packet (the descriptor's last beat when the
+PRB count is 0), or the last beat of its weight set when the window has the
+swap flag and the set ends later. The descriptor never ends after the grid
+packet, because a grid packet is taken only after its descriptor.
+
+While the core is enabled, a window that enters an idle block is admitted or
+dropped at the second ``core_clk`` edge after the edge that takes its last
+input beat, so a dropped window counts as done from then. Count the
+``core_clk`` edges from the edge that takes the last input beat to the edge
+after which ``sec_tvalid`` is high with the window's first section beat. The
+framer can take that beat at the next edge.
 
 .. list-table::
    :header-rows: 1
@@ -592,6 +603,17 @@ Events
      -
      - Core cycle with ``sec_tvalid`` high and ``sec_tready`` low
 
+DESC_FORMAT, DESC_COUNT_ZERO and DESC_RANGE are counted when the descriptor
+packet ends, GRID_LENGTH when its ``grid_tlast`` beat is taken, and WGT_LOADED
+and WGT_LENGTH when the set's ``wgt_tlast`` beat is taken. The counter of
+such an intake event, and its ERRORS bit where it has one, change at the
+second ``core_clk`` edge after the edge that takes the packet's last beat.
+WINDOW_ADMITTED, WINDOW_DROPPED, WGT_INVALID and DESC_INDEX are counted when
+the window is admitted or dropped, and change at the edge after the one that
+admits or drops it. The counter of SECTION_SENT or FRAMER_STALL changes at the
+edge after the one that takes the ``sec_tlast`` beat or ends the stalled
+cycle.
+
 AHB-Lite behaviour
 ~~~~~~~~~~~~~~~~~~
 
@@ -620,7 +642,8 @@ response.
    * - Write to COUNT i
      - 0
      - OKAY, ignored
-   * - Any transfer to 0x100 to 0x130 while STATUS.CORE_IN_RESET is 1
+   * - Any transfer to 0x100 to 0x130, writes to COUNT i included, while
+       STATUS.CORE_IN_RESET is 1
      - 0
      - ERROR
    * - Transfer waiting for a snapshot or clear when the core reset arrives
@@ -719,10 +742,11 @@ the block sends.
        free.
    * - ``CTRL.ENABLE`` cleared in the middle of a descriptor, grid packet or
        weight set
-     - The input ``tready`` falls within four core cycles of the write and the
-       packet stops there. No new window is admitted. Admitted windows run to
-       the end and their sections are sent. The packet resumes from its next
-       beat when ``CTRL.ENABLE`` is set again.
+     - The input ``tready`` outputs fall within four core cycles of the
+       ``fabric_clk`` edge that ends the write's data phase, and the packet
+       stops there. No new window is admitted. Admitted windows run to the
+       end and their sections are sent. The packet resumes from its next beat
+       when ``CTRL.ENABLE`` is set again.
    * - ``CTRL.ENABLE`` written to 1 during or close to a core reset
      - A write to CTRL takes effect at the ``fabric_clk`` edge that ends its
        data phase. When CORE_IN_RESET is 1 in that data phase, that is when
@@ -789,8 +813,12 @@ resets before functional operation.
      - Kept.
      - Cleared.
    * - STATUS.CORE_IN_RESET
-     - Rises two to three fabric cycles after the core enters reset and falls
-       two to three fabric cycles after it leaves.
+     - A read of STATUS taken at the third ``fabric_clk`` edge after the
+       second ``core_clk`` edge that follows the fall of ``core_rst_n``, or
+       later, returns CORE_IN_RESET as 1, and one taken at the first or
+       second of those fabric edges returns 0. After the rise of
+       ``core_rst_n`` the same holds with the values swapped. Each edge can
+       come one later when the edges are close.
      - Reads 1 from the reset until at most two fabric cycles after the
        fabric leaves reset, then follows the core.
    * - AHB slave

@@ -568,7 +568,9 @@ Descriptor intake and checks
 
 The sequencer counts beats from the last ``desc_tlast``. A packet of any length
 other than two beats is dropped whole and counted (DESC_FORMAT). It consumes no
-grid window and performs no swap.
+grid window and performs no swap, so the grid packet and weight set that the
+sources sent for it go to later windows (interface specification, section
+Input checks).
 
 A two-beat descriptor enters a queue of two entries. It is checked in this
 order:
@@ -611,9 +613,10 @@ oldest descriptor whose packet has not yet arrived.
        window in issue still uses it), or the core is not enabled, or the
        core is in reset
 
-When ``CTRL.ENABLE`` falls, the three ready signals fall within four core
-cycles, even inside a packet, and the packet resumes from its next beat once
-the core is enabled again. Admitted windows finish and are sent.
+When a write clears ``CTRL.ENABLE``, the three ready signals fall within four
+core cycles of the ``fabric_clk`` edge that ends the write's data phase, even
+inside a packet, and the packet resumes from its next beat once the core is
+enabled again. Admitted windows finish and are sent.
 
 If ``grid_tlast`` comes before beat 12n, or is not on beat 12n, the window is
 bad. GRID_LENGTH is counted, beats are discarded up to ``grid_tlast``, and the
@@ -838,12 +841,12 @@ the request one fabric cycle after the address phase. The core sees it after
 its two-stage synchronizer, loads the snapshot (or applies the clear) and
 raises the acknowledge at the next core edge. The slave sees the acknowledge
 after two more fabric edges, and at the following edge it loads
-``ahb_hrdata``, drops the request and ends the access. At 941 ps and 2.5 ns an
-access that finds the handshake idle therefore has 4 or 5 wait states,
-depending on the phase of the clocks. An access whose address phase falls in
-the last cycle of the previous core-register access first waits for that
-acknowledge to fall and can take 6. The interface specification bounds every
-such access at 12 wait states.
+``ahb_hrdata``, drops the request and ends the access. With a core period of
+941 ps or 888.8 ps and a fabric period of 2.5 ns, an access that finds the
+handshake idle therefore has 4 or 5 wait states, depending on the phase of the
+clocks. An access whose address phase falls in the last cycle of the previous
+core-register access first waits for that acknowledge to fall and can take 6.
+The interface specification bounds every such access at 12 wait states.
 
 A core reset seen while an access waits ends it with ERROR, unless the
 synchronized acknowledge reached the slave in an earlier fabric cycle than the
