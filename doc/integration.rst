@@ -700,8 +700,10 @@ The layer mapper must:
 
 The beam-weight engine must send one weight set for each descriptor with the
 swap flag, in the order of those descriptors. A window that swaps waits until
-its set has arrived, and ``wgt_tready`` stays low from the end of a set until
-its swap. Bits 127 to 96 of ``wgt_tdata`` are ignored.
+its set has arrived. ``wgt_tready`` stays low from the end of a set until its
+swap, and after the swap until the windows in issue on the previous set have
+issued their last slots, as the interface specification gives in section
+When an input tready is low. Bits 127 to 96 of ``wgt_tdata`` are ignored.
 
 The framer must:
 
