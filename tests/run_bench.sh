@@ -101,6 +101,7 @@ while IFS= read -r plusargs; do
       start_state="+verilator+rand+reset+2 +verilator+seed+$RANDOM_START"
     fi
     timeout 300 "$build/obj/V$top" $plusargs $start_state +period_ns=$period_ns > "$log" 2>&1
+    status=$?
   else
     # Take the random start state's seed from the run's Verilator options, which the simulator ignores
     start_seed=${RANDOM_START:-}
@@ -109,17 +110,25 @@ while IFS= read -r plusargs; do
     fi
     START_SEED=$start_seed START_MODULE=$design_top \
       timeout 600 tools/run_sim.sh "$build/files.f" "$top" $plusargs +period_ns=$period_ns > "$log" 2>&1
+    status=$?
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
+  # Judge the exit status too, because the four-state simulator reports a failed assertion
+  # and still runs on to the testbench's BENCH PASS, then exits with 1.
   # Verilator adds its own lines after $finish, which start with "- "
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  if [ $status = 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     result=pass
   else
     result=FAIL
     failed=$((failed + 1))
     grep -m 5 "ERROR\|MISMATCH\|PROTOCOL\|BENCH FAIL\|%Error" "$log"
+    if [ $status = 124 ]; then
+      echo "$name: timed out, see $log"
+    elif [ $status != 0 ]; then
+      echo "$name: exit status $status, see $log"
+    fi
   fi
   figure=$(grep "^FIGURE" "$log" | tr '\n' ' ')
   if [ "$mode" = sim ] && [ -n "$start_seed" ]; then
