@@ -268,7 +268,9 @@ runs go to runs/.
        from random states with several seeds.
      - Bench runs core_reset, fabric_reset and both_resets from random start
        states, in Verilator with one seed each and in the four-state
-       simulator with eight seeds each (``make test-random-start``)
+       simulator with eight seeds each (``make test-random-start``). A run
+       fails on any failed RTL assertion, since the simulator's exit status
+       is judged as well as the testbench's result.
    * - F3
      - No test made an access in the first cycle after a reset ends. The
        first fabric access came two edges later.
