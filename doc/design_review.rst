@@ -613,7 +613,8 @@ runs go to runs/.
        rebuild reproduces its SHA-256.
      - Minor
      - The GDS is written without time stamps.
-     - SHA-256 of the GDS in the release record
+     - SHA-256 of the GDS in the record of release 1.4, equal to the
+       candidate build's
    * - P1
      - Instances side by side with each framer to the right put every left
        edge but the first beside the previous framer, not a layer mapper.
@@ -629,8 +630,8 @@ runs go to runs/.
      - The sender, its port FIFO and the stall register stand at the right end
        of the middle band, level with the section pins.
      - ``make placed-risks`` on layouts d1 and c1 (stall +195.7 and
-       +221.4 ps, against +93.4 ps in the product) and the sign-off of c1
-       (runs/d01_rect.rst)
+       +221.4 ps, against +93.4 ps in the product), and the sign-off of c1
+       (runs/d01_rect.rst) and of the release run r20
    * - P3
      - A goal on the area alone passes the rectangle on its side, and the
        product's pin rule puts the sections on notch edges that the

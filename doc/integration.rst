@@ -14,7 +14,9 @@ serves a second chip (section Rectangular derivative).
 The figures in these notes come from the release run r16_release of
 release 1.2 (commit 4253af4) unless a sentence or table names another source.
 The release run of release 1.3, r18_release (commit 1bb5f7a), gives the
-clock, power and IR figures and the comparison of the two speed grades.
+clock, power and IR figures. The release run of release 1.4, r20 (commit
+0c3c565), rebuilt the same product and grade layouts and gives the tables
+that compare the grade and the derivative with the product.
 Figures that rest on the typical-only views of the SRAM macros are marked as
 estimates. Port behaviour, registers and reset outcomes
 are specified in the Pyrope-PREC interface specification, and these notes
@@ -522,15 +524,15 @@ on the crossings and resets differ.
    * - Core period
      - 941 ps
      - 888.8 ps
-   * - Setup slack at SS and FF (r18_release)
+   * - Setup slack at SS and FF (r20)
      - +29.2 ps, +256.3 ps
      - +27.4 ps, +228.3 ps
    * - Hold slack at SS and FF
      - +33.1 ps, +10.8 ps
      - +27.6 ps, +10.7 ps
    * - Hold at FF from input ports, to output ports, into SRAM pins
-     - +21.2, +54.5, +21.3 ps (estimate)
-     - +21.3, +54.2, +23.2 ps (estimate)
+     - +21.2, +71.6, +21.4 ps (estimate)
+     - +21.3, +65.8, +24.6 ps (estimate)
    * - Mean insertion delay of ``core_clk`` at SS and FF
      - 238.2 ps, 141.7 ps
      - 237.0 ps, 142.0 ps
@@ -549,10 +551,10 @@ on the crossings and resets differ.
    * - Hold buffers
      - 2,873
      - 2,829
-   * - Largest model difference at SS and FF, functional mode (r18_release)
-     - 4.33 ps, 3.71 ps
-     - 3.09 ps, 3.65 ps
-   * - Largest model difference at SS and FF, scan shift mode (r18_release)
+   * - Largest model difference at SS and FF, functional mode (r20)
+     - 4.33 ps, 2.55 ps
+     - 3.09 ps, 2.83 ps
+   * - Largest model difference at SS and FF, scan shift mode (r20)
      - 4.33 ps, 2.54 ps
      - 3.09 ps, 2.69 ps
 
@@ -639,8 +641,8 @@ Liberty models, which carry that insertion delay.
    :widths: 40 30 30
 
    * - Figure
-     - Product (r18_release)
-     - Derivative (c1)
+     - Product
+     - Derivative
    * - Utilization at placement (floorplan check)
      - 53.6%
      - 53.6%
@@ -648,7 +650,7 @@ Liberty models, which carry that insertion delay.
      - +29.2 ps, +10.8 ps
      - +36.3 ps, +10.2 ps
    * - Hold at FF from input ports, to output ports, into SRAM pins
-     - +21.2, +54.5, +21.3 ps (estimate)
+     - +21.2, +71.6, +21.4 ps (estimate)
      - +19.9, +67.6, +16.7 ps (estimate)
    * - Mean insertion delay of ``core_clk`` at SS
      - 238.2 ps
@@ -675,9 +677,9 @@ Liberty models, which carry that insertion delay.
      - 
      - 904.8 ps, in the array's partial products
 
-The derivative's figures come from its sign-off run of layout c1, which gave
-SIGNOFF PASS with its own locked limits and goals. That run was a development
-run, not yet the release run that the README names.
+The figures come from the release run r20 of release 1.4, in which both
+layouts gave SIGNOFF PASS with their own locked limits and goals. The hold
+figures are from ``make closure-report`` on the timer that sign-off runs.
 
 Stream ports
 ------------
