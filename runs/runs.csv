@@ -74,3 +74,7 @@ c1_rect_clock_pins,GDS of the derivative placed at 0.65 with the clock pins at m
 r19_release,GDS and full sign-off of the product at 04b318b (SIGNOFF PASS; release 1.4 candidate; layout identical to release 1.3),29.2,0.0,10.8,1,0,8844.9
 r19_release_1125,GDS and full sign-off of the grade at 04b318b in the same build (SIGNOFF PASS; release 1.4 candidate),27.4,0.0,10.7,1,0,9032.0
 c1_rect,GDS and full sign-off of the derivative with the clock pins at mid-height (SIGNOFF PASS with its own locked limits and goals; development run),36.3,0.0,10.2,1,0,8808.0
+r20,GDS and full sign-off of the product at 0c3c565 (SIGNOFF PASS; release 1.4; layout identical to release 1.3),29.2,0.0,10.8,1,0,8844.9
+r20_1125,GDS and full sign-off of the grade at 0c3c565 in the same build (SIGNOFF PASS; release 1.4),27.4,0.0,10.7,1,0,9032.0
+r20_rect,GDS and full sign-off of the derivative at 0c3c565 in the same build (SIGNOFF PASS with its own locked limits and goals; release 1.4),36.3,0.0,10.2,1,0,8808.0
+e05_metal_eco,Metal-only ECO trial on the r20 product (SIGNOFF PARTIAL; frozen equiv timing routing lvs drc pass),29.2,0.0,10.8,,0,
