@@ -309,6 +309,30 @@ figures of r20. Figures that rest on the SRAM views are estimates.
      - 4.752, bit-exact
      - 4.752, bit-exact
      - 4.752, bit-exact
+   * - Hold at FF from input ports, to output ports, into SRAM pins (14 ps)
+     - +21.2, +71.6, +21.4 ps (estimate)
+     - +21.3, +65.8, +24.6 ps (estimate)
+     - +19.9, +67.6, +16.7 ps (estimate)
+   * - Handed-off SPEF against sign-off's extraction (5 ps)
+     - 0.00 ps
+     - 0.00 ps
+     - 0.00 ps
+   * - Placeable row pieces under 2 um; logic under a blockage
+     - none; none
+     - none; none
+     - none; none
+   * - Ports off their interface's edge
+     - none
+     - none
+     - none, with the derivative's edge map
+   * - Synthesized netlist
+     - 50,753 cells
+     - 52,239 cells
+     - the product's, byte for byte (``check-same-netlist``)
+   * - Shortest period with setup at SS passing, no repair
+     - 
+     - 861.5 ps, compressor readback
+     - 904.8 ps, the array's partial products
 
 Commits after the release commit
 --------------------------------
@@ -319,8 +343,9 @@ None of these is an input of a layout or of the views.
   specification, the specification and the integration notes.
 * 46cca33 fails a testbench run of ``tests/run_bench.sh`` on a non-zero exit
   status of the simulator, and e10b0a1 records it (b01_bench_status).
-* The commits after them add this record, the derivative's picture and the
-  README.
+* 6f94fbf, 2a3c38d and the commits after them add this record, the
+  derivative's picture, the README, and the figures of r20 in the views'
+  README, the integration notes and the review table.
 
 Continuous integration
 ----------------------
