@@ -223,7 +223,7 @@ runs go to runs/.
      - Serious
      - Swaps take effect in issue order. A window keeps the bank that it was
        admitted with, a dropped window swaps at its drop, and the reload
-       bank opens only after the last weight read of every earlier window.
+       bank opens only after every earlier window has issued its last slot.
        Admission checks, prefetch banks and ``wgt_tready`` follow the swaps
        performed.
      - malformed, with a zero-count and an out-of-range window with the swap
@@ -243,8 +243,10 @@ runs go to runs/.
        With writes first, the sender loses four reads in a row, and a port
        buffer sized for one lost read runs empty.
      - Minor
-     - The sender holds two ring words ahead of its port, sized for four
-       lost reads and the read latency.
+     - The sender holds two ring words ahead of its port, which cover the
+       read latency. Where full windows span both banks, gaps of one or two
+       cycles remain within a window (interface specification, section
+       Throughput), and none falls between windows.
      - A workload of full windows after a short window, checking that the
        section stream does not idle between windows
    * - F1
