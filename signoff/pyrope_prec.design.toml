@@ -12,6 +12,15 @@ model = ["models/fakeram7_256x256.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# A core reset while the compressors read back the last PRB of a window, then a
+# bit-exact case
+[[extra_bench]]
+top = "pyrope_prec_readback_tb"
+files = ["tb/prec_tb_pkg.sv", "tb/prec_tb_source.sv", "tb/prec_tb_sink.sv", "tb/prec_tb_ahb.sv",
+         "tb/pyrope_prec_readback_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=readback_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+7"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
