@@ -484,7 +484,7 @@ clean-flow:
 # Tests that continuous integration runs: model, lock, testbench, coverage and mutants, then the layout through placement
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-model test-configs test-function test-stall-coverage test-random-start
+.PHONY: test test-model test-configs test-function test-stall-coverage test-readback-reset test-random-start
 
 test-model:
 	python3 tests/test_model.py
@@ -504,15 +504,21 @@ test-function:
 test-stall-coverage:
 	tests/run_bench.sh test=backpressure,seed=1
 
+# Core resets in the compressors' readback, the sign-off configuration's extra bench
+test-readback-reset:
+	tests/run_bench.sh --bench pyrope_prec_readback_tb
+
 # Reset runs, with their sweeps over the transfers between the clocks, in the four-state
 # simulator, each from several random start states
 START_SEEDS ?= 1 2 3 4 5 6 7 8
 test-random-start:
 	for seed in $(START_SEEDS); do \
 	  RANDOM_START=$$seed tests/run_bench.sh --sim test=core_reset test=fabric_reset test=both_resets || exit 1; \
+	  RANDOM_START=$$seed tests/run_bench.sh --sim --bench pyrope_prec_readback_tb || exit 1; \
 	done
 
-test: test-model test-configs test-check-dropin test-function test-stall-coverage test-random-start ci-flow
+test: test-model test-configs test-check-dropin test-function test-stall-coverage test-readback-reset \
+      test-random-start ci-flow
 include checks.mk
 
 # Placed timing of the two known risks, the layer word into the sixteen multipliers and the stall

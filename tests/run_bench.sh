@@ -5,14 +5,28 @@ set -u
 cd "$(dirname "$0")/.."
 
 mode=verilator
+bench=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --sim)
+      mode=sim
+      shift
+      ;;
+    --bench)
+      [ $# -ge 2 ] || { echo "--bench needs the top of an extra bench"; exit 1; }
+      bench=$2
+      shift 2
+      ;;
+    *)
+      break
+      ;;
+  esac
+done
 case "${1:-}" in
-  --sim)
-    mode=sim
-    shift
-    ;;
   -h|--help)
-    echo "usage: tests/run_bench.sh [--sim] [RUN ...]"
+    echo "usage: tests/run_bench.sh [--sim] [--bench TOP] [RUN ...]"
     echo "  --sim           run in the four-state simulator (tools/run_sim.sh) instead of Verilator"
+    echo "  --bench TOP     run the extra bench TOP of the sign-off configuration instead of design.json's"
     echo "  RUN             a run name such as test=backpressure,seed=1, or its first part (test=backpressure);"
     echo "                  default every run of design.json"
     echo "  NO_BUILD=1      reuse the last Verilator build"
@@ -22,14 +36,16 @@ case "${1:-}" in
     ;;
 esac
 period_ns=0.941
-build=build/bench/$mode
+build=build/bench/$mode${bench:+-$bench}
 mkdir -p "$build"
 
-# Collect sources and runs from design.json and the sign-off macro models
-python3 - "$build" <<'PY' || exit 1
+# Collect sources and runs from design.json, its extra benches and the sign-off macro models
+python3 - "$build" "$bench" <<'PY' || exit 1
 import json, sys, tomllib, pathlib
 build = pathlib.Path(sys.argv[1])
+wanted = sys.argv[2]
 design = json.load(open("design.json"))
+extra = []
 # Read the macro models from the product's configuration and the files that it includes
 models = []
 configs = [pathlib.Path("signoff/pyrope_prec.toml")]
@@ -43,20 +59,30 @@ while configs:
     configs += [pathlib.Path(name) for name in ([included] if isinstance(included, str) else included)]
     for macro in settings.get("macro", []):
         models += macro.get("model", [])
+    extra += settings.get("extra_bench", [])
 if not models:
     print("no macro models in signoff/pyrope_prec.toml or its includes")
     sys.exit(1)
 cells = sorted(str(p) for p in pathlib.Path("tb/cells").glob("*.sv"))
-# The stall coverage probe reaches inside the sequencer, so it is bound only in these runs, not in the sign-off bench
-files = design["files"] + models + cells + design["bench"]["files"] + ["tb/prec_tb_probe.sv"]
+bench = design["bench"]
+if wanted:
+    matches = [entry for entry in extra if entry.get("top") == wanted]
+    if len(matches) != 1:
+        print(f"no single extra bench with top {wanted} in signoff/pyrope_prec.toml or its includes")
+        sys.exit(1)
+    bench = matches[0]
+    files = design["files"] + models + cells + bench["files"]
+else:
+    # The stall coverage probe reaches inside the sequencer, so it is bound only in these runs, not in the sign-off bench
+    files = design["files"] + models + cells + bench["files"] + ["tb/prec_tb_probe.sv"]
 missing = [f for f in files if not pathlib.Path(f).exists()]
 if missing:
     print("missing sources: " + " ".join(missing))
     sys.exit(1)
 (build / "files.f").write_text("\n".join(files) + "\n")
-(build / "top").write_text(design["bench"]["top"] + "\n")
+(build / "top").write_text(bench["top"] + "\n")
 (build / "design_top").write_text(design["top"] + "\n")
-(build / "runs").write_text("\n".join(design["bench"]["plusargs"]) + "\n")
+(build / "runs").write_text("\n".join(bench["plusargs"]) + "\n")
 PY
 top=$(cat "$build/top")
 design_top=$(cat "$build/design_top")
