@@ -64,7 +64,8 @@ runs go to runs/.
        low until software sets ``CTRL.ENABLE`` after restarting the upstream
        units at a window boundary. The framer drops a section cut by the
        reset.
-     - core_reset
+     - core_reset, with the reset in a descriptor, a grid window, a weight
+       set, a section, and the compressors' readback of a window's last PRB
    * - R5
      - A counter read waiting for the snapshot hangs when the core resets, and
        an access just after a fabric reset hangs if the core's reset state

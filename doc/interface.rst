@@ -801,7 +801,9 @@ resets before functional operation.
      - ``sec_tvalid`` falls. A section in flight ends without ``sec_tlast``.
      - Continues. Admitted windows run to the end and are sent.
    * - Queue, layer banks, weight sets, windows in progress
-     - Cleared. No valid weight set remains.
+     - Cleared. No valid weight set remains. Nothing of the windows in
+       progress is sent after the reset, including the blocks still in the
+       compressors.
      - Kept. Queued windows wait for the core to be enabled.
    * - ERRORS and COUNT i
      - Cleared to 0. Transfers get ERROR until CORE_IN_RESET reads 0.
